@@ -1,0 +1,341 @@
+Chagres-RAST interface
+======================
+
+Chagres-RAST renders the reference image of one sensor swath. You feed it
+shifter and absorber trapezoids on two 128-bit streams, program four complex
+transmissions over the configuration ring, and take six 128-bit pixel streams,
+one for each cross-scan tile row. This document gives everything that is seen
+at the ports and registers of the top level (``rast_top``) and of the render
+lane partition (``rast_lane``).
+
+Coordinates and tiles
+---------------------
+
+A tile is 32 x 32 pixels. The swath is six tiles across the scan. Lane *k*
+(0 to 5) owns every tile of cross-scan tile row *k*, and tile columns advance
+along the scan. Inside a tile, pixel row *r* and pixel column *c* run from 0 to
+31. Each pixel row holds 16 subrows, so a tile is 512 subrows high. Horizontal
+positions are given in units of 1/4096 pixel, relative to the tile's west edge.
+
+Tile columns are numbered modulo 2\ :sup:`16`. After a core reset the first
+tile column is 0 on both streams.
+
+Trapezoid record
+----------------
+
+Both trapezoid streams carry the same 128-bit record.
+
+=========  =========  ==========================================================
+Bits       Field      Meaning
+=========  =========  ==========================================================
+127        ``eot``    end of tile: closes tile (``lane``, ``column``) on this layer
+126:124    ``lane``   tile row, 0 to 5
+123:108    ``column`` tile column
+107:98     ``ybot``   first subrow covered, 0 to 511
+97:88      ``ytop``   first subrow not covered, 1 to 512
+87:66      ``xl``     left edge at subrow ``ybot``, signed, 1/4096 pixel
+65:44      ``sl``     left edge slope, signed, 1/4096 pixel per subrow
+43:22      ``xr``     right edge at subrow ``ybot``, signed, 1/4096 pixel
+21:0       ``sr``     right edge slope, signed, 1/4096 pixel per subrow
+=========  =========  ==========================================================
+
+An end-of-tile record uses only ``eot``, ``lane`` and ``column``, and its other
+bits are ignored. A trapezoid with ``ytop <= ybot`` covers nothing. Subrows
+from 512 up are ignored.
+
+Coverage
+--------
+
+Coverage is defined exactly, so that the reference model and the RTL agree
+bit for bit. For subrow *y* of a trapezoid, with ``ybot <= y < ytop``, the edge
+positions in 1/16 pixel are
+
+* ``EL(y) = floor((xl + sl * (y - ybot)) / 256)``
+* ``ER(y) = floor((xr + sr * (y - ybot)) / 256)``
+
+computed exactly in integers. The clipped width of pixel column *c* in that
+subrow is ``max(0, min(ER(y), 16c + 16) - max(EL(y), 16c))``, from 0 to 16.
+The coverage of pixel (*r*, *c*) by the trapezoid is the sum of the clipped
+widths over the subrows ``16r`` to ``16r + 15`` that the trapezoid covers
+(0 to 256).
+
+The tile's coverage of a pixel on one layer is the saturating sum over all of
+the layer's trapezoids in the tile, ``min(255, sum)``. Saturation is
+associative for these non-negative terms, so the order of the trapezoids
+never changes a pixel. A tile with no trapezoid on a layer has coverage 0
+there.
+
+Blend
+-----
+
+Each layer has a complex transmission, ``Ts = Tsr + j Tsi`` for the shifter
+and ``Ta = Tar + j Tai`` for the absorber, each part a signed 16-bit number
+with 14 fraction bits (``0x4000`` is 1.0). With the coverages ``Cs`` and
+``Ca`` of a pixel, the blend first scales them to 9 bits, ``cs = Cs + (Cs >>
+7)`` and ``ca = Ca + (Ca >> 7)``, so that 255 becomes 256 (full coverage).
+The pixel is then
+
+* ``re = sat16(16384 + ((cs * (Tsr - 16384) + ca * (Tar - Tsr) + 128) >>> 8))``
+* ``im = sat16((cs * Tsi + ca * (Tai - Tsi) + 128) >>> 8)``
+
+where ``>>>`` is an arithmetic shift of the exact integer sum and ``sat16``
+clamps to -32768 to 32767. An uncovered pixel is ``re = 16384, im = 0``.
+
+Pixel stream
+------------
+
+Every lane delivers each tile as 256 words of four pixels, pixel rows in order
+from 0 to 31, and within a row columns 0 to 31. Tiles follow in column order.
+
+=========  ================================
+Bits       Pixel
+=========  ================================
+15:0       ``re`` of pixel 4w
+31:16      ``im`` of pixel 4w
+47:32      ``re`` of pixel 4w + 1
+...        ...
+127:112    ``im`` of pixel 4w + 3
+=========  ================================
+
+Pixel 4w + j of a tile is at row ``(4w + j) / 32`` and column
+``(4w + j) % 32``.
+
+Top-level ports
+---------------
+
+=====================  ====  =========  ========================================
+Port                   Dir   Clock      Function
+=====================  ====  =========  ========================================
+``clk``                in    --         core clock, 740.7 ps
+``rst_n``              in    async      core reset, active low
+``ring_clk``           in    --         ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``         in    async      ring reset, active low
+``trap_shf_data``      in    ``clk``    shifter record, 128 bits
+``trap_shf_valid``     in    ``clk``    shifter record valid
+``trap_shf_ready``     out   ``clk``    shifter record accepted when both high
+``trap_abs_data``      in    ``clk``    absorber record, 128 bits
+``trap_abs_valid``     in    ``clk``    absorber record valid
+``trap_abs_ready``     out   ``clk``    absorber record accepted when both high
+``pixK_data``          out   ``clk``    pixel word of lane K (K = 0 to 5), 128 bits
+``pixK_valid``         out   ``clk``    pixel word valid
+``pixK_ready``         in    ``clk``    pixel word taken when both high
+``ring_in_data``       in    ``ring_clk``  ring byte in
+``ring_in_valid``      in    ``ring_clk``  ring byte in valid
+``ring_out_data``      out   ``ring_clk``  ring byte out
+``ring_out_valid``     out   ``ring_clk``  ring byte out valid
+``scan_en``            in    --         scan enable, 0 in functional mode
+``scan_in[8:0]``       in    ``clk``    scan chains 0 to 7 (core), 8 (ring)
+``scan_out[8:0]``      out   ``clk``    scan chain outputs
+=====================  ====  =========  ========================================
+
+Every stream port is valid/ready. A valid, once raised, stays high with its
+data unchanged until the transfer. Every output port comes straight from a
+register.
+
+Input contract
+--------------
+
+The two trapezoid streams must keep three rules.
+
+1. Each stream presents, for every lane, the tile columns in order from 0 on.
+   Every tile is closed on every layer by an end-of-tile record, even when
+   the layer has no trapezoid in it.
+2. Within a tile column the records of the six lanes are interleaved, so that
+   no lane receives a run of more consecutive records than its input FIFO
+   holds beyond the credit round trip (eight records in all). A stream that
+   sends whole tiles one after the other still renders correctly, at a lower
+   rate, because the lanes then take turns.
+3. A record whose ``lane`` is 6 or 7, or whose ``column`` is not the next
+   column expected for its lane on its own stream, is an error.
+
+The top keeps, for each stream and lane, the expected column, which starts
+at 0 after a core reset and advances with each end-of-tile record of that
+lane on that stream. A record for a column that the other layer has not yet
+reached waits with ready low, however far ahead of the lanes' output it is.
+An error sets the sticky error flag (``STATUS.error``), drops both ready
+outputs and keeps them low until a core reset. Records that were accepted
+before the error are rendered.
+
+Dispatch, credits and release
+-----------------------------
+
+The top passes each accepted record to the lane that it names. It holds a
+credit counter for each lane and layer, equal to the depth of the lane's
+input FIFO (8 records). A record is held with ready low while:
+
+* the core has no transmission set (after a core reset, until the set has
+  arrived);
+* its lane has no credit left on its layer;
+* its column is one past the other layer's expected column for the same lane,
+  so that tile *n* + 1 of a lane is released only once both layers have
+  closed tile *n* (the release).
+
+The streams are independent: a record held on one stream never holds the
+other, except through the release rule. When both streams offer a record in
+one cycle, both can be accepted.
+
+Transmission sets
+-----------------
+
+The ring node stages four transmissions. A commit copies them into the
+committed set and marks it valid. The committed set crosses into the core
+domain in one request/acknowledge handshake, so a set never crosses half
+written. A newer commit replaces a set that has not crossed yet.
+
+In the core domain, the top sends a set to the lanes only when every lane has
+applied the previous one. It tags the set with the first tile column of which
+no record has yet been dispatched to any lane, and dispatches no record of
+that column before the set, which reaches the lanes over the same number of
+register stages as the records. Each lane switches to the set when its drain
+starts the tagged column. Every tile column is therefore rendered with one
+set in all six lanes, and a set that has been delivered is never lost. A set
+that arrives while the core has none yet (after a core reset) applies at once.
+
+If you commit while both streams are idle and every accepted record has been
+dispatched, the set applies from the first tile column that you send next.
+
+Configuration ring
+------------------
+
+The ring moves bytes on ``ring_clk``. A packet is four bytes, each marked by
+``ring_in_valid``; bytes of a packet may have gaps between them.
+
+====  =====================================================
+Byte  Content
+====  =====================================================
+0     hop count; 0xFF marks a response
+1     bit 7: write (1) or read (0); bits 6:0: register address
+2     data bits 7:0
+3     data bits 15:8
+====  =====================================================
+
+The node forwards every byte one ``ring_clk`` cycle after it arrives. A
+packet with hop count 0xFF passes unchanged. A packet with hop count 0 is
+for this node: it is forwarded with hop count 0xFF, a write updates the
+register when byte 3 arrives and forwards the written data, and a read
+forwards the register's value (sampled when byte 1 arrives) in bytes 2 and 3.
+Any other hop count is forwarded decremented by one.
+
+=======  ==========  ====  =======  ============================================
+Address  Name        Type  Reset    Function
+=======  ==========  ====  =======  ============================================
+0x00     ID          ro    0x5241   block identifier
+0x01     CONTROL     wo    0        bit 0: commit the staged set (reads as 0)
+0x02     STATUS      ro    0        bit 0: committed set valid
+                                    bit 1: committed set not yet crossed
+                                    bit 2: core error flag
+                                    bit 3: core holds a set
+0x04     TS_RE       rw    0        staged shifter transmission, real
+0x05     TS_IM       rw    0        staged shifter transmission, imaginary
+0x06     TA_RE       rw    0        staged absorber transmission, real
+0x07     TA_IM       rw    0        staged absorber transmission, imaginary
+0x08     CS_RE       ro    0        committed shifter transmission, real
+0x09     CS_IM       ro    0        committed shifter transmission, imaginary
+0x0A     CA_RE       ro    0        committed absorber transmission, real
+0x0B     CA_IM       ro    0        committed absorber transmission, imaginary
+=======  ==========  ====  =======  ============================================
+
+Other addresses read as 0 and ignore writes. STATUS bits 2 and 3 come from
+the core domain through synchronizers, so they lag by up to three
+``ring_clk`` cycles.
+
+Resets
+------
+
+Each reset acts alone.
+
+=====================  ========================================================
+Event                  Effect
+=====================  ========================================================
+``rst_n`` low          The dispatcher, credits, error flag, lanes, tile buffers
+                       (every written flag cleared), merge and output buffers
+                       are cleared. Both ready and all six pixel valid outputs
+                       are low. The core discards its set and requests a
+                       reload. The ring keeps its registers and keeps
+                       forwarding packets.
+``rst_n`` high         After the synchronizer (three ``clk`` edges), the core
+                       requests the committed set. Ready stays low until the
+                       set has arrived. If no set has been committed since the
+                       last ring reset, the core waits for a commit.
+``ring_rst_n`` low     The ring registers return to their reset values and the
+                       committed set becomes invalid. ``ring_out_valid`` is
+                       low and ring bytes are ignored. The core keeps
+                       rendering with the set that it holds.
+``ring_rst_n`` high    After the synchronizer, the node takes bytes from the
+                       third ``ring_clk`` rising edge on.
+=====================  ========================================================
+
+No port accepts a transfer while the logic behind it is in reset: ready
+outputs are low, and ring bytes are ignored until the third ``ring_clk`` edge
+after ``ring_rst_n`` rises.
+
+Render lane ports
+-----------------
+
+The lane is a hardened partition. All its ports are on ``clk``.
+
+=====================  ====  ======================================================
+Port                   Dir   Function
+=====================  ====  ======================================================
+``clk``                in    core clock
+``rst_n``              in    synchronous core reset, active low, registered once inside
+``trap_shf_valid``     in    shifter record for this lane (no ready: credit flow)
+``trap_shf_data``      in    shifter record, 128 bits
+``trap_shf_credit``    out   one-cycle pulse for each shifter FIFO entry freed
+``trap_abs_valid``     in    absorber record for this lane
+``trap_abs_data``      in    absorber record, 128 bits
+``trap_abs_credit``    out   one-cycle pulse for each absorber FIFO entry freed
+``cfg_valid``          in    one-cycle pulse: a transmission set is delivered
+``cfg_now``            in    with ``cfg_valid``: apply at once
+``cfg_tag``            in    first tile column that uses the set, 16 bits
+``cfg_data``           in    ``{Tai, Tar, Tsi, Tsr}``, 64 bits
+``cfg_busy``           out   a delivered set waits for its column
+``pix_data``           out   pixel word, 128 bits
+``pix_valid``          out   pixel word valid
+``pix_ready``          in    pixel word taken when both high
+``scan_en``            in    scan enable; test enable of the clock gates
+``scan_in[7:0]``       in    scan chain inputs
+``scan_out[7:0]``      out   scan chain outputs
+=====================  ======================================================
+
+The input FIFO of each layer holds 8 records. The sender starts with 8
+credits on each layer, spends one for each record sent and gets one back for
+each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
+record sent to a full FIFO is lost (a sender error, not a lane state).
+
+A lane switches to a delivered set when its drain starts a tile whose column
+is the tag or later (modulo 2\ :sup:`16`, within half the range). Until then
+``cfg_busy`` is high. A second ``cfg_valid`` while ``cfg_busy`` is high
+replaces the waiting set.
+
+Tile buffers and rates
+----------------------
+
+Each lane holds two tile buffers for each layer. A tile fills one buffer
+while the lane drains the other. A buffer is filled again only after the
+drain's last read of it. Each word has a written flag: the first touch of a
+word in a tile reads as zero, and the drain reads an unwritten word as zero,
+so no clearing writes are made.
+
+The span walker takes a trapezoid over each pixel row it covers and, in each
+row, over the groups of ``COLUMNS`` pixel columns that its edges touch in
+that row, one group (a span) per cycle. An end-of-tile record costs no
+walker cycle. A lane finishes a tile every 1,024 / ``COLUMNS`` cycles while
+each layer has at most that many spans in the tile. The stream carries at
+most one record a cycle, so the block keeps that rate while
+6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids a tile and layer.
+
+Two spans of one layer that touch the same word in consecutive cycles are
+accumulated in order through the bypass, with the same result as any other
+order. The drain reads each word of both layers' buffers in one cycle, and a
+word reaches the lane's output at most 6 cycles after it is read.
+
+Merge
+-----
+
+Each pixel port has its own two-entry output buffer, emptied by its own
+ready. The merge moves one word from every lane into the six buffers together,
+when every lane has a word and every buffer has space. The six streams stay
+aligned by word count, and move in the same cycle while all six readies are
+high. A port whose ready is low holds its word and never repeats or drops
+one.
