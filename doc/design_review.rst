@@ -1,0 +1,210 @@
+Chagres-RAST design review
+==========================
+
+The plan was reviewed before design work began, against the requirements
+alone, by working concrete cases through it and recomputing its budgets. Only
+faults that could be shown with a failing case were kept. The findings DR-1
+to DR-9 come from that review. The corrected plan was then reviewed a second
+time in the same way, which gave the findings SR-1 to SR-6. The fixes are
+part of *Chagres-RAST design plan* and *Chagres-RAST interface*.
+
+Lane bench runs are named ``rast_lane_tb +test=NAME`` and top bench runs
+``rast_top_tb +test=NAME``. A run whose status is *planned* does not exist
+yet, and the name given is the one that it is to have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 28 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - ``COLUMNS`` = 4, 43 records a tile, each tile sent as a block. A lane
+       takes one record in 6 cycles and runs out of credits after 4, so the
+       shared stream stalls and the other five lanes wait about 240 cycles
+       (``tile_period_pct`` about 560). If all tiles of lane 0 are sent first,
+       its two buffers fill while the merge waits for lanes 1 to 5, and the
+       block hangs.
+     - high
+     - An input contract: tile columns in order on each stream, lanes
+       interleaved within a column, and an error for a record out of order.
+       The input FIFO depth of 8 is derived from the credit round trip. The
+       error rule was changed again by SR-1.
+     - top: ``workload`` (full rate, interleaved), ``whole_tiles`` (correct
+       pixels at a lower rate), ``column_skip`` (error, stall, recovery by
+       core reset).
+     - fixed, run planned
+   * - DR-2
+     - At 6 spans a trapezoid, six lanes need 6 x 43.7 = 262 records in 256
+       cycles, because end-of-tile records also take stream slots.
+       ``tile_period_pct`` is 102.3.
+     - medium
+     - Full rate is stated as 6(T + 1) <= 1,024 / ``COLUMNS``, which needs
+       at least 6.15 spans a trapezoid at ``COLUMNS`` = 4.
+     - top: ``workload`` is built to this condition and reports
+       ``tile_period_pct``.
+     - fixed, run planned
+   * - DR-3
+     - A drain that clears each word after reading it clears word 127 at
+       F + 512, on the same edge at which tile n + 2 reads that word. The
+       read returns stale coverage unless it is delayed by a cycle
+       (``tile_period_pct`` 100.2).
+     - medium
+     - One written flag per word and buffer. The first touch in a tile reads
+       as zero, the drain reads an unwritten word as zero, and no clearing
+       writes are made.
+     - lane: ``back_to_back`` (the worst case at full rate).
+     - fixed, run planned
+   * - DR-4
+     - All six pixel ports valid, ``pix3_ready`` low, the others high. Ports
+       0, 1, 2, 4 and 5 transfer word j, the merge does not pop, and they
+       transfer j again. Gating each valid with all six readies leaves
+       48.7 ps and withdraws a raised valid.
+     - high
+     - A two-entry output buffer per port, emptied by its own ready. The
+       merge fills all six when all have space, so the streams stay aligned
+       by word count.
+     - top: ``random_ready`` (independent random readies, each stream checked
+       word by word).
+     - fixed, run planned
+   * - DR-5
+     - A set that lands between the tile boundaries of lanes 2 and 3 renders
+       one column with two sets. A set written in several ring transfers can
+       cross half written. After a core reset alone, the core returns to
+       reset values while the ring keeps the programmed ones.
+     - high
+     - A commit copies the whole set, which crosses in one handshake. Sets
+       are tagged with a tile column and applied when the drain starts it. A
+       core reset requests a reload, and nothing is released before the set
+       arrives. The tag and reload rules were refined by SR-3 to SR-5.
+     - top: ``config_change`` (every column rendered with one set in all
+       lanes), ``core_reset`` (first tile after the reset uses the programmed
+       set).
+     - fixed, run planned
+   * - DR-6
+     - Gate-level runs start with memories at all ones, so the first
+       saturating add reads 0xFF and the first tile drains as full coverage.
+       A reset in mid-tile leaves partial coverage under the next tile.
+     - high
+     - The written flags of DR-3 are flops with a synchronous reset, so a
+       core reset empties every buffer in one cycle.
+     - lane: gate-level runs with memories at all ones, ``reset_mid_tile``.
+     - fixed, run planned
+   * - DR-7
+     - ``scan_en`` held at 1 in shift and 0 in func, so the enable tree is
+       never timed, the sign-off rule on inserted enables fails, and gated
+       registers look unclocked in shift and get no hold repair.
+     - medium
+     - ``func`` holds ``scan_en`` at 0, ``shift`` leaves it free against its
+       3 ns budget, and the lane views are written with ``scan_en`` free.
+     - sign-off timing in the shift mode at both levels, and the early
+       sign-off check in CI.
+     - fixed, run planned
+   * - DR-8
+     - Sign-off tests every copy of a hardened block, so lane gate-level and
+       power runs inside the top bench would simulate six lane netlists
+       (about 290,000 cells) against about 110,000 that fit the machine.
+     - high
+     - The lane has its own self-checking bench and workload, and the top
+       bench runs the lanes as RTL. A proposal to lock the lane at 73,000
+       cells was not taken. The limit stays at twice the estimate, and
+       ``COLUMNS`` is lowered if a lane exceeds the practical ceiling.
+     - sign-off of ``rast_lane`` with its own bench, whole.
+     - fixed, run planned
+   * - DR-9
+     - 12 mW of macros in a cluster of about 2,000 um2 and about 3.5 W/mm2
+       over the lane. Scaling 1.3% at 1.6 W/mm2 (16 um pads 50 um apart)
+       gives about 2.8% against a top share of 2.0%.
+     - medium
+     - The 3% is shared as 0.6% in the lane and 2.4% at the top, and the
+       bumps are 40 um apart on each rail. If the IR run on the first placed
+       lane fails, the macro pairs are moved apart and the far pair's read
+       data is registered once more.
+     - IR run on the first placed lane at 3 mW a macro, then sign-off IR at
+       both levels.
+     - fixed, run planned
+   * - SR-1
+     - Empty tiles, six end-of-tile records per column on each stream. Column
+       2 is sent from cycle 12 while every lane still needs about 256 cycles
+       to output column 0. The rule "more than one column ahead of the
+       slowest lane" raises the sticky error on this legal traffic and stops
+       the streams until a core reset. Low pixel readies do the same with
+       dense tiles. Read as dispatch progress, the rule gives no error, so the
+       RTL and the model could disagree.
+     - high
+     - An early record waits with ready low. The error is raised only for a
+       record that names lane 6 or 7 or breaks the column order of its own
+       stream, judged from the dispatched end-of-tile records.
+     - top: ``empty_tiles`` (full stream rate, pixel readies held low),
+       ``column_skip``.
+     - fixed, run planned
+   * - SR-2
+     - ``COLUMNS`` = 4. A 20-cycle output stall delays the drain of tile 0
+       from buffer A. Tile 2 starts to refill A while the drain is near word
+       118, and a second trapezoid on word 3 needs the accumulator to read it
+       while the previous span is written and the drain reads word 119.
+       That is three accesses on a two-port macro.
+     - high
+     - A buffer is refilled only after the drain's last read of it. The
+       drain starts on the edge after the last write and reads one word
+       every two cycles, which fits the 256-cycle period.
+     - lane: ``output_stall`` (short stalls with overlapping trapezoids).
+     - fixed, run planned
+   * - SR-3
+     - Lanes 0 to 2 are released into column 10 and the source pauses before
+       the end-of-tile records of lanes 3 to 5. Lanes 0 to 2 drain column 10
+       with the old set until the merge waits. A commit is tagged 10, the
+       first column not fully released. Lanes 3 to 5 switch at column 10,
+       lanes 0 to 2 have passed it, and the column gets two sets.
+     - high
+     - The tag is the first column of which no record has been dispatched
+       to any lane, and no record of that column is dispatched before the
+       set.
+     - top: ``commit_partial_column``.
+     - fixed, run planned
+   * - SR-4
+     - Set S is committed, a ring reset follows and the core keeps rendering
+       with S. A core reset alone then discards S and requests a reload.
+       Whether the node answers with reset values (silently wrong pixels) or
+       waits was not defined. The same question arises at power-up.
+     - high
+     - The committed set has a valid bit, cleared by a ring reset and set by
+       a commit. A reload waits until it is set.
+     - top: ``ring_then_core_reset``, ``traffic_before_commit``.
+     - fixed, run planned
+   * - SR-5
+     - Pixel outputs stalled while all lanes drain column 10 with set W.
+       Commit X is tagged 11, column 11 is dispatched, and commit Y is tagged
+       12. W, X and Y are all needed, the ring input has no ready, and a lane
+       with one waiting set loses X and renders column 11 with W.
+     - high
+     - A set goes to the lanes only when all have applied the previous one,
+       and it is tagged then. A newer commit replaces a set still waiting in
+       the top.
+     - top: ``commit_burst`` (commits while the outputs are stalled).
+     - fixed, run planned
+   * - SR-6
+     - Revision B at W = 468 um with identical rectangular lanes. A lane is
+       (0.58 x 468 - 56) / 2 = 107.7 um wide, the west lane ends at 120 um
+       and the next starts past the keep-out at about 196 um. The 76 um gap
+       runs through both rows against a channel limit of 12 um. Closing it
+       needs w >= 0.35W - 24, and the two east lanes need w <= 0.29W - 28,
+       which no positive W meets.
+     - high
+     - A notched lane outline. A cell-free corner of one south-row lane
+       holds the keep-out, the channels between lanes close to 12 um, the
+       other notches hold top logic, and W and H are derived again.
+     - ``scripts/floorplan_sizes.py`` and the floorplan check in CI
+       (channels, keep-out).
+     - fixed, run planned
+
+Status
+------
+
+Every finding above is fixed in the plan or the interface specification.
+SR-6 is fixed in the floorplan by the notched lane outline. No covering run
+has been made yet.
