@@ -1,0 +1,42 @@
+# Floorplan sizes
+
+# Written by scripts/floorplan_sizes.py --write. Change the script, then rerun it.
+
+# lane outline
+export RAST_LANE_HEIGHT = 115.56
+export RAST_LANE_WIDTH_A = 165.024
+export RAST_LANE_WIDTH_B = 152.928
+export RAST_NOTCH_WIDTH = 48.384
+export RAST_NOTCH_HEIGHT = 23.76
+
+# die
+export RAST_DIE_HEIGHT = 266.76
+export RAST_DIE_WIDTH_A = 537.408
+export RAST_DIE_WIDTH_B = 499.392
+
+# strips and channels
+export RAST_STRIP_SOUTH = 11.88
+export RAST_SPINE = 11.88
+export RAST_STRIP_NORTH = 11.88
+export RAST_STRIP_WEST_A = 9.504
+export RAST_CHANNEL_1_A = 9.504
+export RAST_CHANNEL_2_A = 11.664
+export RAST_STRIP_EAST_A = 11.664
+export RAST_STRIP_WEST_B = 10.8
+export RAST_CHANNEL_1_B = 10.8
+export RAST_CHANNEL_2_B = 9.504
+export RAST_STRIP_EAST_B = 9.504
+
+# lane origins
+export RAST_ROW_Y = 11.88 139.32
+export RAST_COLUMN_X_A = 9.504 184.032 360.72
+export RAST_COLUMN_X_B = 10.8 174.528 336.96
+
+# monitor keep-out
+export RAST_KEEPOUT = 188.082 0 218.082 30
+
+# targets held by the floorplan check
+export RAST_CHANNEL_MAX = 12
+export RAST_UTILIZATION_A = 60
+export RAST_UTILIZATION_B = 65
+export RAST_LANE_CELL_AREA = 10723.6

@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# Floorplan sizes
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+SIZES_FILE = REPO / "flow" / "floorplan_sizes.mk"
+
+# ASAP7 placement grid
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+# Lane origins, widths and channels snap to 8 sites in x, so that the lane's M3
+# and M5 pin tracks (0.036 and 0.048 um pitch) land on the top's tracks.
+X_GRID = 0.432
+Y_GRID = 4 * ROW_HEIGHT
+
+# tile buffer macro
+MACRO_COUNT = 4
+MACRO_WIDTH = 8.36
+MACRO_HEIGHT = 33.6
+
+# targets
+UTILIZATION = {"a": 0.60, "b": 0.65}
+CHANNEL_MAX = 12.0
+KEEPOUT_SIZE = 30.0
+KEEPOUT_FRACTION = 0.35
+REVISION_B_FRACTION = 0.93
+ASPECT = 2.0
+
+# notch and keep-out margin
+# The margin leaves room between the keep-out and the lane for the south strip's
+# wires, which pass the keep-out through the notch.
+NOTCH_NOMINAL = (48.0, 24.0)
+KEEPOUT_MARGIN = 4.0
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_near(value, grid):
+    return round(value / grid) * grid
+
+
+def grid_values(low, high, grid):
+    count = int(math.floor(high / grid + 1e-9))
+    return [index * grid for index in range(count + 1) if index * grid >= low - 1e-9]
+
+
+def lane_cell_area(args):
+    cells = args.lane_cell_area
+    if cells is None:
+        cells = args.lane_cells * args.cell_area
+    return cells, cells + MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
+
+
+def revision_a_channels(lane_width, channel_cap, notch_width):
+    """Widest equal west strip and first channel that keep the keep-out in the notch."""
+    for channel in reversed(grid_values(0.0, channel_cap, X_GRID)):
+        die_width = 3 * lane_width + 2 * channel + 2 * channel_cap
+        keepout_x = snap_near(KEEPOUT_FRACTION * die_width, SITE_WIDTH)
+        column_1 = 2 * channel + lane_width
+        west_margin = keepout_x - column_1
+        east_margin = column_1 + notch_width - keepout_x - KEEPOUT_SIZE
+        if west_margin >= KEEPOUT_MARGIN and east_margin >= KEEPOUT_MARGIN:
+            return {"west": channel, "vertical_1": channel,
+                    "vertical_2": channel_cap, "east": channel_cap}
+    return None
+
+
+def revision_b_channels(die_width, lane_width, keepout_x, channel_cap, notch_width):
+    """Channels of the narrower die whose smallest is widest, keep-out still in the notch."""
+    spare = die_width - 3 * lane_width
+    best = None
+    for west in grid_values(0.0, channel_cap, X_GRID):
+        column_1 = 2 * west + lane_width
+        west_margin = keepout_x - column_1
+        east_margin = column_1 + notch_width - keepout_x - KEEPOUT_SIZE
+        if west_margin < KEEPOUT_MARGIN or east_margin < KEEPOUT_MARGIN:
+            continue
+        for vertical_2 in grid_values(0.0, channel_cap, X_GRID):
+            east = spare - 2 * west - vertical_2
+            if east < 0 or east > CHANNEL_MAX:
+                continue
+            score = (min(west, vertical_2, east), -abs(east - vertical_2))
+            if best is None or score > best[0]:
+                best = (score, {"west": west, "vertical_1": west,
+                                "vertical_2": vertical_2, "east": east})
+    return None if best is None else best[1]
+
+
+def columns(channels, lane_width):
+    first = channels["west"]
+    second = first + lane_width + channels["vertical_1"]
+    third = second + lane_width + channels["vertical_2"]
+    return [first, second, third]
+
+
+def derive(args):
+    std_area, cell_area = lane_cell_area(args)
+    notch_width = snap_up(NOTCH_NOMINAL[0], X_GRID)
+    notch_height = snap_near(NOTCH_NOMINAL[1], Y_GRID)
+    notch_area = notch_width * notch_height
+    placeable = {rev: cell_area / UTILIZATION[rev] for rev in "ab"}
+
+    # vertical stack: strips and spine at their cap, notch top clear of the keep-out
+    strip_cap_y = snap_down(CHANNEL_MAX, Y_GRID)
+    channel_cap_x = snap_down(CHANNEL_MAX, X_GRID)
+    south = strip_cap_y
+    spine = strip_cap_y
+    north = strip_cap_y
+    if south + notch_height < KEEPOUT_SIZE + KEEPOUT_MARGIN:
+        sys.exit("notch too low for the keep-out: raise the notch or the south strip")
+
+    # lane height: the die closest to 2:1 that keeps the keep-out in the notch in A and B
+    candidates = []
+    for height in grid_values(60.0, 200.0, Y_GRID):
+        widths = {rev: snap_up((placeable[rev] + notch_area) / height, X_GRID) for rev in "ab"}
+        channels_a = revision_a_channels(widths["a"], channel_cap_x, notch_width)
+        if channels_a is None:
+            continue
+        die_height = south + 2 * height + spine + north
+        die_width_a = 3 * widths["a"] + sum(channels_a.values())
+        die_width_b = snap_down(REVISION_B_FRACTION * die_width_a, X_GRID)
+        keepout_x = snap_near(KEEPOUT_FRACTION * die_width_a, SITE_WIDTH)
+        channels_b = revision_b_channels(die_width_b, widths["b"], keepout_x,
+                                         channel_cap_x, notch_width)
+        if channels_b is None:
+            continue
+        aspect = die_width_a / die_height
+        candidates.append((abs(aspect - ASPECT), height, widths, channels_a, channels_b,
+                           die_height, die_width_a, die_width_b, keepout_x))
+    if not candidates:
+        sys.exit("no lane height satisfies the channel and keep-out limits")
+    _, height, widths, channels_a, channels_b, die_height, die_width_a, die_width_b, \
+        keepout_x = min(candidates, key=lambda candidate: candidate[0])
+
+    sizes = {
+        "std_area": std_area, "cell_area": cell_area, "placeable": placeable,
+        "notch_width": notch_width, "notch_height": notch_height,
+        "lane_height": height, "lane_width": widths,
+        "south": south, "spine": spine, "north": north,
+        "die_height": die_height, "die_width": {"a": die_width_a, "b": die_width_b},
+        "channels": {"a": channels_a, "b": channels_b},
+        "keepout": (keepout_x, 0.0, keepout_x + KEEPOUT_SIZE, KEEPOUT_SIZE),
+        "rows": (south, south + height + spine),
+    }
+    sizes["columns"] = {rev: columns(sizes["channels"][rev], widths[rev]) for rev in "ab"}
+    return sizes
+
+
+def report(sizes, args):
+    out = []
+    line = out.append
+    std = sizes["std_area"]
+    macros = MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
+    notch_area = sizes["notch_width"] * sizes["notch_height"]
+    height = sizes["lane_height"]
+
+    line("Lane cell area")
+    if args.lane_cell_area is None:
+        line(f"  standard cells   {args.lane_cells:,} x {args.cell_area:.3f} um2 = {std:,.1f} um2")
+    else:
+        line(f"  standard cells   {std:,.1f} um2 (from synthesis)")
+    line(f"  tile buffers     {MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
+    line(f"  L                {sizes['cell_area']:,.1f} um2")
+    line("")
+
+    line("Lane outline (same height in A and B, notch in the south-west corner)")
+    line(f"  notch            {sizes['notch_width']:.3f} x {sizes['notch_height']:.3f} um"
+         f" = {notch_area:,.1f} um2")
+    for rev in "ab":
+        util = UTILIZATION[rev]
+        width = sizes["lane_width"][rev]
+        area = width * height - notch_area
+        line(f"  revision {rev.upper()}       L / {util:.2f} = {sizes['placeable'][rev]:,.1f} um2 placeable,"
+             f" + notch = {sizes['placeable'][rev] + notch_area:,.1f} um2")
+        line(f"                   width = {sizes['placeable'][rev] + notch_area:,.1f} / {height:.2f}"
+             f" -> {width:.3f} um (grid {X_GRID}), utilization {100 * sizes['cell_area'] / area:.2f}%")
+    line(f"  height           {height:.2f} um, chosen on the {Y_GRID:.2f} um grid for a die"
+         f" closest to {ASPECT:.0f}:1")
+    placeable_ratio = ((sizes["lane_width"]["a"] * height - notch_area)
+                       / (sizes["lane_width"]["b"] * height - notch_area))
+    line(f"  area A / B       {placeable_ratio:.4f} (target 65/60 = {65 / 60:.4f})")
+    line("")
+
+    line("Die height")
+    line(f"  south strip + 2 x lane + spine + north strip = {sizes['south']:.2f} + 2 x {height:.2f}"
+         f" + {sizes['spine']:.2f} + {sizes['north']:.2f} = {sizes['die_height']:.2f} um")
+    line("")
+
+    line("Die width and channels (west strip, channel 1, channel 2, east strip)")
+    for rev in "ab":
+        ch = sizes["channels"][rev]
+        width = sizes["lane_width"][rev]
+        die = sizes["die_width"][rev]
+        line(f"  revision {rev.upper()}       {ch['west']:.3f} + {width:.3f} + {ch['vertical_1']:.3f}"
+             f" + {width:.3f} + {ch['vertical_2']:.3f} + {width:.3f} + {ch['east']:.3f} = {die:.3f} um")
+    ratio_b = sizes["die_width"]["b"] / sizes["die_width"]["a"]
+    line(f"  B / A            {sizes['die_width']['b']:.3f} / {sizes['die_width']['a']:.3f}"
+         f" = {100 * ratio_b:.2f}% (at most {100 * REVISION_B_FRACTION:.0f}%, snapped down)")
+    line(f"  aspect A         {sizes['die_width']['a']:.3f} / {sizes['die_height']:.2f}"
+         f" = {sizes['die_width']['a'] / sizes['die_height']:.3f}")
+    line("")
+
+    keepout = sizes["keepout"]
+    line("Keep-out and notch of the south lane in column 1")
+    line(f"  keep-out         x = {KEEPOUT_FRACTION:.2f} x {sizes['die_width']['a']:.3f}"
+         f" = {keepout[0]:.3f} to {keepout[2]:.3f} um, y = 0 to {keepout[3]:.1f} um")
+    notch_top = sizes["south"] + sizes["notch_height"]
+    for rev in "ab":
+        column_1 = sizes["columns"][rev][1]
+        notch_east = column_1 + sizes["notch_width"]
+        line(f"  revision {rev.upper()}       notch x = {column_1:.3f} to {notch_east:.3f},"
+             f" y = {sizes['south']:.2f} to {notch_top:.2f};"
+             f" margins west {keepout[0] - column_1:.3f}, east {notch_east - keepout[2]:.3f},"
+             f" north {notch_top - keepout[3]:.2f} um")
+    line("")
+
+    line("Lane origins (south row R0, north row MX)")
+    for rev in "ab":
+        xs = ", ".join(f"{x:.3f}" for x in sizes["columns"][rev])
+        line(f"  revision {rev.upper()}       x = {xs}; y = {sizes['rows'][0]:.2f}, {sizes['rows'][1]:.2f}")
+    return "\n".join(out)
+
+
+def write_sizes(sizes, path):
+    def number(value):
+        return f"{value:.3f}".rstrip("0").rstrip(".")
+
+    lines = [
+        "# Floorplan sizes",
+        "",
+        "# Written by scripts/floorplan_sizes.py --write. Change the script, then rerun it.",
+        "",
+        "# lane outline",
+        f"export RAST_LANE_HEIGHT = {number(sizes['lane_height'])}",
+        f"export RAST_LANE_WIDTH_A = {number(sizes['lane_width']['a'])}",
+        f"export RAST_LANE_WIDTH_B = {number(sizes['lane_width']['b'])}",
+        f"export RAST_NOTCH_WIDTH = {number(sizes['notch_width'])}",
+        f"export RAST_NOTCH_HEIGHT = {number(sizes['notch_height'])}",
+        "",
+        "# die",
+        f"export RAST_DIE_HEIGHT = {number(sizes['die_height'])}",
+        f"export RAST_DIE_WIDTH_A = {number(sizes['die_width']['a'])}",
+        f"export RAST_DIE_WIDTH_B = {number(sizes['die_width']['b'])}",
+        "",
+        "# strips and channels",
+        f"export RAST_STRIP_SOUTH = {number(sizes['south'])}",
+        f"export RAST_SPINE = {number(sizes['spine'])}",
+        f"export RAST_STRIP_NORTH = {number(sizes['north'])}",
+    ]
+    for rev in "ab":
+        ch = sizes["channels"][rev]
+        suffix = rev.upper()
+        lines += [
+            f"export RAST_STRIP_WEST_{suffix} = {number(ch['west'])}",
+            f"export RAST_CHANNEL_1_{suffix} = {number(ch['vertical_1'])}",
+            f"export RAST_CHANNEL_2_{suffix} = {number(ch['vertical_2'])}",
+            f"export RAST_STRIP_EAST_{suffix} = {number(ch['east'])}",
+        ]
+    lines += [
+        "",
+        "# lane origins",
+        f"export RAST_ROW_Y = {' '.join(number(y) for y in sizes['rows'])}",
+        f"export RAST_COLUMN_X_A = {' '.join(number(x) for x in sizes['columns']['a'])}",
+        f"export RAST_COLUMN_X_B = {' '.join(number(x) for x in sizes['columns']['b'])}",
+        "",
+        "# monitor keep-out",
+        f"export RAST_KEEPOUT = {' '.join(number(v) for v in sizes['keepout'])}",
+        "",
+        "# targets held by the floorplan check",
+        f"export RAST_CHANNEL_MAX = {number(CHANNEL_MAX)}",
+        f"export RAST_UTILIZATION_A = {number(100 * UTILIZATION['a'])}",
+        f"export RAST_UTILIZATION_B = {number(100 * UTILIZATION['b'])}",
+        f"export RAST_LANE_CELL_AREA = {sizes['cell_area']:.1f}",
+        "",
+    ]
+    path.write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive the floorplan sizes of both revisions.")
+    parser.add_argument("--lane-cells", type=int, default=48000,
+                        help="standard cells in one lane (estimate until synthesis)")
+    parser.add_argument("--cell-area", type=float, default=0.2,
+                        help="mean standard cell area in um2")
+    parser.add_argument("--lane-cell-area", type=float,
+                        help="standard cell area of one lane in um2, from synthesis")
+    parser.add_argument("--write", action="store_true",
+                        help=f"write {SIZES_FILE.relative_to(REPO)}")
+    args = parser.parse_args()
+
+    sizes = derive(args)
+    print(report(sizes, args))
+    if args.write:
+        write_sizes(sizes, SIZES_FILE)
+        print(f"\nwrote {SIZES_FILE.relative_to(REPO)}")
+
+
+if __name__ == "__main__":
+    main()
