@@ -1,0 +1,128 @@
+// Tile drain
+
+module rast_drain #(
+  parameter int COLUMNS = 4,
+  parameter int FIFO_DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 draining,
+  input  logic                 drain_buf,
+  output logic                 drain_done,
+  output logic [1:0]           drain_owner,
+  output logic [1:0]           drain_read,
+  output logic [6:0]           drain_address,
+  input  logic                 shf_written,
+  input  logic                 abs_written,
+  input  logic [1:0][63:0]     shf_read_data,
+  input  logic [1:0][63:0]     abs_read_data,
+  input  logic                 out_pop,
+  output logic                 group_valid,
+  output logic                 group_first,
+  output logic [2:0]           group_size,
+  output logic [COLUMNS*8-1:0] group_shf,
+  output logic [COLUMNS*8-1:0] group_abs
+);
+
+  localparam int GROUPS = (8 + COLUMNS - 1) / COLUMNS;
+  localparam int LAST_SIZE = 8 - (GROUPS - 1) * COLUMNS;
+  localparam int PADDED = GROUPS * COLUMNS * 8;
+
+  logic [6:0]        address;
+  logic [1:0]        spacing;
+  logic [3:0]        reserved;
+  logic              issue;
+  logic              read_valid;
+  logic              read_first;
+  logic [1:0]        shf_select;
+  logic [1:0]        abs_select;
+  logic              word_active;
+  logic              word_first;
+  logic [1:0]        group;
+  logic [63:0]       shf_word;
+  logic [63:0]       abs_word;
+  logic [PADDED-1:0] shf_padded;
+  logic [PADDED-1:0] abs_padded;
+
+  // Reserve both output words of a read before issuing it, so no word ever waits in the pipe.
+  assign issue = draining && spacing == 2'd0 && reserved <= 4'(FIFO_DEPTH - 2);
+  assign drain_done = issue && address == 7'd127;
+  assign drain_address = address;
+
+  // drive the read ports
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain_owner[b] = draining && drain_buf == 1'(b);
+      drain_read[b] = issue && drain_buf == 1'(b);
+    end
+  end
+
+  // pace the reads
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      address <= '0;
+      spacing <= '0;
+      reserved <= '0;
+    end else begin
+      if (issue) begin
+        address <= address + 7'd1;
+        spacing <= 2'(GROUPS - 1);
+      end else if (spacing != 2'd0) begin
+        spacing <= spacing - 2'd1;
+      end
+      reserved <= reserved + (issue ? 4'd2 : 4'd0) - (out_pop ? 4'd1 : 4'd0);
+    end
+  end
+
+  // register the read stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      shf_select <= '0;
+      abs_select <= '0;
+    end else begin
+      read_valid <= issue;
+      for (int b = 0; b < 2; b++) begin
+        shf_select[b] <= issue && drain_buf == 1'(b) && shf_written;
+        abs_select[b] <= issue && drain_buf == 1'(b) && abs_written;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_first <= address == 7'd0;
+  end
+
+  // capture the words, zero where unwritten
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      shf_word <= ({64{shf_select[0]}} & shf_read_data[0]) | ({64{shf_select[1]}} & shf_read_data[1]);
+      abs_word <= ({64{abs_select[0]}} & abs_read_data[0]) | ({64{abs_select[1]}} & abs_read_data[1]);
+      word_first <= read_first;
+    end
+  end
+
+  // step through the groups of a word
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_active <= 1'b0;
+      group <= '0;
+    end else if (read_valid) begin
+      word_active <= 1'b1;
+      group <= '0;
+    end else begin
+      word_active <= word_active && group != 2'(GROUPS - 1);
+      group <= group + 2'd1;
+    end
+  end
+
+  // select the group
+  assign shf_padded = PADDED'(shf_word);
+  assign abs_padded = PADDED'(abs_word);
+  assign group_valid = word_active;
+  assign group_first = word_first && group == 2'd0;
+  assign group_size = group == 2'(GROUPS - 1) ? 3'(LAST_SIZE) : 3'(COLUMNS);
+  assign group_shf = shf_padded[group*COLUMNS*8 +: COLUMNS*8];
+  assign group_abs = abs_padded[group*COLUMNS*8 +: COLUMNS*8];
+
+endmodule

@@ -1,0 +1,89 @@
+// Tile buffer control
+
+module rast_tile_ctrl (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        shf_tile_end,
+  input  logic        shf_tile_end_buf,
+  input  logic [15:0] shf_tile_end_column,
+  input  logic        abs_tile_end,
+  input  logic        abs_tile_end_buf,
+  input  logic [15:0] abs_tile_end_column,
+  input  logic        drain_done,
+  output logic        draining,
+  output logic        drain_buf,
+  output logic [15:0] drain_column,
+  output logic [1:0]  written_clear,
+  output logic [1:0]  buf_free
+);
+
+  logic [1:0]       shf_closed;
+  logic [1:0]       abs_closed;
+  logic [1:0][15:0] closed_column;
+  logic             next_buf;
+  logic             start;
+
+  // pick the next buffer to drain
+  assign next_buf = drain_done ? !drain_buf : drain_buf;
+
+  // The closed flags lag tile_end by a cycle and the first read follows start by another, so a tile's last write lands before its first read.
+  assign start = (!draining || drain_done) && shf_closed[next_buf] && abs_closed[next_buf];
+
+  // track closed tiles
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      shf_closed <= '0;
+      abs_closed <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (start && next_buf == 1'(b)) begin
+          shf_closed[b] <= 1'b0;
+          abs_closed[b] <= 1'b0;
+        end else begin
+          if (shf_tile_end && shf_tile_end_buf == 1'(b)) begin
+            shf_closed[b] <= 1'b1;
+          end
+          if (abs_tile_end && abs_tile_end_buf == 1'(b)) begin
+            abs_closed[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // keep the column of each closed tile
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (shf_tile_end && shf_tile_end_buf == 1'(b)) begin
+        closed_column[b] <= shf_tile_end_column;
+      end else if (abs_tile_end && abs_tile_end_buf == 1'(b)) begin
+        closed_column[b] <= abs_tile_end_column;
+      end
+    end
+  end
+
+  // sequence the drains
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      draining <= 1'b0;
+      drain_buf <= 1'b0;
+      buf_free <= '0;
+    end else begin
+      draining <= start || (draining && !drain_done);
+      drain_buf <= next_buf;
+      buf_free[0] <= drain_done && !drain_buf;
+      buf_free[1] <= drain_done && drain_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      drain_column <= closed_column[next_buf];
+    end
+  end
+
+  // clear the flags with the last read
+  assign written_clear[0] = drain_done && !drain_buf;
+  assign written_clear[1] = drain_done && drain_buf;
+
+endmodule
