@@ -6,11 +6,9 @@ module rast_blend #(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  group_valid,
-  input  logic                  group_first,
   input  logic [2:0]            group_size,
   input  logic [COLUMNS*8-1:0]  group_shf,
   input  logic [COLUMNS*8-1:0]  group_abs,
-  output logic                  tile_start,
   input  logic signed [16:0]    shf_re_weight,
   input  logic signed [16:0]    abs_re_weight,
   input  logic signed [16:0]    shf_im_weight,
@@ -24,67 +22,76 @@ module rast_blend #(
   localparam logic signed [27:0] RE_BIAS = 28'sd4194432;
   localparam logic signed [27:0] IM_BIAS = 28'sd128;
 
-  logic                            scale_valid;
-  logic [2:0]                      scale_size;
-  logic [COLUMNS-1:0][8:0]         shf_scaled;
-  logic [COLUMNS-1:0][8:0]         abs_scaled;
-  logic                            sum_valid;
-  logic [2:0]                      sum_size;
-  logic [COLUMNS-1:0][27:0]        re_sum;
-  logic [COLUMNS-1:0][27:0]        im_sum;
-  logic [COLUMNS-1:0][19:0]        re_shifted;
-  logic [COLUMNS-1:0][19:0]        im_shifted;
-
-  // Switch the transmission set as the first group of a tile enters, so the set changes between two tiles.
-  assign tile_start = group_valid && group_first;
+  logic [COLUMNS-1:0][4:0]  shf_low_digit;
+  logic [COLUMNS-1:0][3:0]  shf_high_digit;
+  logic [COLUMNS-1:0][4:0]  abs_low_digit;
+  logic [COLUMNS-1:0][3:0]  abs_high_digit;
+  logic                     part_valid;
+  logic [2:0]               part_size;
+  logic [COLUMNS-1:0][20:0] shf_re_low;
+  logic [COLUMNS-1:0][20:0] shf_re_high;
+  logic [COLUMNS-1:0][20:0] abs_re_low;
+  logic [COLUMNS-1:0][20:0] abs_re_high;
+  logic [COLUMNS-1:0][20:0] shf_im_low;
+  logic [COLUMNS-1:0][20:0] shf_im_high;
+  logic [COLUMNS-1:0][20:0] abs_im_low;
+  logic [COLUMNS-1:0][20:0] abs_im_high;
+  logic [COLUMNS-1:0][27:0] re_sum;
+  logic [COLUMNS-1:0][27:0] im_sum;
 
   // track valid groups
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      scale_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      part_valid <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
-      scale_valid <= group_valid;
-      sum_valid <= scale_valid;
-      pixel_valid <= sum_valid;
+      part_valid <= group_valid;
+      pixel_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scale_size <= group_size;
-    sum_size <= scale_size;
-    pixel_size <= sum_size;
+    part_size <= group_size;
+    pixel_size <= part_size;
   end
 
-  // scale coverage so that 255 is full
-  always_ff @(posedge clk) begin
+  // Split the scaled coverage C + (C >> 7) into 16 * C[7:4] + (C[3:0] + C[7]), so each product is half as deep.
+  always_comb begin
     for (int j = 0; j < COLUMNS; j++) begin
-      shf_scaled[j] <= {1'b0, group_shf[8*j +: 8]} + 9'(group_shf[8*j + 7]);
-      abs_scaled[j] <= {1'b0, group_abs[8*j +: 8]} + 9'(group_abs[8*j + 7]);
+      shf_low_digit[j] = 5'(group_shf[8*j +: 4]) + 5'(group_shf[8*j + 7]);
+      shf_high_digit[j] = group_shf[8*j + 4 +: 4];
+      abs_low_digit[j] = 5'(group_abs[8*j +: 4]) + 5'(group_abs[8*j + 7]);
+      abs_high_digit[j] = group_abs[8*j + 4 +: 4];
     end
   end
 
   // weigh both layers
   always_ff @(posedge clk) begin
     for (int j = 0; j < COLUMNS; j++) begin
-      re_sum[j] <= $signed({1'b0, shf_scaled[j]}) * shf_re_weight + $signed({1'b0, abs_scaled[j]}) * abs_re_weight + RE_BIAS;
-      im_sum[j] <= $signed({1'b0, shf_scaled[j]}) * shf_im_weight + $signed({1'b0, abs_scaled[j]}) * abs_im_weight + IM_BIAS;
+      shf_re_low[j] <= $signed({1'b0, shf_low_digit[j]}) * shf_re_weight;
+      shf_re_high[j] <= $signed({1'b0, shf_high_digit[j]}) * shf_re_weight;
+      abs_re_low[j] <= $signed({1'b0, abs_low_digit[j]}) * abs_re_weight;
+      abs_re_high[j] <= $signed({1'b0, abs_high_digit[j]}) * abs_re_weight;
+      shf_im_low[j] <= $signed({1'b0, shf_low_digit[j]}) * shf_im_weight;
+      shf_im_high[j] <= $signed({1'b0, shf_high_digit[j]}) * shf_im_weight;
+      abs_im_low[j] <= $signed({1'b0, abs_low_digit[j]}) * abs_im_weight;
+      abs_im_high[j] <= $signed({1'b0, abs_high_digit[j]}) * abs_im_weight;
+    end
+  end
+
+  // add the parts
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      re_sum[j] <= ($signed(shf_re_high[j]) <<< 4) + $signed(shf_re_low[j]) + ($signed(abs_re_high[j]) <<< 4) + $signed(abs_re_low[j]) + RE_BIAS;
+      im_sum[j] <= ($signed(shf_im_high[j]) <<< 4) + $signed(shf_im_low[j]) + ($signed(abs_im_high[j]) <<< 4) + $signed(abs_im_low[j]) + IM_BIAS;
     end
   end
 
   // round and saturate
   always_comb begin
     for (int j = 0; j < COLUMNS; j++) begin
-      re_shifted[j] = re_sum[j][27:8];
-      im_shifted[j] = im_sum[j][27:8];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      pixel_data[32*j +: 16] <= saturate(re_shifted[j]);
-      pixel_data[32*j + 16 +: 16] <= saturate(im_shifted[j]);
+      pixel_data[32*j +: 16] = saturate(re_sum[j][27:8]);
+      pixel_data[32*j + 16 +: 16] = saturate(im_sum[j][27:8]);
     end
   end
 

@@ -17,8 +17,8 @@ module rast_drain #(
   input  logic [1:0][63:0]     shf_read_data,
   input  logic [1:0][63:0]     abs_read_data,
   input  logic                 out_pop,
+  output logic                 tile_start,
   output logic                 group_valid,
-  output logic                 group_first,
   output logic [2:0]           group_size,
   output logic [COLUMNS*8-1:0] group_shf,
   output logic [COLUMNS*8-1:0] group_abs
@@ -26,7 +26,6 @@ module rast_drain #(
 
   localparam int GROUPS = (8 + COLUMNS - 1) / COLUMNS;
   localparam int LAST_SIZE = 8 - (GROUPS - 1) * COLUMNS;
-  localparam int PADDED = GROUPS * COLUMNS * 8;
 
   logic [6:0]        address;
   logic [1:0]        spacing;
@@ -37,12 +36,9 @@ module rast_drain #(
   logic [1:0]        shf_select;
   logic [1:0]        abs_select;
   logic              word_active;
-  logic              word_first;
   logic [1:0]        group;
   logic [63:0]       shf_word;
   logic [63:0]       abs_word;
-  logic [PADDED-1:0] shf_padded;
-  logic [PADDED-1:0] abs_padded;
 
   // Reserve both output words of a read before issuing it, so no word ever waits in the pipe.
   assign issue = draining && spacing == 2'd0 && reserved <= 4'(FIFO_DEPTH - 2);
@@ -98,7 +94,6 @@ module rast_drain #(
     if (read_valid) begin
       shf_word <= ({64{shf_select[0]}} & shf_read_data[0]) | ({64{shf_select[1]}} & shf_read_data[1]);
       abs_word <= ({64{abs_select[0]}} & abs_read_data[0]) | ({64{abs_select[1]}} & abs_read_data[1]);
-      word_first <= read_first;
     end
   end
 
@@ -116,13 +111,24 @@ module rast_drain #(
     end
   end
 
+  // Switch the transmission set as the first word of a tile is captured, so the set changes between two tiles.
+  assign tile_start = read_valid && read_first;
+
   // select the group
-  assign shf_padded = PADDED'(shf_word);
-  assign abs_padded = PADDED'(abs_word);
   assign group_valid = word_active;
-  assign group_first = word_first && group == 2'd0;
   assign group_size = group == 2'(GROUPS - 1) ? 3'(LAST_SIZE) : 3'(COLUMNS);
-  assign group_shf = shf_padded[group*COLUMNS*8 +: COLUMNS*8];
-  assign group_abs = abs_padded[group*COLUMNS*8 +: COLUMNS*8];
+
+  always_comb begin
+    group_shf = '0;
+    group_abs = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int j = 0; j < COLUMNS; j++) begin
+        if (group == 2'(g) && g * COLUMNS + j < 8) begin
+          group_shf[8*j +: 8] = shf_word[8*(g*COLUMNS + j) +: 8];
+          group_abs[8*j +: 8] = abs_word[8*(g*COLUMNS + j) +: 8];
+        end
+      end
+    end
+  end
 
 endmodule

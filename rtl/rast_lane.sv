@@ -69,7 +69,6 @@ module rast_lane
   logic [6:0]              drain_address;
   logic [1:0]              written_clear;
   logic                    group_valid;
-  logic                    group_first;
   logic [2:0]              group_size;
   logic [COLUMNS*8-1:0]    group_shf;
   logic [COLUMNS*8-1:0]    group_abs;
@@ -267,8 +266,8 @@ module rast_lane
     .shf_read_data (shf_read_data),
     .abs_read_data (abs_read_data),
     .out_pop       (out_pop),
+    .tile_start    (tile_start),
     .group_valid   (group_valid),
-    .group_first   (group_first),
     .group_size    (group_size),
     .group_shf     (group_shf),
     .group_abs     (group_abs)
@@ -297,11 +296,9 @@ module rast_lane
     .clk           (clk),
     .reset_n       (reset_n),
     .group_valid   (group_valid),
-    .group_first   (group_first),
     .group_size    (group_size),
     .group_shf     (group_shf),
     .group_abs     (group_abs),
-    .tile_start    (tile_start),
     .shf_re_weight (shf_re_weight),
     .abs_re_weight (abs_re_weight),
     .shf_im_weight (shf_im_weight),

@@ -18,6 +18,7 @@ module rast_out_fifo #(
   localparam int COUNT_W = $clog2(STORE + 1);
 
   logic [STORE-1:0][127:0] store;
+  logic [127:0]            store_head;
   logic [POINTER_W-1:0]    read_pointer;
   logic [POINTER_W-1:0]    write_pointer;
   logic [COUNT_W-1:0]      store_count;
@@ -44,9 +45,18 @@ module rast_out_fifo #(
     end
   end
 
+  always_comb begin
+    store_head = '0;
+    for (int k = 0; k < STORE; k++) begin
+      if (read_pointer == POINTER_W'(k)) begin
+        store_head = store[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take_store) begin
-      pix_data <= store[read_pointer];
+      pix_data <= store_head;
     end else if (take_write) begin
       pix_data <= write_data;
     end
