@@ -8,9 +8,10 @@ to DR-9 come from that review. The corrected plan was then reviewed a second
 time in the same way, which gave the findings SR-1 to SR-6. The fixes are
 part of *Chagres-RAST design plan* and *Chagres-RAST interface*.
 
-Lane bench runs are named ``rast_lane_tb +test=NAME`` and top bench runs
-``rast_top_tb +test=NAME``. A run whose status is *planned* does not exist
-yet, and the name given is the one that it is to have.
+A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
+run that is *written* exists in its bench, and its result is kept with the
+runs, not here. A *planned* run does not exist yet, and the name given is the
+one that it is to have.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +35,10 @@ yet, and the name given is the one that it is to have.
        interleaved within a column, and an error for a record out of order.
        The input FIFO depth of 8 is derived from the credit round trip. The
        error rule was changed again by SR-1.
-     - top: ``workload`` (full rate, interleaved), ``whole_tiles`` (correct
-       pixels at a lower rate), ``column_skip`` (error, stall, recovery by
-       core reset).
-     - fixed, run planned
+     - top ``workload`` (full rate, interleaved), ``tile_order`` (whole
+       tiles, correct pixels at a lower rate), ``order_error`` (error,
+       stall, recovery by core reset)
+     - fixed, runs written
    * - DR-2
      - At 6 spans a trapezoid, six lanes need 6 x 43.7 = 262 records in 256
        cycles, because end-of-tile records also take stream slots.
@@ -45,9 +46,9 @@ yet, and the name given is the one that it is to have.
      - medium
      - Full rate is stated as 6(T + 1) <= 1,024 / ``COLUMNS``, which needs
        at least 6.15 spans a trapezoid at ``COLUMNS`` = 4.
-     - top: ``workload`` is built to this condition and reports
-       ``tile_period_pct``.
-     - fixed, run planned
+     - top ``workload``, built to this condition, reports
+       ``tile_period_pct``
+     - fixed, run written
    * - DR-3
      - A drain that clears each word after reading it clears word 127 at
        F + 512, on the same edge at which tile n + 2 reads that word. The
@@ -57,8 +58,8 @@ yet, and the name given is the one that it is to have.
      - One written flag per word and buffer. The first touch in a tile reads
        as zero, the drain reads an unwritten word as zero, and no clearing
        writes are made.
-     - lane: ``back_to_back`` (the worst case at full rate).
-     - fixed, run planned
+     - lane ``refill`` (the worst case at full rate), top ``workload``
+     - fixed, lane run planned
    * - DR-4
      - All six pixel ports valid, ``pix3_ready`` low, the others high. Ports
        0, 1, 2, 4 and 5 transfer word j, the merge does not pop, and they
@@ -68,9 +69,9 @@ yet, and the name given is the one that it is to have.
      - A two-entry output buffer per port, emptied by its own ready. The
        merge fills all six when all have space, so the streams stay aligned
        by word count.
-     - top: ``random_ready`` (independent random readies, each stream checked
-       word by word).
-     - fixed, run planned
+     - top ``random_ready`` (independent random readies, each stream
+       checked word by word)
+     - fixed, run written
    * - DR-5
      - A set that lands between the tile boundaries of lanes 2 and 3 renders
        one column with two sets. A set written in several ring transfers can
@@ -81,10 +82,9 @@ yet, and the name given is the one that it is to have.
        are tagged with a tile column and applied when the drain starts it. A
        core reset requests a reload, and nothing is released before the set
        arrives. The tag and reload rules were refined by SR-3 to SR-5.
-     - top: ``config_change`` (every column rendered with one set in all
-       lanes), ``core_reset`` (first tile after the reset uses the programmed
-       set).
-     - fixed, run planned
+     - top ``config_change`` (every column rendered with one set in all
+       lanes), ``core_reset`` (the set survives a core reset alone)
+     - fixed, runs written
    * - DR-6
      - Gate-level runs start with memories at all ones, so the first
        saturating add reads 0xFF and the first tile drains as full coverage.
@@ -92,8 +92,9 @@ yet, and the name given is the one that it is to have.
      - high
      - The written flags of DR-3 are flops with a synchronous reset, so a
        core reset empties every buffer in one cycle.
-     - lane: gate-level runs with memories at all ones, ``reset_mid_tile``.
-     - fixed, run planned
+     - lane ``reset_tile`` and the gate-level runs, which start from an
+       unknown memory state; top ``core_reset`` (reset in mid-column)
+     - fixed, lane run planned
    * - DR-7
      - ``scan_en`` held at 1 in shift and 0 in func, so the enable tree is
        never timed, the sign-off rule on inserted enables fails, and gated
@@ -102,7 +103,7 @@ yet, and the name given is the one that it is to have.
      - ``func`` holds ``scan_en`` at 0, ``shift`` leaves it free against its
        3 ns budget, and the lane views are written with ``scan_en`` free.
      - sign-off timing in the shift mode at both levels, and the early
-       sign-off check in CI.
+       sign-off check in CI
      - fixed, run planned
    * - DR-8
      - Sign-off tests every copy of a hardened block, so lane gate-level and
@@ -113,7 +114,8 @@ yet, and the name given is the one that it is to have.
        bench runs the lanes as RTL. A proposal to lock the lane at 73,000
        cells was not taken. The limit stays at twice the estimate, and
        ``COLUMNS`` is lowered if a lane exceeds the practical ceiling.
-     - sign-off of ``rast_lane`` with its own bench, whole.
+     - sign-off of ``rast_lane`` with its own bench, whole, and lane
+       ``workload``
      - fixed, run planned
    * - DR-9
      - 12 mW of macros in a cluster of about 2,000 um2 and about 3.5 W/mm2
@@ -125,7 +127,7 @@ yet, and the name given is the one that it is to have.
        lane fails, the macro pairs are moved apart and the far pair's read
        data is registered once more.
      - IR run on the first placed lane at 3 mW a macro, then sign-off IR at
-       both levels.
+       both levels
      - fixed, run planned
    * - SR-1
      - Empty tiles, six end-of-tile records per column on each stream. Column
@@ -139,9 +141,9 @@ yet, and the name given is the one that it is to have.
      - An early record waits with ready low. The error is raised only for a
        record that names lane 6 or 7 or breaks the column order of its own
        stream, judged from the dispatched end-of-tile records.
-     - top: ``empty_tiles`` (full stream rate, pixel readies held low),
-       ``column_skip``.
-     - fixed, run planned
+     - top ``empty_stall`` (12 empty columns, one stream far ahead, pixel
+       readies low, no error), ``order_error``
+     - fixed, runs written
    * - SR-2
      - ``COLUMNS`` = 4. A 20-cycle output stall delays the drain of tile 0
        from buffer A. Tile 2 starts to refill A while the drain is near word
@@ -152,8 +154,9 @@ yet, and the name given is the one that it is to have.
      - A buffer is refilled only after the drain's last read of it. The
        drain starts on the edge after the last write and reads one word
        every two cycles, which fits the 256-cycle period.
-     - lane: ``output_stall`` (short stalls with overlapping trapezoids).
-     - fixed, run planned
+     - lane ``bypass`` (long output stalls, words touched repeatedly), lane
+       ``refill``; top ``random_ready``
+     - fixed, lane runs planned
    * - SR-3
      - Lanes 0 to 2 are released into column 10 and the source pauses before
        the end-of-tile records of lanes 3 to 5. Lanes 0 to 2 drain column 10
@@ -164,8 +167,8 @@ yet, and the name given is the one that it is to have.
      - The tag is the first column of which no record has been dispatched
        to any lane, and no record of that column is dispatched before the
        set.
-     - top: ``commit_partial_column``.
-     - fixed, run planned
+     - top ``config_change`` (commit while column 9 is partly dispatched)
+     - fixed, run written
    * - SR-4
      - Set S is committed, a ring reset follows and the core keeps rendering
        with S. A core reset alone then discards S and requests a reload.
@@ -174,8 +177,9 @@ yet, and the name given is the one that it is to have.
      - high
      - The committed set has a valid bit, cleared by a ring reset and set by
        a commit. A reload waits until it is set.
-     - top: ``ring_then_core_reset``, ``traffic_before_commit``.
-     - fixed, run planned
+     - top ``ring_reset`` (ring reset in mid-traffic, then a core reset
+       alone waits for a commit)
+     - fixed, run written
    * - SR-5
      - Pixel outputs stalled while all lanes drain column 10 with set W.
        Commit X is tagged 11, column 11 is dispatched, and commit Y is tagged
@@ -185,8 +189,9 @@ yet, and the name given is the one that it is to have.
      - A set goes to the lanes only when all have applied the previous one,
        and it is tagged then. A newer commit replaces a set still waiting in
        the top.
-     - top: ``commit_burst`` (commits while the outputs are stalled).
-     - fixed, run planned
+     - top ``commit_stall`` (two commits with both buffers full and the
+       outputs stalled)
+     - fixed, run written
    * - SR-6
      - Revision B at W = 468 um with identical rectangular lanes. A lane is
        (0.58 x 468 - 56) / 2 = 107.7 um wide, the west lane ends at 120 um
@@ -198,13 +203,14 @@ yet, and the name given is the one that it is to have.
      - A notched lane outline. A cell-free corner of one south-row lane
        holds the keep-out, the channels between lanes close to 12 um, the
        other notches hold top logic, and W and H are derived again.
-     - ``scripts/floorplan_sizes.py`` and the floorplan check in CI
-       (channels, keep-out).
-     - fixed, run planned
+     - ``scripts/floorplan_sizes.py`` (keep-out margins in the notch),
+       floorplan check on the placed top (channels, keep-out)
+     - fixed, check planned
 
 Status
 ------
 
-Every finding above is fixed in the plan or the interface specification.
-SR-6 is fixed in the floorplan by the notched lane outline. No covering run
-has been made yet.
+Every finding above is fixed in the plan or in the interface specification.
+SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
+given in the section Floorplan of *Chagres-RAST design plan*. The results of
+the covering runs are kept with the runs.

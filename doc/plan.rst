@@ -1,0 +1,465 @@
+Chagres-RAST design plan
+========================
+
+Chagres-RAST renders the reference image of one sensor swath for die-to-database
+reticle inspection. It takes shifter and absorber trapezoids of an attenuated
+phase-shift mask, rasterizes both layers into 8-bit coverage and blends the two
+coverages into a complex transmission for each pixel. The block is built in
+ASAP7 at 1.35 GHz as six hardened copies of the render lane ``rast_lane``
+(instances ``u_lane0`` to ``u_lane5``) and the top logic ``rast_top``. It is
+delivered in two revisions. Revision A has the full outline, and revision B
+cedes a strip of 7% of the width along the east edge.
+
+The record format, coverage and blend arithmetic, pixel order, ports, ring
+registers, resets, credits and merge are specified in *Chagres-RAST
+interface*, and they are not repeated here.
+
+Names
+-----
+
+The sign-off configurations, constraints and scripts use these names.
+
+================  ==============================================================
+Item              Name
+================  ==============================================================
+levels            ``rast_lane`` (hardened), ``rast_top``
+revisions         variant ``revision`` = ``a`` or ``b`` (``rast_top-a``, ``rast_lane-b``)
+core clock        ``clk``, 740.7 ps
+ring clock        ``ring_clk``, 10 ns, asynchronous to ``clk``
+resets            ``rst_n`` (core), ``ring_rst_n`` (ring), asynchronous at the top pins
+modes             ``func`` (``scan_en`` held at 0), ``shift`` (scan shift at 10 ns)
+corners           SS (0.63 V, 100 C) for setup, FF for hold, TT for power and IR
+sizing parameter  ``COLUMNS``, pixel columns per lane per cycle
+================  ==============================================================
+
+Data flow
+---------
+
+Both trapezoid streams enter at the west edge. Each record names its tile
+row (the lane) and its tile column. The input stage checks the column order
+of each stream and lane, and it holds a record that must wait. The
+dispatcher then sends it over a broadcast bus on the spine, one bus per layer,
+with a valid for each lane. Flow control toward the lanes uses credits, so no
+ready signal crosses the die combinationally. The rules that the source must
+keep, and the conditions under which a record is held, are given in the
+sections Input contract and Dispatch, credits and release of *Chagres-RAST
+interface*.
+
+In a lane, each layer has its own input FIFO, span walker, edge evaluator,
+clip array and accumulator. The two layers write separate tile buffers. When
+a tile is complete on both layers, the drain reads both coverages at the same
+address, the blend turns them into pixels, and the lane output FIFO sends
+128-bit words to the top. The output slices carry the words through the
+strips to the merge at the east edge, which keeps the six pixel streams
+aligned by word count and drives them from registers at the pins.
+
+The ring node on ``ring_clk`` stages the transmissions. A commit crosses into
+the core as one set, and the top sends it to the lanes tagged with the tile
+column from which it applies. Each lane switches when its drain starts that
+column.
+
+Render lane
+-----------
+
+The lane contains the following units. The stage counts are the planned
+pipeline depth at 740.7 ps.
+
+==================  =====  ===================================================  ===========
+Unit                Count  Function                                             Stages
+==================  =====  ===================================================  ===========
+input FIFO          2      records of one layer, 8 entries, credit pulses       in and out
+                                                                                registered
+span walker         2      steps a trapezoid over its pixel rows in the tile,   1
+                           then over the groups of ``COLUMNS`` columns that
+                           its edges touch, one span a cycle
+edge evaluator      2      left and right edge of each of the 16 subrows of     1 to 2
+                           the row, advanced by the slopes once a row
+clip array          2      16 subrows by ``COLUMNS`` clipped widths, summed     2 to 3
+                           per column and saturated to 8 bits
+accumulator         2      saturating add into the filling buffer, with         1 (loop)
+                           same-address bypass
+tile buffer         4      ``fakeregfile_128x64`` two-port macro behind the     macro
+                           wrapper ``rast_tile_ram``
+drain               1      reads both layers at one address, unwritten words    1
+                           as zero
+blend               1      ``COLUMNS`` pixels a cycle, constants from the       3 to 4
+                           applied set
+output FIFO         1      128-bit valid/ready toward the top                   1
+==================  =====  ===================================================  ===========
+
+Fill rate
+~~~~~~~~~
+
+A tile is 32 pixel rows of 32 columns. A trapezoid that covers the whole tile
+therefore takes 32 x 32 / ``COLUMNS`` spans, and a lane finishes a tile every
+1,024 / ``COLUMNS`` cycles while each layer has at most that many spans in
+it. At ``COLUMNS`` = 4 the tile period is 256 cycles. The record stream is
+shared by six lanes and carries end-of-tile records too, so the rate also
+needs 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids per tile and layer.
+At ``COLUMNS`` = 4 that allows 41 trapezoids, or at least 6.15 spans per
+trapezoid for a tile that is filled edge to edge.
+
+Spans of the next tile follow the last spans of the previous one into the
+pipeline with a buffer tag, so the swap between tiles costs no cycle.
+
+Tile buffers and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile of one layer is 1,024 coverage bytes, which is 128 words of 64 bits
+(8 pixels a word, 4 words a pixel row). One ``fakeregfile_128x64`` therefore
+holds one tile of one layer, and the lane has four, two for each layer. The
+four macros add 1,124 um2 to the lane area.
+
+Each buffer has one written flag per word, 128 flops, cleared by the core
+reset. The first touch of a word in a tile reads as zero, and the drain
+reads an unwritten word as zero, so no clearing writes are made and a reset
+empties every buffer in one cycle.
+
+The drain starts on the edge after the last write of the tile and reads one
+word of both layers every 8 / ``COLUMNS`` cycles, so a tile drains in the
+same 1,024 / ``COLUMNS`` cycles that the next one takes to fill. A buffer is
+refilled only after the drain has read its last word. Each macro has one
+read and one write port, and the accumulator needs both while it fills, so a
+buffer cannot be drained and filled at the same time.
+
+The read-to-output latency is at most 6 cycles: 1 for the drain read, at most
+4 in the blend and 1 in the output FIFO register.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The accumulator reads a word, adds the new coverage with saturation and writes
+it back in one cycle, with a bypass for a span that touches the word written
+in the cycle before. This loop is the tightest path in the lane. The macro
+has a typical-only timing view, so its figures are derated by 10% and the
+budget below is an estimate.
+
+=============================================  ==========
+Item                                           ps
+=============================================  ==========
+clock period                                   740.7
+setup uncertainty                              -22
+macro clock to output (218 typical, derated)   -240
+macro write-data setup (derated)               -55
+remaining                                      423.7
+5% late derate on the logic                    about -21
+left for the bypass select, add and wire       about 400
+=============================================  ==========
+
+Because 400 ps leaves little room for wire, the accumulators are placed
+against the pins of their macros. The clip array is bound by wire rather than
+logic, because both edges of every subrow fan out to every column. It is
+placed as a compact block between the walker and the accumulators.
+
+Top logic
+---------
+
+================================  =============================================
+Unit                              Function
+================================  =============================================
+input stage and dispatcher        skid buffers at the trapezoid pins, column
+                                  checks, lane decode, release and credit
+                                  counters, error flag
+spine slices                      one register slice per lane column on each
+                                  layer bus, so that no path spans more than
+                                  one lane column
+ring node and configuration       ``ring_clk`` domain, staged and committed
+                                  sets, the committed-set valid bit
+configuration crossing            one request/acknowledge handshake per set,
+                                  behind the synchronizer wrapper
+reset synchronizers               one per domain, the core reset registered
+                                  once more in each lane
+output slices                     two-entry skid buffers, one per lane column
+merge                             joins the six streams, output buffers
+                                  registered at the east pins
+================================  =============================================
+
+The dispatcher holds a credit counter for each lane and layer, set to the
+input FIFO depth of 8. The credit round trip to the far lane column is about
+10 cycles. In steady interleaved traffic a lane takes one record in six
+cycles, so two credits cover the round trip and the remaining six allow a
+short run of records to one lane.
+
+A committed set is sent to the lanes only after all of them have applied the
+previous one. It is tagged when it is sent, and it travels through the same
+number of register stages as the records, so no record of the tagged column
+can overtake it. The rules that you can observe, including what happens after
+each reset, are given in the sections Transmission sets and Resets of
+*Chagres-RAST interface*.
+
+Configuration, clock gates and synchronizers sit behind wrappers
+(``rast_sync``, ``rast_reset_sync`` and ``rast_clock_gate``). The clock
+gates are ASAP7 ICG cells with the test enable on ``scan_en``.
+
+Sizing parameter
+----------------
+
+``COLUMNS`` sets how many pixel columns a lane fills and blends per cycle. It
+is planned at 4 and accepted from 2 to 4. It scales the clip array
+(16 x ``COLUMNS`` widths per layer), the accumulator data path and the blend,
+and it sets the tile period of 1,024 / ``COLUMNS`` cycles. The machine signs
+off about 110,000 synthesized cells in one level. The limits are 96,000 cells
+for a lane and 56,000 for the top, twice the estimates of 48,000 and 28,000.
+If a lane synthesizes above the practical ceiling, ``COLUMNS`` is lowered.
+
+The value follows the first synthesis of the full design. The cell counts
+below are entered from that run.
+
+===========  ==================  ==================  ====================
+``COLUMNS``  Lane cells          Top cells           Tile period (cycles)
+===========  ==================  ==================  ====================
+4            *first synthesis*   *first synthesis*   256
+2            *first synthesis*   *first synthesis*   512
+===========  ==================  ==================  ====================
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The six lanes stand in two rows of three
+on either side of a spine that runs from west to east. ``u_lane0`` to
+``u_lane2`` form the north row and ``u_lane3`` to ``u_lane5`` the south row,
+counted from the west. The north row is mirrored (MX), so that the input
+side of every lane faces the spine and its output side faces the die edge.
+
+=====================  ==========================================================
+Region                 Contents
+=====================  ==========================================================
+west strip             input stage, dispatcher and the trapezoid pins
+spine                  record buses, credits, configuration, clock trunk
+north and south strip  lane outputs travelling east, output slices
+channels 1 and 2       clock and scan links between lane columns
+east strip             merge, output buffers and the pixel pins
+lane notches           the monitor keep-out in ``u_lane4``, top logic elsewhere
+=====================  ==========================================================
+
+Every strip and channel is at most 12 um wide.
+
+Pins
+~~~~
+
+The trapezoid pins are on the west edge, the shifter stream above the middle
+of the spine and the absorber stream below it. The pixel pins are on the east
+edge in bands that move outward from the spine, ``pix0`` at the north and
+``pix5`` at the south. The clock, reset, scan and ring pins are on the north
+edge, in the columns above the keep-out, so that they have the same
+coordinates in both revisions. The south edge has no pins.
+
+On a lane, the record, configuration, reset, scan and clock pins are on the
+spine side, with the shifter record over the west half, the absorber record
+over the east half and ``clk`` in the middle. The pixel pins are in the
+middle of the output side.
+
+Notched lane outline
+~~~~~~~~~~~~~~~~~~~~
+
+The keep-out for the process and thermal monitor is 30 x 30 um on the south
+edge, with its west side at 35% of the revision A width. It lies well inside
+the middle lane column, so it cannot sit in a 12 um channel. A monitor column
+between rectangular lanes would leave a gap of about 76 um through both rows,
+and no die width closes it (finding SR-6 in *Chagres-RAST design review*).
+
+The lane outline therefore has a notch, a corner that is kept free of cells
+and of lane wiring on M1 to M6. The notch is in the south-west corner of the
+lane, and in the south row it holds the keep-out in ``u_lane4``. Because
+the six lanes are copies of one block, every lane has the notch. In the
+mirrored north row it is at the north-west corner. The top blocks placement
+and M1 to M7 over the keep-out only, so the placer can use the other five
+notches for top logic. The notch of ``u_lane1`` lies under the north pins
+and gives the ring node and the reset synchronizers room beside them. The
+south strip passes the keep-out on its north side, through the notch of
+``u_lane4``.
+
+Sizes
+~~~~~
+
+The sizes are derived by ``scripts/floorplan_sizes.py``, which writes the
+values that the layout scripts read. You rerun it with the standard cell
+area of the first synthesis, and the figures below then change. Until then
+they rest on an estimate of 48,000 cells of 0.2 um2 in each lane.
+
+The lane cell area L is the standard cell area (9,600 um2) plus the four
+tile buffers (4 x 8.36 x 33.6 um, 1,123.6 um2), which is 10,723.6 um2. The
+notch is 48.384 x 23.76 um (1,149.6 um2). A lane outline holds L at the
+utilization of its revision, plus the notch, so its width is
+w = (L / u + 1,149.6) / h for a lane height h that both revisions share.
+
+The die height is three strips of 11.88 um (south strip, spine and north
+strip) plus two lanes, H = 35.64 + 2h. Revision A fills its width with three
+lanes and the four vertical channels. Revision B must hold three lanes at 65%
+within 93% of the revision A width, with every channel at 12 um or less,
+because it keeps the die height and the west edge. The lane widths of A and
+B differ by 65 / 60, and the die widths differ by 1 / 0.93, two ratios that
+lie close together, so one lane height serves both revisions with channels
+just under 12 um. Of the heights that keep the keep-out inside the notch of
+``u_lane4`` in both revisions, with at least 4 um on every side, the script
+takes the one whose die is closest to 2:1.
+
+================================  =====================  =====================
+Size                              Revision A             Revision B
+================================  =====================  =====================
+lane height                       115.56 um              115.56 um
+lane width                        165.024 um             152.928 um
+lane utilization                  59.84%                 64.90%
+die height                        266.76 um              266.76 um
+die width                         537.408 um             499.392 um (92.93%)
+west strip and channel 1          9.504 um               10.800 um
+channel 2 and east strip          11.664 um              9.504 um
+south strip, spine, north strip   11.88 um               11.88 um
+lane columns from the west (x)    9.504, 184.032,        10.800, 174.528,
+                                  360.720 um             336.960 um
+keep-out (x)                      188.082 to 218.082 um  188.082 to 218.082 um
+notch of ``u_lane4`` (x)          184.032 to 232.416 um  174.528 to 222.912 um
+keep-out to notch edge            4.05 um west,          13.55 um west,
+                                  14.33 um east,         4.83 um east,
+                                  5.64 um north          5.64 um north
+================================  =====================  =====================
+
+The south row starts at y = 11.88 um and the north row at y = 139.32 um. The
+5.64 um above the keep-out leaves room for the south strip wires that pass
+it.
+
+Channel routing
+~~~~~~~~~~~~~~~
+
+The strip widths are checked against the nets that they carry. The estimate
+below counts the signal tracks of the layers that run along each strip (M2,
+M4 and M6 for the horizontal strips, M3, M5 and M7 for the east strip)
+before the power straps take their share.
+
+==========================  ========  ======  ====  =============
+Region                      Width     Tracks  Nets  Tracks in use
+==========================  ========  ======  ====  =============
+spine                       11.88 um  762     380   50%
+north or south strip, east  11.88 um  762     390   51%
+east strip, revision A      11.66 um  749     390   52%
+east strip, revision B      9.50 um   610     390   64%
+past the keep-out           5.64 um   361     130   36%
+==========================  ========  ======  ====  =============
+
+The spine carries both record buses (256 nets), the valids and credits of
+every lane (24), the configuration broadcast (82), the lane busy flags, the
+resets and the scan links. A strip carries the three output streams of its
+row (3 x 130 nets) at its east end, and the east strip carries them to the
+pins. Only the output of ``u_lane3`` passes the keep-out. The output buffers
+of the merge are about 1,540 scan flops, about 560 um2, which is 22% of the
+east strip in revision B.
+
+Lane macros
+~~~~~~~~~~~
+
+The four tile buffers form a 2 x 2 cluster in the middle of the lane. The
+shifter pair stands west of the absorber pair, and the shifter column is
+flipped so that the pins of all four face a shared logic channel, where the
+accumulators and the read registers of the blend are placed. Buffer 1 stands
+over buffer 0. The channel is 21.6 um wide, so it keeps 19.44 um of rows
+inside the 1.08 um macro halos, more than the 14 um needed for taps. The
+cluster is 38.32 x 69.36 um and lies clear of the notch.
+
+Power grid and IR drop
+----------------------
+
+Lanes route signals on M1 to M6 and carry their supply pins on M6. Inside the
+lane, M1 rails are strapped on M5 and M6, also over the macros, whose supply
+pins are on M4. The top routes signals on M1 to M7 and adds an M8 and M9
+mesh for power only, with M7 to M9 stacks down to the lane pins.
+
+The static IR limit of 3% per rail is shared between the levels, because
+their drops add. A lane may drop 0.6% over its M6 mesh, and the top may drop
+2.4% from the bumps to the lane pins and its own cells. Each macro is taken
+as 3 mW in the IR analysis.
+
+A lane draws about 3.5 W/mm2, and its macro cluster more (12 mW in about
+2,000 um2). The block is fed from the bumps of the chip, 40 um apart on each
+rail, with VDD and VSS offset by 20 um and each bump a 16 um pad over the M9
+straps. Revision A has 98 VDD and 78 VSS bumps over it, and revision B 91
+and 72. The sign-off IR analysis takes these pads as sources. The pitch is
+derived from the reference point of finding DR-9 in *Chagres-RAST design
+review* (1.3% at 1.6 W/mm2 with pads 50 um apart). The drop grows with power
+density and with the square of the pitch, so 3.5 W/mm2 gives about 2.8% at
+50 um and about 1.8% at 40 um, against the top share of 2.4%. This is an
+estimate until the first IR run.
+
+The IR run at 3 mW a macro is made on the first placed lane, before its
+floorplan is frozen. If the 2 x 2 macro cluster fails it, the shifter and
+absorber pairs are moved apart and the read data of the far pair is
+registered once more. The extra stage fits in the read-to-output budget of
+6 cycles only if the blend is then built with 3 stages.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` enters at the north edge above the keep-out, over the notch of
+``u_lane1``. Its trunk runs down to the spine and along it to the six lane
+clock pins, each in the middle of the spine side of its lane. The top tree is
+balanced against the insertion delay of the lanes, taken from their timing
+views. The clock pins of the tile buffers hang on the register tree of the
+lane, not on a tree of their own. ``ring_clk`` clocks only the ring node and
+the configuration registers.
+
+Both resets are asynchronous at the top pins and are synchronized inside,
+one synchronizer per domain. The core reset is then distributed
+synchronously and registered once more in each lane. Every flop except the
+synchronizer stages is a scan flop with a synchronous reset, because ASAP7
+scan flops have no asynchronous reset. What each reset does alone is given
+in the section Resets of *Chagres-RAST interface*.
+
+Each lane has 8 scan chains. At the top, chain *i* (0 to 7) runs through the
+top's core segment and then through lanes 0 to 5, with a lockup latch between
+lanes. Chain 8 covers the ring domain. Shift runs at 100 MHz on both clocks.
+
+The ``func`` mode holds ``scan_en`` at 0 by case analysis. The ``shift`` mode
+leaves ``scan_en`` free and times it against its port budget, so the enable
+tree and the shift paths through the clock gates are timed and repaired for
+hold. The lane timing views are written from constraints with ``scan_en``
+free, so that the top sees the enable paths in the lanes.
+
+Port budgets
+------------
+
+The outside delays of the top ports are the specification's. The inside
+figure is what remains for the path between the pin and the first or last
+register, after the setup uncertainty of 22 ps.
+
+=====================  ==============  ========  ==================================
+Ports                  Clock           Outside   Inside
+=====================  ==============  ========  ==================================
+``trap_*``             ``clk``         300 ps    418.7 ps, so a skid register
+                                                 within about 400 ps of the pins
+``pix*``               ``clk``         335 ps    383.7 ps for clock to output and
+                                                 wire from registers at the pins
+``ring_*``             ``ring_clk``    5 ns      about 5 ns, ample for the node
+``scan_*``             ``clk``, shift  3 ns      about 7 ns
+lane ports             ``clk``         300 ps    418.7 ps
+=====================  ==============  ========  ==================================
+
+Every lane port is timed against a register of the top slice beside the lane.
+The top keeps 300 ps of the period for that register and the wire across the
+channel, and the lane keeps the rest. Because both halves are met only
+separately, the paths between the top and a lane are also timed flat across
+the hierarchy.
+
+Revision B
+----------
+
+Revision B gives a strip of 7% of the width to the blur block on the east
+edge. It keeps the scan-inserted netlist of revision A, proved equivalent.
+Lanes and top are placed, clocked and routed again in the narrower outline at
+65% utilization. The north, west and south pins and the keep-out keep their
+coordinates. The east pins move with the edge and keep their order and their
+offsets along it, and a pin comparison against revision A shows that nothing
+else changed.
+
+Verification
+------------
+
+Each level has its own self-checking testbench, written from *Chagres-RAST
+interface*, and a reference model that computes the pixels from the records
+and the transmission sets. The lane bench drives one lane and checks its
+pixels, because a lane tested in place would be simulated as six netlists
+(about 290,000 cells) in the gate-level and power runs. The top bench runs the
+lanes as RTL. Its sustained workload reports ``tile_period_pct``, which is
+100 times the steady-state cycles between tile completions in the slowest
+lane, divided by 1,024 / ``COLUMNS``. The goal is 100 or less.
+
+The cases found in review and the runs that cover them are listed in
+*Chagres-RAST design review*.
