@@ -98,14 +98,27 @@ Keep-out
 
 A keep-out of 30 x 30 um on the south edge is reserved for the process and
 thermal monitor. Its west side lies at 35% of the revision A width from the
-west corner. The block places no cells inside it, and its coordinates are
-the same in both revisions.
+west corner, and its coordinates are the same in both revisions. The block
+places no cells and routes no signal inside it, on M1 to M7. Only the M8 and
+M9 power mesh passes over it.
 
-Revision B pins
----------------
+Outline and pins
+----------------
+
+The die sizes, the lane positions and the keep-out coordinates of both
+revisions are given in the section Floorplan of *Chagres-RAST design plan*.
+They rest on the cell estimate until the first synthesis, and the LEF
+abstract of each revision is the reference once it is delivered.
+
+The trapezoid pins are on the west edge around the middle of the die height.
+The pixel pins are on the east edge. The clock, reset, scan and ring pins are
+on the north edge, directly above the keep-out.
+
+Revision B
+----------
 
 In revision B the east edge moves west by 7% of the revision A width. The
 east pins move with it and keep their order and their offsets along the edge.
-Every north, west and south pin, the keep-out and the die height keep their
-revision A coordinates. The pin comparison that is delivered with revision B
+Every north and west pin, the keep-out and the die height keep their
+revision A coordinates, and the south edge has no pins. The pin comparison that is delivered with revision B
 shows that no pin changed off the east edge.
