@@ -61,43 +61,50 @@ column.
 Render lane
 -----------
 
-The lane contains the following units. The stage counts are the planned
-pipeline depth at 740.7 ps.
+The lane contains the following units. The stage counts are those of the
+pipeline at 740.7 ps with ``COLUMNS`` = 4.
 
 ==================  =====  ===================================================  ===========
 Unit                Count  Function                                             Stages
 ==================  =====  ===================================================  ===========
 input FIFO          2      records of one layer, 8 entries, credit pulses       in and out
                                                                                 registered
-span walker         2      steps a trapezoid over its pixel rows in the tile,   1
+span walker         2      steps a trapezoid over its pixel rows in the tile,   3
                            then over the groups of ``COLUMNS`` columns that
                            its edges touch, one span a cycle
-edge evaluator      2      left and right edge of each of the 16 subrows of     1 to 2
+edge evaluator      2      left and right edge of each of the 16 subrows of     2
                            the row, advanced by the slopes once a row
-clip array          2      16 subrows by ``COLUMNS`` clipped widths, summed     2 to 3
+clip array          2      16 subrows by ``COLUMNS`` clipped widths, summed     3
                            per column and saturated to 8 bits
 accumulator         2      saturating add into the filling buffer, with         1 (loop)
                            same-address bypass
-tile buffer         4      ``fakeregfile_128x64`` two-port macro behind the     macro
+tile buffer         4      ``fakeregfile_128x64`` two-port macro behind the     1 (read)
                            wrapper ``rast_tile_ram``
 drain               1      reads both layers at one address, unwritten words    1
-                           as zero
-blend               1      ``COLUMNS`` pixels a cycle, constants from the       3 to 4
+                           as zero, then hands out groups of ``COLUMNS``
+                           pixels
+blend               1      ``COLUMNS`` pixels a cycle, constants from the       2
                            applied set
-output FIFO         1      128-bit valid/ready toward the top                   1
+word packer         1      gathers groups into 128-bit words when ``COLUMNS``   0
+                           is below 4
+output FIFO         1      8 words, 128-bit valid/ready toward the top          1
 ==================  =====  ===================================================  ===========
 
 Fill rate
 ~~~~~~~~~
 
-A tile is 32 pixel rows of 32 columns. A trapezoid that covers the whole tile
-therefore takes 32 x 32 / ``COLUMNS`` spans, and a lane finishes a tile every
-1,024 / ``COLUMNS`` cycles while each layer has at most that many spans in
-it. At ``COLUMNS`` = 4 the tile period is 256 cycles. The record stream is
-shared by six lanes and carries end-of-tile records too, so the rate also
-needs 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids per tile and layer.
-At ``COLUMNS`` = 4 that allows 41 trapezoids, or at least 6.15 spans per
-trapezoid for a tile that is filled edge to edge.
+A tile is 32 pixel rows of 32 columns, and a row is 4 words of 8 pixels.
+A group of ``COLUMNS`` pixels never straddles a word, so a word takes
+ceil(8 / ``COLUMNS``) spans and a trapezoid that covers the whole tile takes
+128 x ceil(8 / ``COLUMNS``) spans. For ``COLUMNS`` = 4 or 2 this is
+1,024 / ``COLUMNS``, and a lane finishes a tile every 1,024 / ``COLUMNS``
+cycles while each layer has at most that many spans in it. At ``COLUMNS`` = 4
+the tile period is 256 cycles.
+
+The record stream is shared by six lanes and carries end-of-tile records too,
+so the rate also needs 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids per
+tile and layer. At ``COLUMNS`` = 4 that allows 41 trapezoids, or at least
+6.15 spans per trapezoid for a tile that is filled edge to edge.
 
 Spans of the next tile follow the last spans of the previous one into the
 pipeline with a buffer tag, so the swap between tiles costs no cycle.
@@ -105,10 +112,10 @@ pipeline with a buffer tag, so the swap between tiles costs no cycle.
 Tile buffers and drain
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tile of one layer is 1,024 coverage bytes, which is 128 words of 64 bits
-(8 pixels a word, 4 words a pixel row). One ``fakeregfile_128x64`` therefore
-holds one tile of one layer, and the lane has four, two for each layer. The
-four macros add 1,124 um2 to the lane area.
+A tile of one layer is 1,024 coverage bytes, which is 128 words of 64 bits.
+One ``fakeregfile_128x64`` therefore holds one tile of one layer, and the
+lane has four, two for each layer. The four macros add 1,124 um2 to the lane
+area.
 
 Each buffer has one written flag per word, 128 flops, cleared by the core
 reset. The first touch of a word in a tile reads as zero, and the drain
@@ -116,14 +123,17 @@ reads an unwritten word as zero, so no clearing writes are made and a reset
 empties every buffer in one cycle.
 
 The drain starts on the edge after the last write of the tile and reads one
-word of both layers every 8 / ``COLUMNS`` cycles, so a tile drains in the
-same 1,024 / ``COLUMNS`` cycles that the next one takes to fill. A buffer is
-refilled only after the drain has read its last word. Each macro has one
-read and one write port, and the accumulator needs both while it fills, so a
-buffer cannot be drained and filled at the same time.
+word of both layers every ceil(8 / ``COLUMNS``) cycles, so a tile drains in
+the same time that the next one takes to fill. A read is issued only when the
+output FIFO has room for every word that it yields, so no word waits inside
+the pipeline. A buffer is refilled only after the drain has read its last
+word. Each macro has one read and one write port, and the accumulator needs
+both while it fills, so a buffer cannot be drained and filled at the same
+time.
 
-The read-to-output latency is at most 6 cycles: 1 for the drain read, at most
-4 in the blend and 1 in the output FIFO register.
+From the read of a word to the lane output takes 5 cycles: the macro read,
+the capture of both words, the two blend stages and the output FIFO head.
+The budget is 6 cycles, so one stage is spare.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -197,10 +207,15 @@ Sizing parameter
 ``COLUMNS`` sets how many pixel columns a lane fills and blends per cycle. It
 is planned at 4 and accepted from 2 to 4. It scales the clip array
 (16 x ``COLUMNS`` widths per layer), the accumulator data path and the blend,
-and it sets the tile period of 1,024 / ``COLUMNS`` cycles. The machine signs
-off about 110,000 synthesized cells in one level. The limits are 96,000 cells
-for a lane and 56,000 for the top, twice the estimates of 48,000 and 28,000.
-If a lane synthesizes above the practical ceiling, ``COLUMNS`` is lowered.
+and it sets the tile period. The machine signs off about 110,000 synthesized
+cells in one level. The limits are 96,000 cells for a lane and 56,000 for the
+top, twice the estimates of 48,000 and 28,000. If a lane synthesizes above
+the practical ceiling, ``COLUMNS`` is lowered.
+
+``COLUMNS`` = 3 is legal but does not meet the rate goal. A word then takes
+a group of three, a group of three and a group of two, so a tile takes 384
+cycles to fill and to drain, which is 112.5% of 1,024 / 3. You should
+therefore choose 4 or 2.
 
 The value follows the first synthesis of the full design. The cell counts
 below are entered from that run.
@@ -382,8 +397,8 @@ estimate until the first IR run.
 The IR run at 3 mW a macro is made on the first placed lane, before its
 floorplan is frozen. If the 2 x 2 macro cluster fails it, the shifter and
 absorber pairs are moved apart and the read data of the far pair is
-registered once more. The extra stage fits in the read-to-output budget of
-6 cycles only if the blend is then built with 3 stages.
+registered once more. That stage takes the spare cycle of the read-to-output
+budget.
 
 Clocks, resets and scan
 -----------------------
