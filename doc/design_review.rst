@@ -66,7 +66,7 @@ one that it is to have.
        transfer j again. Gating each valid with all six readies leaves
        48.7 ps and withdraws a raised valid.
      - high
-     - A two-entry output buffer per port, emptied by its own ready. The
+     - A two-entry output buffer per port, emptied by the ready of that port. The
        merge fills all six when all have space, so the streams stay aligned
        by word count.
      - top ``random_ready`` (independent random readies, each stream
@@ -91,7 +91,7 @@ one that it is to have.
        A reset in mid-tile leaves partial coverage under the next tile.
      - high
      - The written flags of DR-3 are flops with a synchronous reset, so a
-       core reset empties every buffer in one cycle.
+       core reset empties all buffers in one cycle.
      - lane ``reset_tile`` and the gate-level runs, which start from an
        unknown memory state; top ``core_reset`` (reset in mid-column)
      - fixed, lane run planned
@@ -106,15 +106,15 @@ one that it is to have.
        sign-off check in CI
      - fixed, run planned
    * - DR-8
-     - Sign-off tests every copy of a hardened block, so lane gate-level and
+     - Sign-off tests each copy of a hardened block, so lane gate-level and
        power runs inside the top bench would simulate six lane netlists
        (about 290,000 cells) against about 110,000 that fit the machine.
      - high
-     - The lane has its own self-checking bench and workload, and the top
+     - The lane has a separate self-checking bench and workload, and the top
        bench runs the lanes as RTL. A proposal to lock the lane at 73,000
        cells was not taken. The limit stays at twice the estimate, and
        ``COLUMNS`` is lowered if a lane exceeds the practical ceiling.
-     - sign-off of ``rast_lane`` with its own bench, whole, and lane
+     - sign-off of ``rast_lane`` with the lane bench, whole, and lane
        ``workload``
      - fixed, run planned
    * - DR-9
@@ -210,7 +210,7 @@ one that it is to have.
 Status
 ------
 
-Every finding above is fixed in the plan or in the interface specification.
+All findings above are fixed in the plan or in the interface specification.
 SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. The results of
 the covering runs are kept with the runs.

@@ -45,7 +45,7 @@ keep, and the conditions under which a record is held, are given in the
 sections Input contract and Dispatch, credits and release of *Chagres-RAST
 interface*.
 
-In a lane, each layer has its own input FIFO, span walker, edge evaluator,
+In a lane, each layer has an input FIFO, span walker, edge evaluator,
 clip array and accumulator. The two layers write separate tile buffers. When
 a tile is complete on both layers, the drain reads both coverages at the same
 address, the blend turns them into pixels, and the lane output FIFO sends
@@ -120,12 +120,12 @@ area.
 Each buffer has one written flag per word, 128 flops, cleared by the core
 reset. The first touch of a word in a tile reads as zero, and the drain
 reads an unwritten word as zero, so no clearing writes are made and a reset
-empties every buffer in one cycle.
+empties all buffers in one cycle.
 
 The drain starts on the edge after the last write of the tile and reads one
 word of both layers every ceil(8 / ``COLUMNS``) cycles, so a tile drains in
 the same time that the next one takes to fill. A read is issued only when the
-output FIFO has room for every word that it yields, so no word waits inside
+output FIFO has room for the words that it yields, so no word waits inside
 the pipeline. A buffer is refilled only after the drain has read its last
 word. Each macro has one read and one write port, and the accumulator needs
 both while it fills, so a buffer cannot be drained and filled at the same
@@ -158,7 +158,7 @@ left for the bypass select, add and wire       about 400
 
 Because 400 ps leaves little room for wire, the accumulators are placed
 against the pins of their macros. The clip array is bound by wire rather than
-logic, because both edges of every subrow fan out to every column. It is
+logic, because both edges of each subrow fan out to all columns. It is
 placed as a compact block between the walker and the accumulators.
 
 Top logic
@@ -234,7 +234,7 @@ The die is a rectangle of about 2:1. The six lanes stand in two rows of three
 on either side of a spine that runs from west to east. ``u_lane0`` to
 ``u_lane2`` form the north row and ``u_lane3`` to ``u_lane5`` the south row,
 counted from the west. The north row is mirrored (MX), so that the input
-side of every lane faces the spine and its output side faces the die edge.
+side of each lane faces the spine and its output side faces the die edge.
 
 =====================  ==========================================================
 Region                 Contents
@@ -276,7 +276,7 @@ and no die width closes it (finding SR-6 in *Chagres-RAST design review*).
 The lane outline therefore has a notch, a corner that is kept free of cells
 and of lane wiring on M1 to M6. The notch is in the south-west corner of the
 lane, and in the south row it holds the keep-out in ``u_lane4``. Because
-the six lanes are copies of one block, every lane has the notch. In the
+the six lanes are copies of one block, all of them have the notch. In the
 mirrored north row it is at the north-west corner. The top blocks placement
 and M1 to M7 over the keep-out only, so the placer can use the other five
 notches for top logic. The notch of ``u_lane1`` lies under the north pins
@@ -301,12 +301,12 @@ w = (L / u + 1,149.6) / h for a lane height h that both revisions share.
 The die height is three strips of 11.88 um (south strip, spine and north
 strip) plus two lanes, H = 35.64 + 2h. Revision A fills its width with three
 lanes and the four vertical channels. Revision B must hold three lanes at 65%
-within 93% of the revision A width, with every channel at 12 um or less,
+within 93% of the revision A width, with no channel wider than 12 um,
 because it keeps the die height and the west edge. The lane widths of A and
 B differ by 65 / 60, and the die widths differ by 1 / 0.93, two ratios that
 lie close together, so one lane height serves both revisions with channels
 just under 12 um. Of the heights that keep the keep-out inside the notch of
-``u_lane4`` in both revisions, with at least 4 um on every side, the script
+``u_lane4`` in both revisions, with at least 4 um on each side, the script
 takes the one whose die is closest to 2:1.
 
 ================================  =====================  =====================
@@ -352,7 +352,7 @@ past the keep-out           5.64 um   361     130   36%
 ==========================  ========  ======  ====  =============
 
 The spine carries both record buses (256 nets), the valids and credits of
-every lane (24), the configuration broadcast (82), the lane busy flags, the
+the six lanes (24), the configuration broadcast (82), the lane busy flags, the
 resets and the scan links. A strip carries the three output streams of its
 row (3 x 130 nets) at its east end, and the east strip carries them to the
 pins. Only the output of ``u_lane3`` passes the keep-out. The output buffers
@@ -380,7 +380,7 @@ mesh for power only, with M7 to M9 stacks down to the lane pins.
 
 The static IR limit of 3% per rail is shared between the levels, because
 their drops add. A lane may drop 0.6% over its M6 mesh, and the top may drop
-2.4% from the bumps to the lane pins and its own cells. Each macro is taken
+2.4% from the bumps to the lane pins and the top cells. Each macro is taken
 as 3 mW in the IR analysis.
 
 A lane draws about 3.5 W/mm2, and its macro cluster more (12 mW in about
@@ -408,13 +408,13 @@ Clocks, resets and scan
 clock pins, each in the middle of the spine side of its lane. The top tree is
 balanced against the insertion delay of the lanes, taken from their timing
 views. The clock pins of the tile buffers hang on the register tree of the
-lane, not on a tree of their own. ``ring_clk`` clocks only the ring node and
+lane, not on a separate tree. ``ring_clk`` clocks only the ring node and
 the configuration registers.
 
 Both resets are asynchronous at the top pins and are synchronized inside,
 one synchronizer per domain. The core reset is then distributed
-synchronously and registered once more in each lane. Every flop except the
-synchronizer stages is a scan flop with a synchronous reset, because ASAP7
+synchronously and registered once more in each lane. All flops except the
+synchronizer stages are scan flops with a synchronous reset, because ASAP7
 scan flops have no asynchronous reset. What each reset does alone is given
 in the section Resets of *Chagres-RAST interface*.
 
@@ -447,7 +447,7 @@ Ports                  Clock           Outside   Inside
 lane ports             ``clk``         300 ps    418.7 ps
 =====================  ==============  ========  ==================================
 
-Every lane port is timed against a register of the top slice beside the lane.
+Each lane port is timed against a register of the top slice beside the lane.
 The top keeps 300 ps of the period for that register and the wire across the
 channel, and the lane keeps the rest. Because both halves are met only
 separately, the paths between the top and a lane are also timed flat across
@@ -467,7 +467,7 @@ else changed.
 Verification
 ------------
 
-Each level has its own self-checking testbench, written from *Chagres-RAST
+Each level has a self-checking testbench, written from *Chagres-RAST
 interface*, and a reference model that computes the pixels from the records
 and the transmission sets. The lane bench drives one lane and checks its
 pixels, because a lane tested in place would be simulated as six netlists
