@@ -35,6 +35,13 @@ export RAST_COLUMN_X_B = 10.8 174.528 336.96
 # monitor keep-out
 export RAST_KEEPOUT = 188.082 0 218.082 30
 
+# bumps and the M9 straps under them
+export RAST_BUMP_X0 = 8.704
+export RAST_BUMP_Y0 = 13.38
+export RAST_BUMP_PITCH = 40
+export RAST_BUMP_PAD = 16
+export RAST_BUMP_STRAP_WIDTH = 3.2
+
 # targets held by the floorplan check
 export RAST_CHANNEL_MAX = 12
 export RAST_UTILIZATION_A = 60

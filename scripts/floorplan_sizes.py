@@ -31,6 +31,12 @@ KEEPOUT_FRACTION = 0.35
 REVISION_B_FRACTION = 0.93
 ASPECT = 2.0
 
+# bumps: each rail on a 40 um grid, the other rail offset by half of it
+BUMP_PITCH = 40.0
+BUMP_PAD = 16.0
+BUMP_STRAP_WIDTH = 3.2
+BUMP_SOURCE_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
+
 # notch and keep-out margin
 # The margin leaves room between the keep-out and the lane for the south strip's
 # wires, which pass the keep-out through the notch.
@@ -154,7 +160,31 @@ def derive(args):
         "rows": (south, south + height + spine),
     }
     sizes["columns"] = {rev: columns(sizes["channels"][rev], widths[rev]) for rev in "ab"}
+
+    # centre the bump array on revision A, with every pad inside the die
+    half = BUMP_PITCH / 2
+    span_x = snap_down(die_width_a - BUMP_PAD, half)
+    span_y = snap_down(die_height - BUMP_PAD, half)
+    sizes["bump_origin"] = (round((die_width_a - span_x) / 2, 3), round((die_height - span_y) / 2, 3))
     return sizes
+
+
+def bumps(sizes, rev):
+    """Bump centres of one revision by rail."""
+    x0, y0 = sizes["bump_origin"]
+    half = BUMP_PITCH / 2
+    reach_x = sizes["die_width"][rev] - BUMP_PAD / 2
+    reach_y = sizes["die_height"] - BUMP_PAD / 2
+    result = {"VDD": [], "VSS": []}
+    column = 0
+    while x0 + column * half <= reach_x + 1e-6:
+        row = column % 2
+        while y0 + row * half <= reach_y + 1e-6:
+            net = "VDD" if column % 2 == 0 else "VSS"
+            result[net].append((round(x0 + column * half, 3), round(y0 + row * half, 3)))
+            row += 2
+        column += 1
+    return result
 
 
 def report(sizes, args):
@@ -225,10 +255,27 @@ def report(sizes, args):
              f" north {notch_top - keepout[3]:.2f} um")
     line("")
 
+    x0, y0 = sizes["bump_origin"]
+    line(f"Bumps ({BUMP_PAD:g} um pads, {BUMP_PITCH:g} um apart on each rail, VSS offset {BUMP_PITCH / 2:g} um in x and y)")
+    line(f"  VDD at ({x0:.3f} + {BUMP_PITCH:g}i, {y0:.3f} + {BUMP_PITCH:g}j), over M9 straps {BUMP_STRAP_WIDTH:g} um wide")
+    for rev in "ab":
+        counts = {net: len(points) for net, points in bumps(sizes, rev).items()}
+        line(f"  revision {rev.upper()}       {counts['VDD']} VDD and {counts['VSS']} VSS bumps")
+    line("")
+
     line("Lane origins (south row R0, north row MX)")
     for rev in "ab":
         xs = ", ".join(f"{x:.3f}" for x in sizes["columns"][rev])
         line(f"  revision {rev.upper()}       x = {xs}; y = {sizes['rows'][0]:.2f}, {sizes['rows'][1]:.2f}")
+    return "\n".join(out)
+
+
+def power_sources(sizes, rev):
+    """Feed points on the M9 strap under each pad, as the sign-off power table takes them."""
+    out = []
+    for net, centres in bumps(sizes, rev).items():
+        points = [f'["M9", {x:.3f}, {y + offset:.3f}]' for x, y in centres for offset in BUMP_SOURCE_OFFSETS]
+        out.append(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]")
     return "\n".join(out)
 
 
@@ -277,6 +324,13 @@ def write_sizes(sizes, path):
         "# monitor keep-out",
         f"export RAST_KEEPOUT = {' '.join(number(v) for v in sizes['keepout'])}",
         "",
+        "# bumps and the M9 straps under them",
+        f"export RAST_BUMP_X0 = {number(sizes['bump_origin'][0])}",
+        f"export RAST_BUMP_Y0 = {number(sizes['bump_origin'][1])}",
+        f"export RAST_BUMP_PITCH = {number(BUMP_PITCH)}",
+        f"export RAST_BUMP_PAD = {number(BUMP_PAD)}",
+        f"export RAST_BUMP_STRAP_WIDTH = {number(BUMP_STRAP_WIDTH)}",
+        "",
         "# targets held by the floorplan check",
         f"export RAST_CHANNEL_MAX = {number(CHANNEL_MAX)}",
         f"export RAST_UTILIZATION_A = {number(100 * UTILIZATION['a'])}",
@@ -295,11 +349,16 @@ def main():
                         help="mean standard cell area in um2")
     parser.add_argument("--lane-cell-area", type=float,
                         help="standard cell area of one lane in um2, from synthesis")
+    parser.add_argument("--sources", choices=("a", "b"),
+                        help="print the bump feed points of a revision for the sign-off power table")
     parser.add_argument("--write", action="store_true",
                         help=f"write {SIZES_FILE.relative_to(REPO)}")
     args = parser.parse_args()
 
     sizes = derive(args)
+    if args.sources:
+        print(power_sources(sizes, args.sources))
+        return
     print(report(sizes, args))
     if args.write:
         write_sizes(sizes, SIZES_FILE)
