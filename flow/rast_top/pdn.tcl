@@ -1,0 +1,37 @@
+# Top-level power grid
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# channel cells: rails, M5 and M6 straps between the lanes
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+
+# M7 over everything, M8 across it, M9 under the bumps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $::env(RAST_BUMP_STRAP_WIDTH) \
+  -spacing [expr {$::env(RAST_BUMP_PITCH) / 2.0 - $::env(RAST_BUMP_STRAP_WIDTH)}] \
+  -pitch $::env(RAST_BUMP_PITCH) \
+  -offset [expr {$::env(RAST_BUMP_X0) - $::env(RAST_BUMP_STRAP_WIDTH) / 2.0}]
+
+# Space the M6-M7 and M8-M9 cuts wider than the grid's default, which breaks
+# the via spacing rules of the kit.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: M7 drops onto their M6 supply pins
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rast_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+puts "power grid: M5/M6 in the channels, M7 over the lanes, M8, M9 at the bump pitch"

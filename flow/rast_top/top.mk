@@ -1,0 +1,90 @@
+# Top-level layout targets
+
+TOP_WORK := $(CURDIR)/$(BUILD)/rast_top-$(REVISION)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rast_top/base
+TOP_CONFIG := $(CURDIR)/flow/rast_top/config_$(REVISION).mk
+
+# lane abstract of the same revision
+RAST_LANE_LEF ?= $(CURDIR)/$(BUILD)/rast_lane-$(REVISION)/results/asap7/rast_lane/base/rast_lane.lef
+RAST_LANE_LIB ?= $(CURDIR)/$(BUILD)/rast_lane-$(REVISION)/results/asap7/rast_lane/base/rast_lane_slow.lib
+
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' RAST_LANE_LEF=$(RAST_LANE_LEF) RAST_LANE_LIB=$(RAST_LANE_LIB) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+TOP_COMMON := flow/rast_top/config.mk $(TOP_CONFIG) flow/floorplan_sizes.mk flow/common/flow.mk
+TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/rast_top/keepout.tcl flow/rast_top/pins.tcl $(RAST_LANE_LEF)
+TOP_MACRO_SCRIPTS := $(TOP_COMMON) flow/rast_top/lanes.tcl
+TOP_TAP_SCRIPTS := $(TOP_COMMON) flow/rast_top/tapcell.tcl
+TOP_PDN_SCRIPTS := $(TOP_COMMON) flow/rast_top/pdn.tcl
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TOP_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TOP_CHECK_SETTINGS := flow/floorplan_sizes.mk flow/rast_top/config.mk $(TOP_CONFIG)
+TOP_REFERENCE_DEF := $(CURDIR)/$(BUILD)/rast_top-a/results/asap7/rast_top/base/3_place.def
+
+.PHONY: top-netlist top-floorplan top-place top-report top-check top-image top-a top-b top-clean \
+	check-floorplan-bad
+
+# Hand the synthesized top to the layout flow, which then starts at its
+# floorplan.
+top-netlist: $(TOP_RESULTS)/1_2_yosys.v
+$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_TOP)/rast_top.v constraints/rast_top_func.sdc
+	mkdir -p $(@D)
+	cp $(SYNTH_TOP)/rast_top.v $@
+	cp constraints/rast_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+# Drop a stage's database when its scripts change.
+$(eval $(call stage_guard,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_SCRIPTS)))
+$(eval $(call stage_guard,$(TOP_RESULTS)/2_2_floorplan_macro.odb,$(TOP_MACRO_SCRIPTS)))
+$(eval $(call stage_guard,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,$(TOP_TAP_SCRIPTS)))
+$(eval $(call stage_guard,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(TOP_PDN_SCRIPTS)))
+
+TOP_GUARDS := $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_2_floorplan_macro.odb \
+	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb)
+
+top-floorplan: top-netlist $(TOP_GUARDS)
+	$(TOP_FLOW) floorplan
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+	$(MAKE) --no-print-directory top-report
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	$(MAKE) --no-print-directory top-check
+
+# Revision B's pins are compared with revision A's placed top.
+top-check:
+	python3 scripts/check_floorplan.py --level top --revision $(REVISION) \
+	  --def $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) $(RAST_LANE_LEF) \
+	  --settings $(TOP_CHECK_SETTINGS) $(if $(filter b,$(REVISION)),--against $(TOP_REFERENCE_DEF))
+
+top-a:
+	$(MAKE) --no-print-directory top-place REVISION=a
+top-b:
+	$(MAKE) --no-print-directory top-place REVISION=b
+
+# pictures of the floorplan and of the placed top
+top-image:
+	for stage in 2_floorplan 3_place; do \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/$$stage.def \
+	  IMAGE_LEFS="$(TOP_CHECK_LEFS) $(RAST_LANE_LEF)" TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	  IMAGE_PNG=$(BUILD)/rast_top-$(REVISION)_$$stage.png IMAGE_RESOLUTION=0.25 \
+	  openroad -no_splash -exit flow/rast_top/image.tcl || exit 1; \
+	done
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# The floorplan check must fail on a placed top that breaks its targets.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@echo "floorplan check on $(FLOORPLAN_BAD), which must fail:"
+	! python3 scripts/check_floorplan.py --level top --revision a --def $(FLOORPLAN_BAD)/top.def \
+	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOORPLAN_BAD)/lane.lef \
+	  --settings flow/floorplan_sizes.mk $(FLOORPLAN_BAD)/settings.mk
+	@echo "floorplan check failed on the bad input, as it must"
