@@ -19,7 +19,9 @@ module rast_accum #(
   input  logic [1:0]           written_clear,
   input  logic                 drain_buf,
   input  logic [6:0]           drain_address,
-  output logic                 drain_written
+  output logic                 drain_written,
+  output logic                 drain_hit,
+  output logic [63:0]          last_word
 );
 
   logic [1:0][127:0] written;
@@ -110,5 +112,9 @@ module rast_accum #(
   end
 
   assign drain_written = written[drain_buf][drain_address];
+
+  // flag a drain read of the word being written
+  assign drain_hit = modify_valid && modify_buf == drain_buf && modify_address == drain_address;
+  assign last_word = bypass_word;
 
 endmodule

@@ -14,6 +14,10 @@ module rast_drain #(
   output logic [6:0]           drain_address,
   input  logic                 shf_written,
   input  logic                 abs_written,
+  input  logic                 shf_hit,
+  input  logic                 abs_hit,
+  input  logic [63:0]          shf_last_word,
+  input  logic [63:0]          abs_last_word,
   input  logic [1:0][63:0]     shf_read_data,
   input  logic [1:0][63:0]     abs_read_data,
   input  logic                 out_pop,
@@ -35,6 +39,8 @@ module rast_drain #(
   logic              read_first;
   logic [1:0]        shf_select;
   logic [1:0]        abs_select;
+  logic              shf_take_last;
+  logic              abs_take_last;
   logic              word_active;
   logic [1:0]        group;
   logic [63:0]       shf_word;
@@ -76,12 +82,16 @@ module rast_drain #(
       read_valid <= 1'b0;
       shf_select <= '0;
       abs_select <= '0;
+      shf_take_last <= 1'b0;
+      abs_take_last <= 1'b0;
     end else begin
       read_valid <= issue;
       for (int b = 0; b < 2; b++) begin
-        shf_select[b] <= issue && drain_buf == 1'(b) && shf_written;
-        abs_select[b] <= issue && drain_buf == 1'(b) && abs_written;
+        shf_select[b] <= issue && drain_buf == 1'(b) && shf_written && !shf_hit;
+        abs_select[b] <= issue && drain_buf == 1'(b) && abs_written && !abs_hit;
       end
+      shf_take_last <= issue && shf_hit;
+      abs_take_last <= issue && abs_hit;
     end
   end
 
@@ -92,8 +102,12 @@ module rast_drain #(
   // capture the words, zero where unwritten
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      shf_word <= ({64{shf_select[0]}} & shf_read_data[0]) | ({64{shf_select[1]}} & shf_read_data[1]);
-      abs_word <= ({64{abs_select[0]}} & abs_read_data[0]) | ({64{abs_select[1]}} & abs_read_data[1]);
+      shf_word <= ({64{shf_select[0]}} & shf_read_data[0])
+                | ({64{shf_select[1]}} & shf_read_data[1])
+                | ({64{shf_take_last}} & shf_last_word);
+      abs_word <= ({64{abs_select[0]}} & abs_read_data[0])
+                | ({64{abs_select[1]}} & abs_read_data[1])
+                | ({64{abs_take_last}} & abs_last_word);
     end
   end
 

@@ -53,6 +53,8 @@ module rast_lane
   logic [6:0]              shf_write_address;
   logic [63:0]             shf_write_data;
   logic                    shf_drain_written;
+  logic                    shf_drain_hit;
+  logic [63:0]             shf_last_word;
   logic [1:0]              abs_fill_read;
   logic [6:0]              abs_fill_address;
   logic [1:0][63:0]        abs_read_data;
@@ -60,6 +62,8 @@ module rast_lane
   logic [6:0]              abs_write_address;
   logic [63:0]             abs_write_data;
   logic                    abs_drain_written;
+  logic                    abs_drain_hit;
+  logic [63:0]             abs_last_word;
   logic                    draining;
   logic                    drain_buf;
   logic [COL_W-1:0]        drain_column;
@@ -153,7 +157,9 @@ module rast_lane
     .written_clear (written_clear),
     .drain_buf     (drain_buf),
     .drain_address (drain_address),
-    .drain_written (shf_drain_written)
+    .drain_written (shf_drain_written),
+    .drain_hit     (shf_drain_hit),
+    .last_word     (shf_last_word)
   );
 
   rast_accum #(
@@ -175,7 +181,9 @@ module rast_lane
     .written_clear (written_clear),
     .drain_buf     (drain_buf),
     .drain_address (drain_address),
-    .drain_written (abs_drain_written)
+    .drain_written (abs_drain_written),
+    .drain_hit     (abs_drain_hit),
+    .last_word     (abs_last_word)
   );
 
   // tile buffers
@@ -263,6 +271,10 @@ module rast_lane
     .drain_address (drain_address),
     .shf_written   (shf_drain_written),
     .abs_written   (abs_drain_written),
+    .shf_hit       (shf_drain_hit),
+    .abs_hit       (abs_drain_hit),
+    .shf_last_word (shf_last_word),
+    .abs_last_word (abs_last_word),
     .shf_read_data (shf_read_data),
     .abs_read_data (abs_read_data),
     .out_pop       (out_pop),

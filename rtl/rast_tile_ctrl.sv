@@ -19,15 +19,28 @@ module rast_tile_ctrl (
 
   logic [1:0]       shf_closed;
   logic [1:0]       abs_closed;
+  logic [1:0]       shf_ending;
+  logic [1:0]       abs_ending;
   logic [1:0][15:0] closed_column;
+  logic [15:0]      start_column;
   logic             next_buf;
   logic             start;
+
+  // decode the tile ends
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      shf_ending[b] = shf_tile_end && shf_tile_end_buf == 1'(b);
+      abs_ending[b] = abs_tile_end && abs_tile_end_buf == 1'(b);
+    end
+  end
 
   // pick the next buffer to drain
   assign next_buf = drain_done ? !drain_buf : drain_buf;
 
-  // The closed flags lag tile_end by a cycle and the first read follows start by another, so a tile's last write lands before its first read.
-  assign start = (!draining || drain_done) && shf_closed[next_buf] && abs_closed[next_buf];
+  // A drain may start with the tile end itself, so its first read can meet the last write of the tile, which the drain then takes from the accumulator.
+  assign start = (!draining || drain_done)
+               && (shf_closed[next_buf] || shf_ending[next_buf])
+               && (abs_closed[next_buf] || abs_ending[next_buf]);
 
   // track closed tiles
   always_ff @(posedge clk) begin
@@ -40,12 +53,8 @@ module rast_tile_ctrl (
           shf_closed[b] <= 1'b0;
           abs_closed[b] <= 1'b0;
         end else begin
-          if (shf_tile_end && shf_tile_end_buf == 1'(b)) begin
-            shf_closed[b] <= 1'b1;
-          end
-          if (abs_tile_end && abs_tile_end_buf == 1'(b)) begin
-            abs_closed[b] <= 1'b1;
-          end
+          shf_closed[b] <= shf_closed[b] || shf_ending[b];
+          abs_closed[b] <= abs_closed[b] || abs_ending[b];
         end
       end
     end
@@ -54,11 +63,21 @@ module rast_tile_ctrl (
   // keep the column of each closed tile
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (shf_tile_end && shf_tile_end_buf == 1'(b)) begin
+      if (shf_ending[b]) begin
         closed_column[b] <= shf_tile_end_column;
-      end else if (abs_tile_end && abs_tile_end_buf == 1'(b)) begin
+      end else if (abs_ending[b]) begin
         closed_column[b] <= abs_tile_end_column;
       end
+    end
+  end
+
+  always_comb begin
+    if (shf_ending[next_buf]) begin
+      start_column = shf_tile_end_column;
+    end else if (abs_ending[next_buf]) begin
+      start_column = abs_tile_end_column;
+    end else begin
+      start_column = closed_column[next_buf];
     end
   end
 
@@ -67,23 +86,21 @@ module rast_tile_ctrl (
     if (!reset_n) begin
       draining <= 1'b0;
       drain_buf <= 1'b0;
-      buf_free <= '0;
     end else begin
       draining <= start || (draining && !drain_done);
       drain_buf <= next_buf;
-      buf_free[0] <= drain_done && !drain_buf;
-      buf_free[1] <= drain_done && drain_buf;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      drain_column <= closed_column[next_buf];
+      drain_column <= start_column;
     end
   end
 
-  // clear the flags with the last read
+  // Free the buffer with the last read, because the generators register the pulse before they write again.
   assign written_clear[0] = drain_done && !drain_buf;
   assign written_clear[1] = drain_done && drain_buf;
+  assign buf_free = written_clear;
 
 endmodule
