@@ -22,7 +22,7 @@ module rast_clip_array
   logic [COLUMNS-1:0][SUBROWS-1:0][4:0] width;
   logic [COLUMNS-1:0][8:0]              total;
 
-  // Offset of an edge into a pixel column, clamped to 0..16 in 1/16 pixel.
+  // offset of an edge into a pixel column
   function automatic logic [4:0] column_offset(input logic [9:0] position, input logic [5:0] pixel);
     logic [4:0] offset;
     if (position[9:4] < pixel) begin
@@ -46,7 +46,7 @@ module rast_clip_array
     end
   end
 
-  // pixel columns of the group
+  // number the columns of the group
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
     assign column[j] = 6'(group_start) + 6'(j);
 

@@ -21,8 +21,8 @@ module rast_edge_eval
   output logic [9:0]                right_bound
 );
 
-  // Positions stay exact in 32 bits: |x + s * (y - ybot)| is below 2^31 for
-  // 22-bit fields and at most 511 subrows.
+  // Positions stay exact in 32 bits, because |x + s * (y - ybot)| stays below
+  // 2^31 for 22-bit fields and at most 511 subrows.
   localparam int POSITION_W = 32;
 
   logic signed [POSITION_W-1:0]              left_base;
@@ -51,7 +51,7 @@ module rast_edge_eval
     return clamped;
   endfunction
 
-  // position of subrow 0 in the first row
+  // find subrow 0 of the first row
   assign left_start = POSITION_W'(load_left) - load_left_slope * $signed({1'b0, load_subrow});
   assign right_start = POSITION_W'(load_right) - load_right_slope * $signed({1'b0, load_subrow});
 
@@ -68,7 +68,7 @@ module rast_edge_eval
     end
   end
 
-  // positions of every subrow in the row
+  // add the slope for every subrow
   for (genvar i = 0; i < SUBROWS; i++) begin : g_subrow
     localparam int SUBROW = i;
 

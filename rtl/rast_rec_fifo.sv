@@ -62,7 +62,7 @@ module rast_rec_fifo #(
   // the credit rule can fill it.
   assign store_write = in_valid_q && !bypass && (count != COUNT_W'(STORE) || store_read);
 
-  // head register
+  // load the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -79,7 +79,7 @@ module rast_rec_fifo #(
     end
   end
 
-  // store and its pointers
+  // write the store and move its pointers
   always_ff @(posedge clk) begin
     if (store_write) begin
       store[write_pointer] <= in_data_q;

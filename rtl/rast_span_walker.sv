@@ -115,7 +115,7 @@ module rast_span_walker
   assign head_empty = head_valid && !head_end && head_ybot >= head_top;
   assign head_merge = head_valid && head_end && trap_valid && !trap_rowless && !trap_end;
 
-  // hold stage issue
+  // issue from the hold stage
   assign hold_ready = hold_valid && available[hold_buf];
   assign hold_at_last = hold_rowless || hold_group == hold_last;
   assign hold_done = hold_ready && hold_at_last;
@@ -132,7 +132,7 @@ module rast_span_walker
   assign row_open = !row_valid || row_merge || row_drop || hold_take;
   assign issue_end = hold_done && (hold_end || row_merge);
 
-  // step the trapezoid stage
+  // pass rows on from the trapezoid stage
   assign trap_last_row = trap_rowless || trap_rows_left == '0;
   assign trap_emit = trap_valid && row_open;
   assign trap_done = trap_emit && trap_last_row;
@@ -140,14 +140,14 @@ module rast_span_walker
   assign trap_take = trap_open && head_valid && !head_empty && !head_merge;
   assign head_pop = head_merge || head_empty || trap_take;
 
-  // edge evaluator control
+  // drive the edge evaluator
   assign edge_load = trap_take && !head_end;
   assign edge_step = trap_emit && !trap_last_row;
   assign edge_capture = trap_emit && !trap_rowless;
   assign subrow_low = trap_first ? trap_low : 4'd0;
   assign subrow_high = trap_rows_left == '0 ? trap_high : 4'd15;
 
-  // trapezoid stage
+  // load or step the trapezoid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trap_valid <= 1'b0;
@@ -185,7 +185,7 @@ module rast_span_walker
     end
   end
 
-  // row stage
+  // load the row stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
@@ -205,7 +205,7 @@ module rast_span_walker
     end
   end
 
-  // hold stage
+  // load the hold stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
@@ -258,7 +258,7 @@ module rast_span_walker
     end
   end
 
-  // issue, delayed to meet the clip array
+  // delay the issue to meet the clip array
   assign issue.span = issue_span;
   assign issue.span_buf = hold_buf;
   assign issue.addr = {hold_number, group_start[4:3]};
