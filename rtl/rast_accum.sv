@@ -47,7 +47,7 @@ module rast_accum #(
 
   assign fill_address = span_addr;
 
-  // A span must lie inside one word, so coverage past byte 7 is dropped.
+  // Coverage past byte 7 is dropped, because a span never straddles two words.
   assign addend = 64'(span_cov) << {span_offset, 3'b000};
 
   // look up the old word's source

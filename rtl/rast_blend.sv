@@ -55,7 +55,7 @@ module rast_blend #(
     pixel_size <= part_size;
   end
 
-  // Split the scaled coverage C + (C >> 7) into 16 * C[7:4] + (C[3:0] + C[7]), so each product is half as deep.
+  // Split the scaled coverage C + (C >> 7) into the digits of 16 * C[7:4] + (C[3:0] + C[7]) to halve the depth of each product.
   always_comb begin
     for (int j = 0; j < COLUMNS; j++) begin
       shf_low_digit[j] = 5'(group_shf[8*j +: 4]) + 5'(group_shf[8*j + 7]);

@@ -46,7 +46,7 @@ module rast_drain #(
   logic [63:0]       shf_word;
   logic [63:0]       abs_word;
 
-  // Reserve both output words of a read before issuing it, so no word ever waits in the pipe.
+  // Issue a read only when both of its output words have room in the FIFO, because the pipe cannot stall.
   assign issue = draining && spacing == 2'd0 && reserved <= 4'(FIFO_DEPTH - 2);
   assign drain_done = issue && address == 7'd127;
   assign drain_address = address;
@@ -125,7 +125,7 @@ module rast_drain #(
     end
   end
 
-  // Switch the transmission set as the first word of a tile is captured, so the set changes between two tiles.
+  // Apply a waiting set as the first word of a tile is captured, when the last group of the previous tile is already past the weights.
   assign tile_start = read_valid && read_first;
 
   // select the group

@@ -81,7 +81,7 @@ module rast_lane_cfg (
     end
   end
 
-  // Raise busy straight from the port, a cycle ahead of the registered set, so the sender never sees it low after a delivery.
+  // Raise busy from the port itself, a cycle ahead of the registered set, because the sender must not see it low after a delivery.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_busy <= 1'b0;

@@ -37,7 +37,7 @@ module rast_tile_ctrl (
   // pick the next buffer to drain
   assign next_buf = drain_done ? !drain_buf : drain_buf;
 
-  // A drain may start with the tile end itself, so its first read can meet the last write of the tile, which the drain then takes from the accumulator.
+  // Start a drain in the cycle of the tile end. Its first read can then meet the last write of the tile, and the drain takes that word from the accumulator.
   assign start = (!draining || drain_done)
                && (shf_closed[next_buf] || shf_ending[next_buf])
                && (abs_closed[next_buf] || abs_ending[next_buf]);

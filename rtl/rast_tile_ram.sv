@@ -20,7 +20,7 @@ module rast_tile_ram (
   assign read_enable = fill_read | drain_read;
   assign read_address = drain_owner ? drain_address : fill_address;
 
-  // Whole words are always written, so the mask is tied high.
+  // Tie the mask high, because the accumulator writes whole words.
   fakeregfile_128x64 u_macro (
     .rdata_out (read_data),
     .wdata_in  (write_data),
