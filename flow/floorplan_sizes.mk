@@ -3,41 +3,41 @@
 # Written by scripts/floorplan_sizes.py --write. Change the script, then rerun it.
 
 # lane outline
-export RAST_LANE_HEIGHT = 115.56
-export RAST_LANE_WIDTH_A = 165.024
-export RAST_LANE_WIDTH_B = 152.928
+export RAST_LANE_HEIGHT = 97.2
+export RAST_LANE_WIDTH_A = 139.536
+export RAST_LANE_WIDTH_B = 129.6
 export RAST_NOTCH_WIDTH = 48.384
 export RAST_NOTCH_HEIGHT = 23.76
 
 # die
-export RAST_DIE_HEIGHT = 266.76
-export RAST_DIE_WIDTH_A = 537.408
-export RAST_DIE_WIDTH_B = 499.392
+export RAST_DIE_HEIGHT = 230.04
+export RAST_DIE_WIDTH_A = 458.352
+export RAST_DIE_WIDTH_B = 425.952
 
 # strips and channels
 export RAST_STRIP_SOUTH = 11.88
 export RAST_SPINE = 11.88
 export RAST_STRIP_NORTH = 11.88
-export RAST_STRIP_WEST_A = 9.504
-export RAST_CHANNEL_1_A = 9.504
+export RAST_STRIP_WEST_A = 8.208
+export RAST_CHANNEL_1_A = 8.208
 export RAST_CHANNEL_2_A = 11.664
 export RAST_STRIP_EAST_A = 11.664
-export RAST_STRIP_WEST_B = 10.8
-export RAST_CHANNEL_1_B = 10.8
+export RAST_STRIP_WEST_B = 9.072
+export RAST_CHANNEL_1_B = 9.072
 export RAST_CHANNEL_2_B = 9.504
 export RAST_STRIP_EAST_B = 9.504
 
 # lane origins
-export RAST_ROW_Y = 11.88 139.32
-export RAST_COLUMN_X_A = 9.504 184.032 360.72
-export RAST_COLUMN_X_B = 10.8 174.528 336.96
+export RAST_ROW_Y = 11.88 120.96
+export RAST_COLUMN_X_A = 8.208 155.952 307.152
+export RAST_COLUMN_X_B = 9.072 147.744 286.848
 
 # monitor keep-out
-export RAST_KEEPOUT = 188.082 0 218.082 30
+export RAST_KEEPOUT = 160.434 0 190.434 30
 
 # bumps and the M9 straps under them
-export RAST_BUMP_X0 = 8.704
-export RAST_BUMP_Y0 = 13.38
+export RAST_BUMP_X0 = 9.176
+export RAST_BUMP_Y0 = 15.02
 export RAST_BUMP_PITCH = 40
 export RAST_BUMP_PAD = 16
 export RAST_BUMP_STRAP_WIDTH = 3.2
@@ -46,4 +46,4 @@ export RAST_BUMP_STRAP_WIDTH = 3.2
 export RAST_CHANNEL_MAX = 12
 export RAST_UTILIZATION_A = 60
 export RAST_UTILIZATION_B = 65
-export RAST_LANE_CELL_AREA = 10723.6
+export RAST_LANE_CELL_AREA = 7440.6

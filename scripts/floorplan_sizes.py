@@ -18,6 +18,9 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 4 * ROW_HEIGHT
 
+# lane standard cells from its first synthesis (44,763 cells)
+LANE_STD_CELL_AREA = 6317.0
+
 # tile buffer macro
 MACRO_COUNT = 4
 MACRO_WIDTH = 8.36
@@ -63,8 +66,6 @@ def grid_values(low, high, grid):
 
 def lane_cell_area(args):
     cells = args.lane_cell_area
-    if cells is None:
-        cells = args.lane_cells * args.cell_area
     return cells, cells + MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
 
 
@@ -196,10 +197,7 @@ def report(sizes, args):
     height = sizes["lane_height"]
 
     line("Lane cell area")
-    if args.lane_cell_area is None:
-        line(f"  standard cells   {args.lane_cells:,} x {args.cell_area:.3f} um2 = {std:,.1f} um2")
-    else:
-        line(f"  standard cells   {std:,.1f} um2 (from synthesis)")
+    line(f"  standard cells   {std:,.1f} um2 (synthesized lane)")
     line(f"  tile buffers     {MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
     line(f"  L                {sizes['cell_area']:,.1f} um2")
     line("")
@@ -343,11 +341,7 @@ def write_sizes(sizes, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Derive the floorplan sizes of both revisions.")
-    parser.add_argument("--lane-cells", type=int, default=48000,
-                        help="standard cells in one lane (estimate until synthesis)")
-    parser.add_argument("--cell-area", type=float, default=0.2,
-                        help="mean standard cell area in um2")
-    parser.add_argument("--lane-cell-area", type=float,
+    parser.add_argument("--lane-cell-area", type=float, default=LANE_STD_CELL_AREA,
                         help="standard cell area of one lane in um2, from synthesis")
     parser.add_argument("--sources", choices=("a", "b"),
                         help="print the bump feed points of a revision for the sign-off power table")
