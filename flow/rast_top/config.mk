@@ -35,6 +35,7 @@ export TAPCELL_TCL = $(RAST_TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(RAST_TOP_DIR)/pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_TOP_DIR)/regions.tcl
 export PLACE_DENSITY = 0.50
 
 # routing layers: M8 and M9 carry power only

@@ -8,8 +8,12 @@ lassign $::env(RAST_KEEPOUT) keepout_x0 keepout_y0 keepout_x1 keepout_y1
 # Block placement
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
-# Block routing on M1 to M7, leaving M8 and M9 to the power mesh
-set box [lmap value $::env(RAST_KEEPOUT) {expr {round($value * $dbu)}}]
+# Block routing on M1 to M7, leaving M8 and M9 to the power mesh. The
+# blockage reaches 0.2 um past the keep-out, because the power grid rounds
+# strap ends outward onto the track grid.
+set halo 0.2
+set box [list [expr {round(($keepout_x0 - $halo) * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+  [expr {round(($keepout_x1 + $halo) * $dbu)}] [expr {round(($keepout_y1 + $halo) * $dbu)}]]
 foreach level {1 2 3 4 5 6 7} {
   odb::dbObstruction_create $block [$tech findLayer M$level] {*}$box
 }

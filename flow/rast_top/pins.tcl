@@ -37,8 +37,8 @@ puts "pins: 260 trapezoid pins on the west edge"
 
 # east edge: pixel streams pix0 to pix5 from north to south, in bands
 # outward from the spine, north row's streams above it
-set band_step 0.288
-set band_gap 4.32
+set band_step 0.24
+set band_gap 2.88
 set band_length [expr {130 * $band_step}]
 foreach {stream band side} {2 0 1 1 1 1 0 2 1 3 0 -1 4 1 -1 5 2 -1} {
   set pins [concat pix${stream}_ready pix${stream}_valid [bus pix${stream}_data 128]]

@@ -1,9 +1,9 @@
 # Placed top: timing and views
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_place_repair_timing.odb 3_place.sdc
 
-# Time the placement at the slow corner with the SDC's derates
+# Time the repaired placement at the slow corner with the SDC's derates
 estimate_parasitics -placement
 puts "placed top, revision $::env(RAST_REVISION_TAG), slow corner:"
 report_worst_slack -max -digits 1

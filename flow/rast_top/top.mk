@@ -50,7 +50,7 @@ top-floorplan: top-netlist $(TOP_GUARDS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	$(TOP_FLOW) place place_repair_timing
 	$(MAKE) --no-print-directory top-report
 
 top-report:
@@ -86,5 +86,5 @@ check-floorplan-bad:
 	@echo "floorplan check on $(FLOORPLAN_BAD), which must fail:"
 	! python3 scripts/check_floorplan.py --level top --revision a --def $(FLOORPLAN_BAD)/top.def \
 	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOORPLAN_BAD)/lane.lef \
-	  --settings flow/floorplan_sizes.mk $(FLOORPLAN_BAD)/settings.mk
+	  --settings $(FLOORPLAN_BAD)/settings.mk
 	@echo "floorplan check failed on the bad input, as it must"
