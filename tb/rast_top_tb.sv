@@ -310,6 +310,7 @@ module rast_top_tb;
   logic [MAX_SETS-1:0] expect_sets [MAX_ENTRIES];
   logic [MAX_SETS-1:0] match_sets [MAX_ENTRIES*LANES];
   longint done_cycle [MAX_ENTRIES*LANES];
+  realtime done_time [MAX_ENTRIES*LANES];
   int lanes_done [MAX_ENTRIES];
   int lane_entry [LANES] = '{default: 0};
   int lane_word [LANES] = '{default: 0};
@@ -366,6 +367,7 @@ module rast_top_tb;
     // Close the tile, and the column once all six lanes have it
     match_sets[entry * LANES + lane] = remaining;
     done_cycle[entry * LANES + lane] = cycle;
+    done_time[entry * LANES + lane] = $realtime;
     lane_word[lane] = 0;
     lane_entry[lane]++;
     lanes_done[entry]++;
@@ -595,8 +597,14 @@ module rast_top_tb;
   // Ring master
 
   task automatic ring_acquire();
-    while (ring_busy)
+    int waited;
+    waited = 0;
+    while (ring_busy) begin
       @(negedge ring_clk);
+      waited++;
+      if (waited > 200)
+        fail("ring master still busy after 200 ring cycles");
+    end
     ring_busy = 1'b1;
   endtask
 
@@ -778,6 +786,8 @@ module rast_top_tb;
         worst = period;
     end
     $display("FIGURE tile_period_pct %0.1f", 100.0 * real'(worst) / 7.0 / real'(FULL_RATE_CYCLES));
+    $display("FIGURE steady_start_ns %0.1f", done_time[2 * LANES] / 1ns);
+    $display("FIGURE steady_end_ns %0.1f", done_time[9 * LANES] / 1ns);
     finish_run();
   endtask
 
@@ -842,6 +852,7 @@ module rast_top_tb;
     error_phase(1, make_record(1'b1, 6, 1), "absorber end-of-tile record for lane 6");
     error_phase(0, make_record(1'b0, 5, 2), "shifter record for lane 5 skipping column 1");
     error_phase(1, make_record(1'b0, 0, 0), "absorber record for lane 0 back in column 0");
+    error_phase(0, make_record(1'b1, 7, 1), "shifter end-of-tile record for lane 7");
     expect_columns(0, 2, 4'b0001);
     send_columns(0, 2);
     wait_sources(3000);
@@ -956,6 +967,18 @@ module rast_top_tb;
     wait_sources(3000);
     wait_tiles(3000);
     check_status(STATUS_HOLDS_SET, 1'b1);
+
+    // Commit during a core reset, which the core must take once it is out
+    stage_set(2);
+    core_reset_assert();
+    commit_set(2);
+    repeat (100) @(posedge clk);
+    expect_columns(0, 1, 4'b0100);
+    send_columns(0, 1);
+    core_reset_release();
+    wait_sources(3000);
+    wait_tiles(3000);
+    check_status(STATUS_PENDING, 1'b0);
     finish_run();
   endtask
 
@@ -1033,6 +1056,40 @@ module rast_top_tb;
     send_columns(3, 4);
     wait_sources(3000);
     wait_tiles(3000);
+    finish_run();
+  endtask
+
+  // Commit three sets at loose times while the readies are random and other packets pass
+  task automatic test_stress();
+    logic [15:0] value;
+    load_case("basic", "");
+    start_up();
+    program_set(0);
+    wait_set_taken();
+    set_readies(READY_RANDOM, 70);
+    expect_columns(0, 0, 4'b0001);
+    expect_columns(1, 7, 4'b1111);
+    expect_columns(8, 8, 4'b1100);
+    expect_columns(9, 9, 4'b1000);
+    send_columns(0, 7);
+    fork
+      wait_sources(12000);
+      for (int set = 1; set < MAX_SETS; set++) begin
+        stage_set(set);
+        repeat (100 * set) @(posedge clk);
+        ring_packet(8'h02, 1'b1, ADDRESS_CONTROL, 16'h0001, 0, value);
+        commit_set(set);
+      end
+    join
+
+    // The last set may wait until the lanes start tile column 8 with the one before it
+    wait_status(STATUS_PENDING, 1'b0, 40);
+    send_columns(8, 8);
+    wait_words(8, 1, 6000);
+    repeat (64) @(posedge clk);
+    send_columns(9, 9);
+    wait_sources(6000);
+    wait_tiles(8000);
     finish_run();
   endtask
 
@@ -1125,6 +1182,7 @@ module rast_top_tb;
       "ring_reset": test_ring_reset();
       "commit_stall": test_commit_stall();
       "ring": test_ring();
+      "stress": test_stress();
       default: fail({"unknown test ", test_name});
     endcase
   end
