@@ -8,15 +8,20 @@ TOP_CONFIG := $(CURDIR)/flow/rast_top/config_$(REVISION).mk
 RAST_LANE_LEF ?= $(CURDIR)/$(BUILD)/rast_lane-$(REVISION)/results/asap7/rast_lane/base/rast_lane.lef
 RAST_LANE_LIB ?= $(CURDIR)/$(BUILD)/rast_lane-$(REVISION)/results/asap7/rast_lane/base/rast_lane_slow.lib
 
+# The top reads the lane abstract with its notch open, so that it can route
+# through the notch past the keep-out.
+TOP_LANE_LEF := $(TOP_WORK)/rast_lane.lef
+
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' RAST_LANE_LEF=$(RAST_LANE_LEF) RAST_LANE_LIB=$(RAST_LANE_LIB) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' RAST_LANE_LEF=$(TOP_LANE_LEF) RAST_LANE_LIB=$(RAST_LANE_LIB) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_COMMON := flow/rast_top/config.mk $(TOP_CONFIG) flow/floorplan_sizes.mk flow/common/flow.mk
-TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/rast_top/keepout.tcl flow/rast_top/pins.tcl $(RAST_LANE_LEF)
+TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/rast_top/keepout.tcl flow/rast_top/pins.tcl $(TOP_LANE_LEF)
 TOP_MACRO_SCRIPTS := $(TOP_COMMON) flow/rast_top/lanes.tcl
 TOP_TAP_SCRIPTS := $(TOP_COMMON) flow/rast_top/tapcell.tcl
 TOP_PDN_SCRIPTS := $(TOP_COMMON) flow/rast_top/pdn.tcl
+TOP_PLACE_SCRIPTS := $(TOP_COMMON) flow/rast_top/regions.tcl
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
@@ -41,15 +46,20 @@ $(eval $(call stage_guard,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_SCRIP
 $(eval $(call stage_guard,$(TOP_RESULTS)/2_2_floorplan_macro.odb,$(TOP_MACRO_SCRIPTS)))
 $(eval $(call stage_guard,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,$(TOP_TAP_SCRIPTS)))
 $(eval $(call stage_guard,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,$(TOP_PDN_SCRIPTS)))
+$(eval $(call stage_guard,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_PLACE_SCRIPTS)))
 
 TOP_GUARDS := $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_2_floorplan_macro.odb \
 	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb)
 
-top-floorplan: top-netlist $(TOP_GUARDS)
+$(TOP_LANE_LEF): $(RAST_LANE_LEF) flow/rast_top/open_notch.py flow/floorplan_sizes.mk
+	mkdir -p $(@D)
+	python3 flow/rast_top/open_notch.py $(RAST_LANE_LEF) $@
+
+top-floorplan: top-netlist $(TOP_LANE_LEF) $(TOP_GUARDS)
 	$(TOP_FLOW) floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 
-top-place: top-floorplan
+top-place: top-floorplan $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	$(TOP_FLOW) place place_repair_timing
 	$(MAKE) --no-print-directory top-report
 
@@ -60,7 +70,7 @@ top-report:
 # Revision B's pins are compared with revision A's placed top.
 top-check:
 	python3 scripts/check_floorplan.py --level top --revision $(REVISION) \
-	  --def $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) $(RAST_LANE_LEF) \
+	  --def $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) $(TOP_LANE_LEF) \
 	  --settings $(TOP_CHECK_SETTINGS) $(if $(filter b,$(REVISION)),--against $(TOP_REFERENCE_DEF))
 
 top-a:
@@ -72,7 +82,7 @@ top-b:
 top-image:
 	for stage in 2_floorplan 3_place; do \
 	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/$$stage.def \
-	  IMAGE_LEFS="$(TOP_CHECK_LEFS) $(RAST_LANE_LEF)" TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	  IMAGE_LEFS="$(TOP_CHECK_LEFS) $(TOP_LANE_LEF)" TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	  IMAGE_PNG=$(BUILD)/rast_top-$(REVISION)_$$stage.png IMAGE_RESOLUTION=0.25 \
 	  openroad -no_splash -exit flow/rast_top/image.tcl || exit 1; \
 	done
