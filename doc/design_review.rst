@@ -201,11 +201,13 @@ one that it is to have.
        which no positive W meets.
      - high
      - A notched lane outline. A cell-free corner of one south-row lane
-       holds the keep-out, the channels between lanes close to 12 um, the
-       other notches hold top logic, and W and H are derived again.
-     - ``scripts/floorplan_sizes.py`` (keep-out margins in the notch),
-       floorplan check on the placed top (channels, keep-out)
-     - fixed, check planned
+       holds the keep-out, the channels between lanes close to 12 um, and W
+       and H are derived again. The other notches are left free of top
+       cells, since the strips have room.
+     - ``scripts/floorplan_sizes.py`` (keep-out margins in the notch), and
+       ``scripts/check_floorplan.py`` on the placed top of each revision
+       (channels, keep-out in one notch, notch open in the lane abstract)
+     - fixed, check written
 
 Status
 ------

@@ -268,35 +268,40 @@ Notched lane outline
 ~~~~~~~~~~~~~~~~~~~~
 
 The keep-out for the process and thermal monitor is 30 x 30 um on the south
-edge, with its west side at 35% of the revision A width. It lies well inside
-the middle lane column, so it cannot sit in a 12 um channel. A monitor column
-between rectangular lanes would leave a gap of about 76 um through both rows,
-and no die width closes it (finding SR-6 in *Chagres-RAST design review*).
+edge, with its west side at 35% of the revision A width. It falls inside the
+middle lane column, near its west end, so it cannot sit in a 12 um channel. A
+monitor column between rectangular lanes would leave a gap of about 76 um
+through both rows, and no die width closes it (finding SR-6 in *Chagres-RAST
+design review*).
 
 The lane outline therefore has a notch, a corner that is kept free of cells
 and of lane wiring on M1 to M6. The notch is in the south-west corner of the
-lane, and in the south row it holds the keep-out in ``u_lane4``. Because
-the six lanes are copies of one block, all of them have the notch. In the
-mirrored north row it is at the north-west corner. The top blocks placement
-and M1 to M7 over the keep-out only, so the placer can use the other five
-notches for top logic. The notch of ``u_lane1`` lies under the north pins
-and gives the ring node and the reset synchronizers room beside them. The
-south strip passes the keep-out on its north side, through the notch of
-``u_lane4``.
+lane, and in the south row it holds the keep-out in ``u_lane4``. Because the
+six lanes are copies of one block, all of them have the notch. In the
+mirrored north row it is at the north-west corner. The top blocks placement,
+and routing on M1 to M7, over the keep-out. The south strip passes the
+keep-out on its north side, through the notch of ``u_lane4``.
+
+The top rows stop at the lane outlines, so the other five notches hold no
+top cells in this floorplan. They remain available for top logic if a strip
+becomes crowded.
+
+The tile buffers of the lane, with their halos, must lie clear of the notch,
+because the notch of ``u_lane4`` carries the south strip past the keep-out.
 
 Sizes
 ~~~~~
 
 The sizes are derived by ``scripts/floorplan_sizes.py``, which writes the
-values that the layout scripts read. You rerun it with the standard cell
-area of the first synthesis, and the figures below then change. Until then
-they rest on an estimate of 48,000 cells of 0.2 um2 in each lane.
+values that the layout scripts read. They rest on the standard cell area of
+the first lane synthesis, 6,317 um2 for 44,763 cells, and the script is run
+again whenever that area changes.
 
-The lane cell area L is the standard cell area (9,600 um2) plus the four
-tile buffers (4 x 8.36 x 33.6 um, 1,123.6 um2), which is 10,723.6 um2. The
-notch is 48.384 x 23.76 um (1,149.6 um2). A lane outline holds L at the
-utilization of its revision, plus the notch, so its width is
-w = (L / u + 1,149.6) / h for a lane height h that both revisions share.
+The lane cell area L is the standard cell area plus the four tile buffers
+(4 x 8.36 x 33.6 um, 1,123.6 um2), which is 7,440.6 um2. The notch is
+48.384 x 23.76 um (1,149.6 um2). A lane outline holds L at the utilization
+of its revision, plus the notch, so its width is w = (L / u + 1,149.6) / h
+for a lane height h that both revisions share.
 
 The die height is three strips of 11.88 um (south strip, spine and north
 strip) plus two lanes, H = 35.64 + 2h. Revision A fills its width with three
@@ -312,26 +317,25 @@ takes the one whose die is closest to 2:1.
 ================================  =====================  =====================
 Size                              Revision A             Revision B
 ================================  =====================  =====================
-lane height                       115.56 um              115.56 um
-lane width                        165.024 um             152.928 um
-lane utilization                  59.84%                 64.90%
-die height                        266.76 um              266.76 um
-die width                         537.408 um             499.392 um (92.93%)
-west strip and channel 1          9.504 um               10.800 um
+lane height                       97.2 um                97.2 um
+lane width                        139.536 um             129.600 um
+lane utilization                  59.94%                 65.00%
+die height                        230.04 um              230.04 um
+die width                         458.352 um             425.952 um (92.93%)
+west strip and channel 1          8.208 um               9.072 um
 channel 2 and east strip          11.664 um              9.504 um
 south strip, spine, north strip   11.88 um               11.88 um
-lane columns from the west (x)    9.504, 184.032,        10.800, 174.528,
-                                  360.720 um             336.960 um
-keep-out (x)                      188.082 to 218.082 um  188.082 to 218.082 um
-notch of ``u_lane4`` (x)          184.032 to 232.416 um  174.528 to 222.912 um
-keep-out to notch edge            4.05 um west,          13.55 um west,
-                                  14.33 um east,         4.83 um east,
+lane columns from the west (x)    8.208, 155.952,        9.072, 147.744,
+                                  307.152 um             286.848 um
+keep-out (x)                      160.434 to 190.434 um  160.434 to 190.434 um
+notch of ``u_lane4`` (x)          155.952 to 204.336 um  147.744 to 196.128 um
+keep-out to notch edge            4.48 um west,          12.69 um west,
+                                  13.90 um east,         5.69 um east,
                                   5.64 um north          5.64 um north
 ================================  =====================  =====================
 
-The south row starts at y = 11.88 um and the north row at y = 139.32 um. The
-5.64 um above the keep-out leaves room for the south strip wires that pass
-it.
+The south row starts at y = 11.88 um and the north row at y = 120.96 um. The
+die of revision A is 1.99 times as wide as it is high.
 
 Channel routing
 ~~~~~~~~~~~~~~~
@@ -348,16 +352,17 @@ spine                       11.88 um  762     380   50%
 north or south strip, east  11.88 um  762     390   51%
 east strip, revision A      11.66 um  749     390   52%
 east strip, revision B      9.50 um   610     390   64%
-past the keep-out           5.64 um   361     130   36%
+over the keep-out           5.64 um   361     130   36%
 ==========================  ========  ======  ====  =============
 
 The spine carries both record buses (256 nets), the valids and credits of
-the six lanes (24), the configuration broadcast (82), the lane busy flags, the
-resets and the scan links. A strip carries the three output streams of its
-row (3 x 130 nets) at its east end, and the east strip carries them to the
-pins. Only the output of ``u_lane3`` passes the keep-out. The output buffers
-of the merge are about 1,540 scan flops, about 560 um2, which is 22% of the
-east strip in revision B.
+the six lanes (24), the configuration broadcast (82), the lane busy flags,
+the resets and the scan links. A strip carries the three output streams of
+its row (3 x 130 nets) at its east end, and the east strip carries them to
+the pins. Only the output of ``u_lane3`` passes the keep-out, and it turns
+down again within the east margin of the notch (5.69 um in revision B). The
+output buffers of the merge are about 1,540 scan flops, about 560 um2, which
+is 26% of the east strip in revision B.
 
 Lane macros
 ~~~~~~~~~~~
@@ -368,7 +373,13 @@ flipped so that the pins of all four face a shared logic channel, where the
 accumulators and the read registers of the blend are placed. Buffer 1 stands
 over buffer 0. The channel is 21.6 um wide, so it keeps 19.44 um of rows
 inside the 1.08 um macro halos, more than the 14 um needed for taps. The
-cluster is 38.32 x 69.36 um and lies clear of the notch.
+cluster is 38.32 x 69.36 um.
+
+Centred in the lane, the cluster starts 50.6 um from the west edge of a
+revision A lane, which clears the notch (48.384 um) by 1.1 um beyond the
+halo. In the narrower revision B lane it would start at 45.6 um and its
+south-west buffer would reach 2.75 um into the notch, so the cluster must
+be moved east or north there.
 
 Power grid and IR drop
 ----------------------
@@ -386,8 +397,8 @@ as 3 mW in the IR analysis.
 A lane draws about 3.5 W/mm2, and its macro cluster more (12 mW in about
 2,000 um2). The block is fed from the bumps of the chip, 40 um apart on each
 rail, with VDD and VSS offset by 20 um and each bump a 16 um pad over the M9
-straps. Revision A has 98 VDD and 78 VSS bumps over it, and revision B 91
-and 72. The sign-off IR analysis takes these pads as sources. The pitch is
+straps. Revision A has 72 VDD and 55 VSS bumps over it, and revision B 66
+and 50. The sign-off IR analysis takes these pads as sources. The pitch is
 derived from the reference point of finding DR-9 in *Chagres-RAST design
 review* (1.3% at 1.6 W/mm2 with pads 50 um apart). The drop grows with power
 density and with the square of the pitch, so 3.5 W/mm2 gives about 2.8% at
