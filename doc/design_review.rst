@@ -70,7 +70,7 @@ one that it is to have.
        merge fills all six when all have space, so the streams stay aligned
        by word count.
      - top ``random_ready`` (independent random readies, each stream
-       checked word by word)
+       checked word by word), ``stress``
      - fixed, run written
    * - DR-5
      - A set that lands between the tile boundaries of lanes 2 and 3 renders
@@ -190,7 +190,8 @@ one that it is to have.
        and it is tagged then. A newer commit replaces a set still waiting in
        the top.
      - top ``commit_stall`` (two commits with both buffers full and the
-       outputs stalled)
+       outputs stalled), ``stress`` (commits at random times under random
+       readies)
      - fixed, run written
    * - SR-6
      - Revision B at W = 468 um with identical rectangular lanes. A lane is
