@@ -32,15 +32,18 @@ module rast_span_gen
   logic [ENTRY_W-1:0]          head;
   logic                        head_pop;
   logic                        edge_load;
+  logic [3:0]                  load_last_subrow;
+  logic                        load_single;
   logic                        edge_step;
+  logic                        step_last;
   logic                        edge_capture;
   logic [3:0]                  subrow_low;
   logic [3:0]                  subrow_high;
   logic [SUBROWS-1:0][9:0]     left_edge;
   logic [SUBROWS-1:0][9:0]     right_edge;
   logic [SUBROWS-1:0]          row_covered;
-  logic [9:0]                  left_bound;
-  logic [9:0]                  right_bound;
+  logic [9:0]                  least_left;
+  logic [9:0]                  greatest_right;
   logic                        row_load;
   logic [4:0]                  group_start;
 
@@ -77,12 +80,15 @@ module rast_span_gen
     .head_ytop       (head[REC_YTOP_HI:REC_YTOP_LO]),
     .head_pop        (head_pop),
     .edge_load       (edge_load),
+    .load_last_subrow (load_last_subrow),
+    .load_single     (load_single),
     .edge_step       (edge_step),
+    .step_last       (step_last),
     .edge_capture    (edge_capture),
     .subrow_low      (subrow_low),
     .subrow_high     (subrow_high),
-    .left_bound      (left_bound),
-    .right_bound     (right_bound),
+    .least_left      (least_left),
+    .greatest_right  (greatest_right),
     .row_load        (row_load),
     .group_start     (group_start),
     .buf_free        (buf_free),
@@ -99,19 +105,22 @@ module rast_span_gen
     .clk              (clk),
     .load             (edge_load),
     .load_subrow      (head[REC_YBOT_LO +: 4]),
+    .load_last_subrow (load_last_subrow),
+    .load_single      (load_single),
     .load_left        (head[REC_XL_HI:REC_XL_LO]),
     .load_left_slope  (head[REC_SL_HI:REC_SL_LO]),
     .load_right       (head[REC_XR_HI:REC_XR_LO]),
     .load_right_slope (head[REC_SR_HI:REC_SR_LO]),
     .step             (edge_step),
+    .step_last        (step_last),
     .capture          (edge_capture),
     .subrow_low       (subrow_low),
     .subrow_high      (subrow_high),
     .left_edge        (left_edge),
     .right_edge       (right_edge),
     .row_covered      (row_covered),
-    .left_bound       (left_bound),
-    .right_bound      (right_bound)
+    .least_left       (least_left),
+    .greatest_right   (greatest_right)
   );
 
   rast_clip_array #(

@@ -15,12 +15,15 @@ module rast_span_walker
   input  logic [Y_W-1:0]   head_ytop,
   output logic             head_pop,
   output logic             edge_load,
+  output logic [3:0]       load_last_subrow,
+  output logic             load_single,
   output logic             edge_step,
+  output logic             step_last,
   output logic             edge_capture,
   output logic [3:0]       subrow_low,
   output logic [3:0]       subrow_high,
-  input  logic [9:0]       left_bound,
-  input  logic [9:0]       right_bound,
+  input  logic [9:0]       least_left,
+  input  logic [9:0]       greatest_right,
   output logic             row_load,
   output logic [4:0]       group_start,
   input  logic [1:0]       buf_free,
@@ -62,7 +65,12 @@ module rast_span_walker
   logic               trap_first;
   logic [3:0]         trap_low;
   logic [3:0]         trap_high;
+  logic [9:0]         right_limit;
+  logic               trap_spans;
   logic               trap_last_row;
+  logic               trap_closing;
+  logic               trap_slot;
+  logic               trap_advance;
   logic               trap_emit;
   logic               trap_done;
   logic               trap_open;
@@ -73,10 +81,9 @@ module rast_span_walker
   logic               row_end;
   logic [COL_W-1:0]   row_column;
   logic [4:0]         row_number;
-  logic [9:0]         right_limit;
-  logic               row_spans;
+  logic [GROUP_W-1:0] row_first;
+  logic [GROUP_W-1:0] row_last;
   logic               row_merge;
-  logic               row_drop;
   logic               row_open;
 
   logic               hold_valid;
@@ -122,28 +129,35 @@ module rast_span_walker
   assign hold_open = !hold_valid || hold_done;
   assign issue_span = hold_ready && !hold_rowless;
 
-  // Pass a row on to the hold stage only if it has spans. A row without spans
-  // is dropped, or its tile end joins the held row of the same tile.
-  assign right_limit = right_bound - 1'b1;
-  assign row_spans = !row_rowless && left_bound < right_bound;
-  assign row_merge = row_valid && !row_spans && row_end && hold_valid && !hold_end;
-  assign row_drop = row_valid && !row_spans && !row_end;
-  assign hold_take = row_valid && hold_open && !row_merge && !row_drop;
-  assign row_open = !row_valid || row_merge || row_drop || hold_take;
+  // A tile end that reaches the row stage without a row of its own joins the
+  // held row when that row belongs to the same tile.
+  assign row_merge = row_valid && row_rowless && hold_valid && !hold_end;
+  assign hold_take = row_valid && hold_open && !row_merge;
+  assign row_open = !row_valid || row_merge || hold_take;
   assign issue_end = hold_done && (hold_end || row_merge);
 
-  // pass rows on from the trapezoid stage
+  // Skip a row without spans, which needs the row stage only to carry a tile
+  // end. This runs while the row stage is full, so such rows mostly cost no
+  // cycle of the hold stage.
+  assign right_limit = greatest_right - 1'b1;
+  assign trap_spans = !trap_rowless && least_left < greatest_right;
   assign trap_last_row = trap_rowless || trap_rows_left == '0;
-  assign trap_emit = trap_valid && row_open;
-  assign trap_done = trap_emit && trap_last_row;
+  assign trap_closing = trap_last_row && (trap_end || head_merge);
+  assign trap_slot = trap_spans || trap_closing;
+  assign trap_advance = trap_valid && (row_open || !trap_slot);
+  assign trap_emit = trap_advance && trap_slot;
+  assign trap_done = trap_advance && trap_last_row;
   assign trap_open = !trap_valid || trap_done;
   assign trap_take = trap_open && head_valid && !head_empty && !head_merge;
   assign head_pop = head_merge || head_empty || trap_take;
 
   // drive the edge evaluator
   assign edge_load = trap_take && !head_end;
-  assign edge_step = trap_emit && !trap_last_row;
-  assign edge_capture = trap_emit && !trap_rowless;
+  assign load_last_subrow = head_last[3:0];
+  assign load_single = head_last[8:4] == head_ybot[8:4];
+  assign edge_step = trap_advance && !trap_last_row;
+  assign step_last = trap_rows_left == 5'd1;
+  assign edge_capture = trap_emit && trap_spans;
   assign subrow_low = trap_first ? trap_low : 4'd0;
   assign subrow_high = trap_rows_left == '0 ? trap_high : 4'd15;
 
@@ -192,9 +206,9 @@ module rast_span_walker
       row_rowless <= 1'b0;
       row_end <= 1'b0;
     end else if (row_open) begin
-      row_valid <= trap_valid;
-      row_rowless <= trap_rowless;
-      row_end <= trap_valid && trap_last_row && (trap_end || head_merge);
+      row_valid <= trap_emit;
+      row_rowless <= !trap_spans;
+      row_end <= trap_emit && trap_closing;
     end
   end
 
@@ -202,6 +216,8 @@ module rast_span_walker
     if (row_open) begin
       row_column <= head_merge ? head_column : trap_column;
       row_number <= trap_row;
+      row_first <= group_of(least_left[8:4]);
+      row_last <= group_of(right_limit[8:4]);
     end
   end
 
@@ -213,7 +229,7 @@ module rast_span_walker
       hold_end <= 1'b0;
     end else if (hold_take) begin
       hold_valid <= 1'b1;
-      hold_rowless <= !row_spans;
+      hold_rowless <= row_rowless;
       hold_end <= row_end;
     end else if (hold_done) begin
       hold_valid <= 1'b0;
@@ -227,8 +243,8 @@ module rast_span_walker
     if (hold_take) begin
       hold_column <= row_column;
       hold_number <= row_number;
-      hold_group <= group_of(left_bound[8:4]);
-      hold_last <= group_of(right_limit[8:4]);
+      hold_group <= row_first;
+      hold_last <= row_last;
     end else begin
       if (row_merge) begin
         hold_column <= row_column;
@@ -239,7 +255,7 @@ module rast_span_walker
     end
   end
 
-  assign row_load = hold_take && row_spans;
+  assign row_load = hold_take && !row_rowless;
   assign group_start = group_column(hold_group);
 
   // Track the buffers. Tiles alternate between them, and a tile waits until
