@@ -2,6 +2,9 @@
 
 module rast_top_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int LANES = 6;
   localparam int TILE_WORDS = 256;
   localparam int INDEX_COLUMNS = 16;
@@ -395,7 +398,7 @@ module rast_top_tb;
   // Pixel sinks
 
   int ready_mode = READY_LOW;
-  int ready_percent = 100;
+  int ready_percent [LANES] = '{default: 100};
   logic [31:0] ready_random [LANES];
   logic [LANES-1:0] held_valid = '0;
   logic [LANES-1:0][127:0] held_data;
@@ -415,7 +418,7 @@ module rast_top_tb;
       ready_random[lane] = xorshift(ready_random[lane]);
       case (ready_mode)
         READY_HIGH: pix_ready[lane] = judge_core;
-        READY_RANDOM: pix_ready[lane] = judge_core && (ready_random[lane] % 100) < ready_percent;
+        READY_RANDOM: pix_ready[lane] = judge_core && (ready_random[lane] % 100) < ready_percent[lane];
         default: pix_ready[lane] = 1'b0;
       endcase
       if (!judge_core)
@@ -445,7 +448,7 @@ module rast_top_tb;
   task automatic set_readies(input int mode, input int percent);
     @(posedge clk);
     ready_mode = mode;
-    ready_percent = percent;
+    ready_percent = '{default: percent};
   endtask
 
   task automatic wait_tiles(input int limit);
@@ -777,16 +780,16 @@ module rast_top_tb;
     wait_sources(6000);
     wait_tiles(3000);
 
-    // Measure the steady state from tile column 2 to 9
+    // Measure the steady state over an even count of tiles, from tile column 1 to 9
     worst = 0;
     for (int k = 0; k < LANES; k++) begin
-      period = done_cycle[9 * LANES + k] - done_cycle[2 * LANES + k];
-      $display("pix%0d: %0d cycles for 7 tile columns", k, period);
+      period = done_cycle[9 * LANES + k] - done_cycle[LANES + k];
+      $display("pix%0d: %0d cycles for 8 tile columns", k, period);
       if (period > worst)
         worst = period;
     end
-    $display("FIGURE tile_period_pct %0.1f", 100.0 * real'(worst) / 7.0 / real'(FULL_RATE_CYCLES));
-    $display("FIGURE steady_start_ns %0.1f", done_time[2 * LANES] / 1ns);
+    $display("FIGURE tile_period_pct %0.1f", 100.0 * real'(worst) / 8.0 / real'(FULL_RATE_CYCLES));
+    $display("FIGURE steady_start_ns %0.1f", done_time[LANES] / 1ns);
     $display("FIGURE steady_end_ns %0.1f", done_time[9 * LANES] / 1ns);
     finish_run();
   endtask
@@ -885,12 +888,15 @@ module rast_top_tb;
     finish_run();
   endtask
 
+  // Hold one port back far more than the others, so that the six buffers drift apart
   task automatic test_random_ready();
     load_case("workload", "");
     start_up();
     program_set(0);
     wait_set_taken();
     set_readies(READY_RANDOM, 60);
+    ready_percent[seed % LANES] = 20;
+    ready_percent[(seed + 3) % LANES] = 95;
     expect_columns(0, 3, 4'b0001);
     send_columns(0, 3);
     wait_sources(8000);
