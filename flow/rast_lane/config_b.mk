@@ -1,0 +1,7 @@
+# Render lane, revision B
+
+include flow/rast_lane/config.mk
+
+export LANE_REVISION = b
+export LANE_WIDTH = $(RAST_LANE_WIDTH_B)
+export PLACE_DENSITY = 0.72
