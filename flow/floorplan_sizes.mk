@@ -3,41 +3,41 @@
 # Written by scripts/floorplan_sizes.py --write. Change the script, then rerun it.
 
 # lane outline
-export RAST_LANE_HEIGHT = 97.2
-export RAST_LANE_WIDTH_A = 139.536
-export RAST_LANE_WIDTH_B = 129.6
+export RAST_LANE_HEIGHT = 100.44
+export RAST_LANE_WIDTH_A = 144.72
+export RAST_LANE_WIDTH_B = 134.352
 export RAST_NOTCH_WIDTH = 48.384
 export RAST_NOTCH_HEIGHT = 23.76
 
 # die
-export RAST_DIE_HEIGHT = 230.04
-export RAST_DIE_WIDTH_A = 458.352
-export RAST_DIE_WIDTH_B = 425.952
+export RAST_DIE_HEIGHT = 236.52
+export RAST_DIE_WIDTH_A = 474.768
+export RAST_DIE_WIDTH_B = 441.504
 
 # strips and channels
 export RAST_STRIP_SOUTH = 11.88
 export RAST_SPINE = 11.88
 export RAST_STRIP_NORTH = 11.88
-export RAST_STRIP_WEST_A = 8.208
-export RAST_CHANNEL_1_A = 8.208
+export RAST_STRIP_WEST_A = 8.64
+export RAST_CHANNEL_1_A = 8.64
 export RAST_CHANNEL_2_A = 11.664
 export RAST_STRIP_EAST_A = 11.664
-export RAST_STRIP_WEST_B = 9.072
-export RAST_CHANNEL_1_B = 9.072
+export RAST_STRIP_WEST_B = 9.504
+export RAST_CHANNEL_1_B = 9.504
 export RAST_CHANNEL_2_B = 9.504
-export RAST_STRIP_EAST_B = 9.504
+export RAST_STRIP_EAST_B = 9.936
 
 # lane origins
-export RAST_ROW_Y = 11.88 120.96
-export RAST_COLUMN_X_A = 8.208 155.952 307.152
-export RAST_COLUMN_X_B = 9.072 147.744 286.848
+export RAST_ROW_Y = 11.88 124.2
+export RAST_COLUMN_X_A = 8.64 162 318.384
+export RAST_COLUMN_X_B = 9.504 153.36 297.216
 
 # monitor keep-out
-export RAST_KEEPOUT = 160.434 0 190.434 30
+export RAST_KEEPOUT = 166.158 0 196.158 30
 
 # bumps and the M9 straps under them
-export RAST_BUMP_X0 = 9.176
-export RAST_BUMP_Y0 = 15.02
+export RAST_BUMP_X0 = 17.384
+export RAST_BUMP_Y0 = 8.26
 export RAST_BUMP_PITCH = 40
 export RAST_BUMP_PAD = 16
 export RAST_BUMP_STRAP_WIDTH = 3.2
@@ -46,4 +46,4 @@ export RAST_BUMP_STRAP_WIDTH = 3.2
 export RAST_CHANNEL_MAX = 12
 export RAST_UTILIZATION_A = 60
 export RAST_UTILIZATION_B = 65
-export RAST_LANE_CELL_AREA = 7440.6
+export RAST_LANE_CELL_AREA = 8011.2

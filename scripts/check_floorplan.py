@@ -159,7 +159,7 @@ def parse_points(words):
 
 def read_def(path, vias):
     design = {"units": 1000.0, "die": None, "components": {}, "pins": {}, "blockages": [],
-              "wires": [], "vias": [], "signal_layers": set()}
+              "wires": [], "vias": [], "signal_layers": set(), "net_terms": {}, "term_net": {}}
     units = 1000.0
     for section, words in def_statements(path):
         if not words:
@@ -188,6 +188,8 @@ def read_def(path, vias):
         elif section == "BLOCKAGES":
             read_blockage(words, units, design)
         elif section in ("SPECIALNETS", "NETS"):
+            if section == "NETS":
+                read_connections(words, design)
             read_wiring(words, units, design, section == "SPECIALNETS")
         elif section == "VIAS":
             layers = set()
@@ -200,8 +202,21 @@ def read_def(path, vias):
     return design
 
 
+def read_connections(words, design):
+    net = words[1].replace("\\", "")
+    terms = []
+    index = 2
+    while index + 3 < len(words) and words[index] == "(":
+        owner, pin = words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")
+        term = ("PIN", pin) if owner == "PIN" else (owner, pin)
+        terms.append(term)
+        design["term_net"][term] = net
+        index += 4
+    design["net_terms"][net] = terms
+
+
 def read_component(words, units, design):
-    name, master = words[1], words[2]
+    name, master = words[1].replace("\\", ""), words[2]
     placed = None
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED", "FIRM", "COVER"):
@@ -424,6 +439,103 @@ def check_layers(results, design, settings, top_layer, lane_masters, macros, via
                           f"shapes on {', '.join(blocked)}" if blocked else "")
 
 
+def is_repeater(macros, master):
+    cell = macros.get(master)
+    if cell is None:
+        return False
+    signals = {name for name, pin in cell["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    return signals == {"A", "Y"}
+
+
+def scan_sinks(design, macros, net):
+    """Scan inputs that a net reaches, directly or through buffers and inverters."""
+    sinks = []
+    inversions = {}
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for owner, pin in design["net_terms"].get(current, []):
+            master = "" if owner == "PIN" else design["components"].get(owner, {}).get("master", "")
+            if owner == "PIN" and pin.startswith("scan_out["):
+                sinks.append((owner, pin))
+            elif master.startswith("SDFH") and pin == "SI":
+                sinks.append((owner, pin))
+            elif master.startswith("DLL") and pin == "D":
+                sinks.append((owner, pin))
+            elif master == "rast_lane" and pin.startswith("scan_in["):
+                sinks.append((owner, pin))
+            elif pin == "A" and is_repeater(macros, master):
+                output = design["term_net"].get((owner, "Y"))
+                if output:
+                    pending.append((output, inverted + ("INV" in master)))
+                continue
+            else:
+                continue
+            inversions[sinks[-1]] = inverted
+    return sinks, inversions
+
+
+def check_scan(results, design, macros, chain_count, lane_chains):
+    """Walk every chain from its scan_in pin to its scan_out pin."""
+    on_chain = set()
+    for chain in range(chain_count):
+        net = design["term_net"].get(("PIN", f"scan_in[{chain}]"))
+        flops = 0
+        lanes = []
+        latches = 0
+        latch_before = []
+        fault = None
+        inverted = 0
+        while net is not None and fault is None:
+            sinks, inversions = scan_sinks(design, macros, net)
+            if len(sinks) != 1:
+                fault = f"{len(sinks)} scan inputs on net {net}"
+                break
+            owner, pin = sinks[0]
+            inverted += inversions[sinks[0]]
+            if owner == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    fault = f"ends on {pin}"
+                break
+            master = design["components"][owner]["master"]
+            stop = (owner, chain) if master == "rast_lane" else owner
+            if stop in on_chain:
+                fault = f"{owner} is on a chain twice"
+                break
+            on_chain.add(stop)
+            if master.startswith("SDFH"):
+                flops += 1
+                net = design["term_net"].get((owner, "QN"))
+            elif master.startswith("DLL"):
+                latches += 1
+                net = design["term_net"].get((owner, "Q"))
+            else:
+                if pin != f"scan_in[{chain}]":
+                    fault = f"enters {owner} on {pin}"
+                latch_before.append(latches > 0)
+                latches = 0
+                lanes.append(owner)
+                net = design["term_net"].get((owner, f"scan_out[{chain}]"))
+        if net is None and fault is None:
+            fault = "open"
+        wanted = lane_chains.get(chain, [])
+        if fault is None and lanes != wanted:
+            fault = f"passes {', '.join(lanes) or 'no lane'}, wants {', '.join(wanted) or 'none'}"
+        if fault is None and lanes and not all(latch_before[1:]):
+            fault = "a lane follows another without a lockup latch"
+        detail = fault or f"{flops} flops, {len(lanes)} lanes, {inverted} inversions"
+        results.check(f"scan chain {chain}", fault is None, detail)
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDFH")}
+    missing = sorted(scan_flops - on_chain)
+    results.check("every scan flop on a chain", not missing,
+                  f"{len(missing)} off the chains, such as {missing[0]}" if missing else f"{len(scan_flops)} flops")
+
+
 def check_top(args, results, settings, design, macros, vias):
     revision = args.revision.upper()
     sizes = settings
@@ -599,6 +711,12 @@ def check_top(args, results, settings, design, macros, vias):
     print(f"top cells {total - lane_area:,.1f} um2 over {channel_area:,.1f} um2 of channels"
           f" ({100 * (total - lane_area) / channel_area:.1f}%)", flush=True)
 
+    # Chains 0 to 7 run through the top's own flops and then every lane in
+    # turn, and chain 8 holds the ring's flops alone.
+    print("checking scan chains", flush=True)
+    lane_order = sorted(lanes)
+    check_scan(results, design, macros, 9, {chain: lane_order for chain in range(8)})
+
     check_layers(results, design, settings, "M7", sorted(lane_masters), macros, vias, "top")
 
 
@@ -651,6 +769,8 @@ def check_lane(args, results, settings, design, macros, vias):
     in_notch = [p["name"] for p in design["pins"].values()
                 if p["placed"] and notch[0] <= p["placed"][0] <= notch[2] and notch[1] <= p["placed"][1] <= notch[3]]
     results.check("no pins on the notch", not in_notch, ", ".join(in_notch[:5]))
+    print("checking scan chains", flush=True)
+    check_scan(results, design, macros, 8, {})
     check_layers(results, design, settings, "M6", [], macros, vias, "lane")
 
 

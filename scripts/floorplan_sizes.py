@@ -18,8 +18,13 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 4 * ROW_HEIGHT
 
-# lane standard cells from its first synthesis (44,763 cells)
+# lane standard cells and flops from its first synthesis (44,763 cells)
 LANE_STD_CELL_AREA = 6317.0
+LANE_FLOPS = 7827
+
+# Each flop becomes a scan flop before placement, which is 0.27 um wider
+# (SDFHx1 against DFFHQNx1), so the outline is sized for the swapped netlist.
+SCAN_FLOP_GROWTH = 0.27 * 0.27
 
 # tile buffer macro
 MACRO_COUNT = 4
@@ -65,7 +70,7 @@ def grid_values(low, high, grid):
 
 
 def lane_cell_area(args):
-    cells = args.lane_cell_area
+    cells = args.lane_cell_area + args.lane_flops * SCAN_FLOP_GROWTH
     return cells, cells + MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
 
 
@@ -197,7 +202,10 @@ def report(sizes, args):
     height = sizes["lane_height"]
 
     line("Lane cell area")
-    line(f"  standard cells   {std:,.1f} um2 (synthesized lane)")
+    line(f"  synthesized      {args.lane_cell_area:,.1f} um2 of standard cells")
+    line(f"  scan swap        {args.lane_flops:,} flops x {SCAN_FLOP_GROWTH:.4f} um2"
+         f" = {args.lane_flops * SCAN_FLOP_GROWTH:,.1f} um2")
+    line(f"  standard cells   {std:,.1f} um2")
     line(f"  tile buffers     {MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
     line(f"  L                {sizes['cell_area']:,.1f} um2")
     line("")
@@ -343,6 +351,8 @@ def main():
     parser = argparse.ArgumentParser(description="Derive the floorplan sizes of both revisions.")
     parser.add_argument("--lane-cell-area", type=float, default=LANE_STD_CELL_AREA,
                         help="standard cell area of one lane in um2, from synthesis")
+    parser.add_argument("--lane-flops", type=int, default=LANE_FLOPS,
+                        help="flops of one lane, from synthesis")
     parser.add_argument("--sources", choices=("a", "b"),
                         help="print the bump feed points of a revision for the sign-off power table")
     parser.add_argument("--write", action="store_true",

@@ -4,7 +4,7 @@ export DESIGN_NAME = rast_top
 export DESIGN_NICKNAME = rast_top
 export PLATFORM = asap7
 
-RAST_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export RAST_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(RAST_TOP_DIR)/../floorplan_sizes.mk
 
 # lanes by row and column, columns counted from the west
@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(RAST_LANE_LIB)
 RAST_DIE_WIDTH = $(RAST_DIE_WIDTH_$(RAST_REVISION_TAG))
 export DIE_AREA = 0 0 $(RAST_DIE_WIDTH) $(RAST_DIE_HEIGHT)
 export CORE_AREA = 0 0 $(RAST_DIE_WIDTH) $(RAST_DIE_HEIGHT)
-export POST_FLOORPLAN_TCL = $(RAST_TOP_DIR)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(RAST_TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(RAST_TOP_DIR)/pins.tcl
 
 # lanes and the rows beside them
@@ -36,6 +36,7 @@ export PDN_TCL = $(RAST_TOP_DIR)/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_TOP_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_TOP_DIR)/first_place.tcl
 export PLACE_DENSITY = 0.50
 
 # routing layers: M8 and M9 carry power only

@@ -17,11 +17,13 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_COMMON := flow/rast_top/config.mk $(TOP_CONFIG) flow/floorplan_sizes.mk flow/common/flow.mk
-TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/rast_top/keepout.tcl flow/rast_top/pins.tcl $(TOP_LANE_LEF)
+TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/rast_top/floorplan.tcl flow/rast_top/keepout.tcl \
+	flow/common/scan_swap.tcl flow/rast_top/pins.tcl $(TOP_LANE_LEF)
 TOP_MACRO_SCRIPTS := $(TOP_COMMON) flow/rast_top/lanes.tcl
 TOP_TAP_SCRIPTS := $(TOP_COMMON) flow/rast_top/tapcell.tcl
 TOP_PDN_SCRIPTS := $(TOP_COMMON) flow/rast_top/pdn.tcl
-TOP_PLACE_SCRIPTS := $(TOP_COMMON) flow/rast_top/regions.tcl
+TOP_PLACE_SCRIPTS := $(TOP_COMMON) flow/rast_top/regions.tcl flow/rast_top/first_place.tcl \
+	flow/rast_top/scan_stitch.tcl
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
