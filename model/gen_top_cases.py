@@ -238,7 +238,7 @@ def basic_case():
 
 
 def empty_case():
-    columns = 12
+    columns = INDEX_COLUMNS
     empty = [[[] for _ in range(columns)] for _ in range(LANES)]
     write_case("empty", empty, empty, columns, BASIC_SETS[:1], [("", False)])
 

@@ -869,22 +869,24 @@ module rast_top_tb;
     program_set(0);
     wait_set_taken();
     set_readies(READY_LOW, 0);
-    expect_columns(0, 11, 4'b0001);
+    expect_columns(0, 15, 4'b0001);
 
     // Run the shifter stream far ahead of the absorber stream
-    $display("[%0d] sending 12 empty tile columns with every pixel ready low", cycle);
-    send_layer(0, 0, 11);
+    $display("[%0d] sending 16 empty tile columns with every pixel ready low", cycle);
+    send_layer(0, 0, 15);
     repeat (200) @(posedge clk);
-    send_layer(1, 0, 11);
+    send_layer(1, 0, 15);
     repeat (3) begin
       repeat (400) @(posedge clk);
       check_status(STATUS_ERROR, 1'b0);
     end
     $display("[%0d] streams at records %0d and %0d of %0d, raising the pixel readies", cycle,
              source_next[0], source_next[1], source_stop[0]);
+    if (source_next[0] == source_stop[0] || source_next[1] == source_stop[1])
+      fail("the stalled outputs never held a stream back");
     set_readies(READY_HIGH, 100);
-    wait_sources(4000);
-    wait_tiles(4000);
+    wait_sources(5000);
+    wait_tiles(5000);
     finish_run();
   endtask
 
