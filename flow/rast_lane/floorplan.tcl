@@ -30,8 +30,16 @@ foreach row [$block getRows] {
 
 # block placement and every routing layer of the lane over the notch
 odb::dbBlockage_create $block 0 0 $notch_x $notch_y
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
+foreach layer_name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] 0 0 $notch_x $notch_y
+}
+
+# Widen the blockage by 0.2 um on the strap layers, so that the power grid
+# stops clear of the notch, as the top's grid does at the keep-out.
+set strap_halo [expr {round(0.2 * $dbu)}]
+foreach layer_name {M5 M6} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] 0 0 \
+    [expr {$notch_x + $strap_halo}] [expr {$notch_y + $strap_halo}]
 }
 
 source $::env(LANE_FLOW_DIR)/pins.tcl
