@@ -218,11 +218,14 @@ def read_connections(words, design):
 def read_component(words, units, design):
     name, master = words[1].replace("\\", ""), words[2]
     placed = None
+    source = "NETLIST"
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED", "FIRM", "COVER"):
             point = parse_points(words[index:index + 5])[0]
             placed = (word, float(point[0]) / units, float(point[1]) / units, words[index + 5])
-    design["components"][name] = {"master": master, "placed": placed}
+        elif word == "SOURCE":
+            source = words[index + 1]
+    design["components"][name] = {"master": master, "placed": placed, "source": source}
 
 
 def read_pin(words, units, design):
@@ -384,13 +387,15 @@ def pin_side(pin, die):
     return sides[0] if len(sides) == 1 else None
 
 
-def cell_area(design, macros, skip=("FILLER", "DECAP")):
+def cell_area(design, macros, sources=("NETLIST", "DIST", "TIMING", "USER")):
+    """Area of cells, taps and macros from the given DEF sources, fill left out."""
     total = 0.0
     for component in design["components"].values():
         master = macros.get(component["master"])
-        if master is None or any(master["name"].startswith(s) for s in skip):
+        if master is None or master["name"].startswith(("FILLER", "DECAP")):
             continue
-        total += master["size"][0] * master["size"][1]
+        if component["source"] in sources:
+            total += master["size"][0] * master["size"][1]
     return total
 
 
@@ -739,13 +744,15 @@ def check_lane(args, results, settings, design, macros, vias):
     wires = [(net, layer) for net, layer, box in design["wires"] if overlaps(box, notch)]
     results.check("notch free of wires", not wires, ", ".join(f"{n} {l}" for n, l in wires[:5]))
 
-    # utilization
+    # The target holds for the netlist as laid out, taps and end caps
+    # included. Buffers that timing repair added are reported beside it.
     target = float(settings[f"RAST_UTILIZATION_{revision}"])
     area = width * height - (notch[2] - notch[0]) * (notch[3] - notch[1])
-    used = cell_area(design, macros)
-    utilization = 100 * used / area
+    utilization = 100 * cell_area(design, macros, ("NETLIST", "DIST", "USER")) / area
+    placed = 100 * cell_area(design, macros) / area
     results.check("utilization", abs(utilization - target) <= args.utilization_tolerance,
-                  f"{utilization:.2f}% of {area:,.1f} um2, target {target:g}% +- {args.utilization_tolerance:g}")
+                  f"{utilization:.2f}% of {area:,.1f} um2 ({placed:.2f}% with repair buffers),"
+                  f" target {target:g}% +- {args.utilization_tolerance:g}")
 
     # tile buffer pin edges
     buffers = []

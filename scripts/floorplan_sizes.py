@@ -18,9 +18,12 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 4 * ROW_HEIGHT
 
-# lane standard cells and flops from its first synthesis (44,763 cells)
-LANE_STD_CELL_AREA = 6317.0
-LANE_FLOPS = 7827
+# lane standard cells and flops from its synthesis (45,695 cells)
+LANE_STD_CELL_AREA = 6489.9
+LANE_FLOPS = 7787
+
+# taps and end caps, as measured in the first placed lane (2,420 cells)
+LANE_TAP_AREA = 70.6
 
 # Each flop becomes a scan flop before placement, which is 0.27 um wider
 # (SDFHx1 against DFFHQNx1), so the outline is sized for the swapped netlist.
@@ -70,7 +73,7 @@ def grid_values(low, high, grid):
 
 
 def lane_cell_area(args):
-    cells = args.lane_cell_area + args.lane_flops * SCAN_FLOP_GROWTH
+    cells = args.lane_cell_area + args.lane_flops * SCAN_FLOP_GROWTH + LANE_TAP_AREA
     return cells, cells + MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
 
 
@@ -205,6 +208,7 @@ def report(sizes, args):
     line(f"  synthesized      {args.lane_cell_area:,.1f} um2 of standard cells")
     line(f"  scan swap        {args.lane_flops:,} flops x {SCAN_FLOP_GROWTH:.4f} um2"
          f" = {args.lane_flops * SCAN_FLOP_GROWTH:,.1f} um2")
+    line(f"  taps, end caps   {LANE_TAP_AREA:,.1f} um2")
     line(f"  standard cells   {std:,.1f} um2")
     line(f"  tile buffers     {MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
     line(f"  L                {sizes['cell_area']:,.1f} um2")
