@@ -57,7 +57,13 @@ def main():
             cut += 1
         for part in parts:
             out.append(f"{match.group(1)}RECT " + " ".join(f"{value:.3f}" for value in part) + " ;")
-    Path(args.target).write_text("\n".join(out) + "\n")
+    # Leave an unchanged target alone, so that the layout is not redone.
+    text = "\n".join(out) + "\n"
+    target = Path(args.target)
+    if target.exists() and target.read_text() == text:
+        print(f"lane abstract: {args.target} unchanged")
+        return
+    target.write_text(text)
 
     # The lane's own flow keeps the notch free of cells and wires, and the
     # lane floorplan check holds it to that, so the top may route through it.

@@ -53,9 +53,14 @@ $(eval $(call stage_guard,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_PLACE_SC
 TOP_GUARDS := $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_2_floorplan_macro.odb \
 	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb)
 
-$(TOP_LANE_LEF): $(RAST_LANE_LEF) flow/rast_top/open_notch.py flow/floorplan_sizes.mk
+# Rewrite the opened abstract on every run, since the source may be swapped
+# for an older file; an unchanged one keeps its date.
+$(TOP_LANE_LEF): top-lane-source
 	mkdir -p $(@D)
 	python3 flow/rast_top/open_notch.py $(RAST_LANE_LEF) $@
+
+.PHONY: top-lane-source
+top-lane-source:
 
 top-floorplan: top-netlist $(TOP_LANE_LEF) $(TOP_GUARDS)
 	$(TOP_FLOW) floorplan
