@@ -293,12 +293,14 @@ Sizes
 ~~~~~
 
 The sizes are derived by ``scripts/floorplan_sizes.py``, which writes the
-values that the layout scripts read. They rest on the standard cell area of
-the first lane synthesis, 6,317 um2 for 44,763 cells, and the script is run
-again whenever that area changes.
+values that the layout scripts read. They rest on the latest lane synthesis,
+and the script is run again whenever its area changes. The figures below are
+those of the script at the time of writing.
 
-The lane cell area L is the standard cell area plus the four tile buffers
-(4 x 8.36 x 33.6 um, 1,123.6 um2), which is 7,440.6 um2. The notch is
+The standard cell area of the lane is the synthesized area (6,489.9 um2),
+plus the growth of 7,787 flops into scan flops (567.7 um2) and the taps and
+end caps (70.6 um2), which is 7,128.2 um2. The lane cell area L adds the four
+tile buffers (4 x 8.36 x 33.6 um, 1,123.6 um2) and is 8,251.8 um2. The notch is
 48.384 x 23.76 um (1,149.6 um2). A lane outline holds L at the utilization
 of its revision, plus the notch, so its width is w = (L / u + 1,149.6) / h
 for a lane height h that both revisions share.
@@ -317,25 +319,25 @@ takes the one whose die is closest to 2:1.
 ================================  =====================  =====================
 Size                              Revision A             Revision B
 ================================  =====================  =====================
-lane height                       97.2 um                97.2 um
-lane width                        139.536 um             129.600 um
-lane utilization                  59.94%                 65.00%
-die height                        230.04 um              230.04 um
-die width                         458.352 um             425.952 um (92.93%)
-west strip and channel 1          8.208 um               9.072 um
+lane height                       101.52 um              101.52 um
+lane width                        146.880 um             136.512 um
+lane utilization                  59.96%                 64.93%
+die height                        238.68 um              238.68 um
+die width                         481.248 um             447.552 um (93.00%)
+west strip and channel 1          8.640 um               9.504 um
 channel 2 and east strip          11.664 um              9.504 um
 south strip, spine, north strip   11.88 um               11.88 um
-lane columns from the west (x)    8.208, 155.952,        9.072, 147.744,
-                                  307.152 um             286.848 um
-keep-out (x)                      160.434 to 190.434 um  160.434 to 190.434 um
-notch of ``u_lane4`` (x)          155.952 to 204.336 um  147.744 to 196.128 um
-keep-out to notch edge            4.48 um west,          12.69 um west,
-                                  13.90 um east,         5.69 um east,
+lane columns from the west (x)    8.640, 164.160,        9.504, 155.520,
+                                  322.704 um             301.536 um
+keep-out (x)                      168.426 to 198.426 um  168.426 to 198.426 um
+notch of ``u_lane4`` (x)          164.160 to 212.544 um  155.520 to 203.904 um
+keep-out to notch edge            4.27 um west,          12.91 um west,
+                                  14.12 um east,         5.48 um east,
                                   5.64 um north          5.64 um north
 ================================  =====================  =====================
 
-The south row starts at y = 11.88 um and the north row at y = 120.96 um. The
-die of revision A is 1.99 times as wide as it is high.
+The south row starts at y = 11.88 um and the north row at y = 125.28 um. The
+die of revision A is 2.02 times as wide as it is high.
 
 Channel routing
 ~~~~~~~~~~~~~~~
@@ -360,9 +362,9 @@ the six lanes (24), the configuration broadcast (82), the lane busy flags,
 the resets and the scan links. A strip carries the three output streams of
 its row (3 x 130 nets) at its east end, and the east strip carries them to
 the pins. Only the output of ``u_lane3`` passes the keep-out, and it turns
-down again within the east margin of the notch (5.69 um in revision B). The
+down again within the east margin of the notch (5.48 um in revision B). The
 output buffers of the merge are about 1,540 scan flops, about 560 um2, which
-is 26% of the east strip in revision B.
+is 25% of the east strip in revision B.
 
 Lane macros
 ~~~~~~~~~~~
@@ -375,11 +377,10 @@ over buffer 0. The channel is 21.6 um wide, so it keeps 19.44 um of rows
 inside the 1.08 um macro halos, more than the 14 um needed for taps. The
 cluster is 38.32 x 69.36 um.
 
-Centred in the lane, the cluster starts 50.6 um from the west edge of a
-revision A lane, which clears the notch (48.384 um) by 1.1 um beyond the
-halo. In the narrower revision B lane it would start at 45.6 um and its
-south-west buffer would reach 2.75 um into the notch, so the cluster must
-be moved east or north there.
+The cluster is centred in the lane, but it starts no closer to the west edge
+than the notch width plus the halo (49.464 um). In revision A the centred
+cluster starts at 54.3 um. In revision B it would start at 49.1 um, so it is
+moved 0.4 um east to clear the notch.
 
 Power grid and IR drop
 ----------------------
@@ -397,8 +398,8 @@ as 3 mW in the IR analysis.
 A lane draws about 3.5 W/mm2, and its macro cluster more (12 mW in about
 2,000 um2). The block is fed from the bumps of the chip, 40 um apart on each
 rail, with VDD and VSS offset by 20 um and each bump a 16 um pad over the M9
-straps. Revision A has 72 VDD and 55 VSS bumps over it, and revision B 66
-and 50. The sign-off IR analysis takes these pads as sources. The pitch is
+straps. Revision A has 72 VDD and 72 VSS bumps over it, and revision B 66
+of each. The sign-off IR analysis takes these pads as sources. The pitch is
 derived from the reference point of finding DR-9 in *Chagres-RAST design
 review* (1.3% at 1.6 W/mm2 with pads 50 um apart). The drop grows with power
 density and with the square of the pitch, so 3.5 W/mm2 gives about 2.8% at
