@@ -28,6 +28,7 @@ module rast_cfg_cross
   logic [CFG_W-1:0] hold_set;
   logic             acknowledge;
   logic             reload;
+  logic             got_set;
   logic             request_core;
   logic             acknowledge_ring;
   logic             reload_ring;
@@ -87,10 +88,12 @@ module rast_cfg_cross
   // Capture the set and answer
   assign capture = request_core && !acknowledge;
 
+  // Ask for the reload only once the core reset has ended, so that a commit made during the reset is the set that the ring side sends
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      reload <= 1'b1;
+      reload <= 1'b0;
+      got_set <= 1'b0;
       set_waiting_q <= 1'b0;
     end else begin
       if (capture) begin
@@ -99,8 +102,9 @@ module rast_cfg_cross
         acknowledge <= 1'b0;
       end
       if (capture) begin
-        reload <= 1'b0;
+        got_set <= 1'b1;
       end
+      reload <= !got_set && !capture;
       if (capture) begin
         set_waiting_q <= 1'b1;
       end else if (set_taken) begin
