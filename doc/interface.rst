@@ -124,8 +124,10 @@ Port                   Dir   Clock      Function
 ``ring_out_data``      out   ``ring_clk``  ring byte out
 ``ring_out_valid``     out   ``ring_clk``  ring byte out valid
 ``scan_en``            in    --         scan enable, 0 in functional mode
-``scan_in[8:0]``       in    ``clk``    scan chains 0 to 7 (core), 8 (ring)
-``scan_out[8:0]``      out   ``clk``    scan chain outputs
+``scan_in[7:0]``       in    ``clk``    scan chains 0 to 7 (core domain)
+``scan_out[7:0]``      out   ``clk``    scan chain outputs 0 to 7
+``scan_in[8]``         in    ``ring_clk``  scan chain 8 (ring domain)
+``scan_out[8]``        out   ``ring_clk``  scan chain output 8
 =====================  ====  =========  ========================================
 
 Every stream port is valid/ready. A valid, once raised, stays high with its
@@ -153,8 +155,13 @@ at 0 after a core reset and advances with each end-of-tile record of that
 lane on that stream. A record for a column that the other layer has not yet
 reached waits with ready low, however far ahead of the lanes' output it is.
 An error sets the sticky error flag (``STATUS.error``), drops both ready
-outputs and keeps them low until a core reset. Records that were accepted
-before the error are rendered.
+outputs one cycle later and keeps them low until a core reset. The rules are
+judged on the record at the head of each stream's two-entry input buffer, so
+a bad record that waits behind a held record is found when it reaches the
+head. The stream that carries the bad record stops there: that record and
+every later one on the stream are discarded, including the up to two records
+that the pins can still take in the cycle after the error. The other stream
+still dispatches the records that it had already accepted.
 
 Dispatch, credits and release
 -----------------------------
@@ -172,7 +179,9 @@ input FIFO (8 records). A record is held with ready low while:
 
 The streams are independent: a record held on one stream never holds the
 other, except through the release rule. When both streams offer a record in
-one cycle, both can be accepted.
+one cycle, both can be accepted. Dispatch pauses for two cycles whenever a
+transmission set is sent to the lanes, so that the set's tag covers every
+record already dispatched.
 
 Transmission sets
 -----------------
@@ -193,6 +202,12 @@ that arrives while the core has none yet (after a core reset) applies at once.
 
 If you commit while both streams are idle and every accepted record has been
 dispatched, the set applies from the first tile column that you send next.
+
+After sending a set the top ignores ``cfg_busy`` for 31 cycles, so a lane must
+raise ``cfg_busy`` within 16 cycles of ``cfg_valid`` (the render lane raises
+it in the next cycle). A set that is already crossing when the ring is reset
+can still reach the core, and it is always a set that was committed before
+that reset.
 
 Configuration ring
 ------------------
@@ -255,8 +270,10 @@ Event                  Effect
                        forwarding packets.
 ``rst_n`` high         After the synchronizer (three ``clk`` edges), the core
                        requests the committed set. Ready stays low until the
-                       set has arrived. If no set has been committed since the
-                       last ring reset, the core waits for a commit.
+                       set has been sent to the lanes and rises one cycle
+                       later. If no set has been committed since the last
+                       ring reset, the core waits for a commit. A commit made
+                       while the core is in reset is the set that it gets.
 ``ring_rst_n`` low     The ring registers return to their reset values and the
                        committed set becomes invalid. ``ring_out_valid`` is
                        low and ring bytes are ignored. The core keeps
@@ -267,7 +284,10 @@ Event                  Effect
 
 No port accepts a transfer while the logic behind it is in reset: ready
 outputs are low, and ring bytes are ignored until the third ``ring_clk`` edge
-after ``ring_rst_n`` rises.
+after ``ring_rst_n`` rises. The ready and valid outputs are cleared at the
+first ``clk`` edge after ``rst_n`` falls, and a transfer that completes at
+that edge is discarded. In the render lane ``pix_valid`` falls one cycle
+later, because the lane registers its reset once more.
 
 Render lane ports
 -----------------
@@ -304,9 +324,15 @@ each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
 record sent to a full FIFO is lost (a sender error, not a lane state).
 
 A lane switches to a delivered set when its drain starts a tile whose column
-is the tag or later (modulo 2\ :sup:`16`, within half the range). Until then
-``cfg_busy`` is high. A second ``cfg_valid`` while ``cfg_busy`` is high
-replaces the waiting set.
+is the tag or later (modulo 2\ :sup:`16`, within half the range), and the
+tile's first drained word is the first to use it. Until then ``cfg_busy`` is
+high, from the cycle after ``cfg_valid``. A set sent with ``cfg_now`` applies
+one cycle after delivery. A second ``cfg_valid`` while ``cfg_busy`` is high
+replaces the waiting set, and a waiting set that falls due in the same cycle
+as a newer delivery takes that tile, the newer one then waiting.
+
+The lane's data ports are timed with 300 ps outside the lane on each side,
+which covers the register in the top's slice and the channel wire.
 
 Tile buffers and rates
 ----------------------
@@ -317,13 +343,23 @@ drain's last read of it. Each word has a written flag: the first touch of a
 word in a tile reads as zero, and the drain reads an unwritten word as zero,
 so no clearing writes are made.
 
-The span walker takes a trapezoid over each pixel row it covers and, in each
-row, over the groups of ``COLUMNS`` pixel columns that its edges touch in
-that row, one group (a span) per cycle. An end-of-tile record costs no
-walker cycle. A lane finishes a tile every 1,024 / ``COLUMNS`` cycles while
-each layer has at most that many spans in the tile. The stream carries at
-most one record a cycle, so the block keeps that rate while
-6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids a tile and layer.
+``COLUMNS`` is 4 or 2. Groups of ``COLUMNS`` pixels never straddle an
+8-pixel word, so with 3 a tile would take 128 x 3 cycles and miss the rate.
+
+The span walker emits one span a cycle. For each pixel row with at least one
+covered subrow (``ybot <= y < min(ytop, 512)``), let L be the least ``EL(y)``
+and H the greatest ``ER(y)`` over those subrows, each clamped to 0 to 512.
+If H <= L the row has no span. Otherwise the row has a span for every group
+from the one that holds column ``L / 16`` to the one that holds column
+``(H - 1) / 16``. Rows without spans, and trapezoids that cover nothing, cost
+no walker cycle. An end-of-tile record joins the tile's last span and costs
+a cycle of its own only for a tile without spans, or when it reaches the
+lane after that span.
+
+A lane finishes a tile every 1,024 / ``COLUMNS`` cycles while each layer has
+at most that many spans in the tile. The stream carries at most one record a
+cycle, so the block keeps that rate while 6(T + 1) <= 1,024 / ``COLUMNS``
+for T trapezoids a tile and layer.
 
 Two spans of one layer that touch the same word in consecutive cycles are
 accumulated in order through the bypass, with the same result as any other
