@@ -25,19 +25,19 @@ Trapezoid record
 
 Both trapezoid streams carry the same 128-bit record.
 
-=========  =========  ==========================================================
-Bits       Field      Meaning
-=========  =========  ==========================================================
-127        ``eot``    end of tile: closes tile (``lane``, ``column``) on this layer
-126:124    ``lane``   tile row, 0 to 5
-123:108    ``column`` tile column
-107:98     ``ybot``   first subrow covered, 0 to 511
-97:88      ``ytop``   first subrow not covered, 1 to 512
-87:66      ``xl``     left edge at subrow ``ybot``, signed, 1/4096 pixel
-65:44      ``sl``     left edge slope, signed, 1/4096 pixel per subrow
-43:22      ``xr``     right edge at subrow ``ybot``, signed, 1/4096 pixel
-21:0       ``sr``     right edge slope, signed, 1/4096 pixel per subrow
-=========  =========  ==========================================================
+=======  ==========  =============================================================
+Bits     Field       Meaning
+=======  ==========  =============================================================
+127      ``eot``     end of tile: closes tile (``lane``, ``column``) on this layer
+126:124  ``lane``    tile row, 0 to 5
+123:108  ``column``  tile column
+107:98   ``ybot``    first subrow covered, 0 to 511
+97:88    ``ytop``    first subrow not covered, 1 to 512
+87:66    ``xl``      left edge at subrow ``ybot``, signed, 1/4096 pixel
+65:44    ``sl``      left edge slope, signed, 1/4096 pixel per subrow
+43:22    ``xr``      right edge at subrow ``ybot``, signed, 1/4096 pixel
+21:0     ``sr``      right edge slope, signed, 1/4096 pixel per subrow
+=======  ==========  =============================================================
 
 An end-of-tile record uses only ``eot``, ``lane`` and ``column``, and its other
 bits are ignored. A trapezoid with ``ytop <= ybot`` covers nothing. Subrows
@@ -87,15 +87,15 @@ Pixel stream
 Every lane delivers each tile as 256 words of four pixels, pixel rows in order
 from 0 to 31, and within a row columns 0 to 31. Tiles follow in column order.
 
-=========  ================================
-Bits       Pixel
-=========  ================================
-15:0       ``re`` of pixel 4w
-31:16      ``im`` of pixel 4w
-47:32      ``re`` of pixel 4w + 1
-...        ...
-127:112    ``im`` of pixel 4w + 3
-=========  ================================
+=======  ======================
+Bits     Pixel
+=======  ======================
+15:0     ``re`` of pixel 4w
+31:16    ``im`` of pixel 4w
+47:32    ``re`` of pixel 4w + 1
+...      ...
+127:112  ``im`` of pixel 4w + 3
+=======  ======================
 
 Pixel 4w + j of a tile is at row ``(4w + j) / 32`` and column
 ``(4w + j) % 32``.
@@ -103,32 +103,32 @@ Pixel 4w + j of a tile is at row ``(4w + j) / 32`` and column
 Top-level ports
 ---------------
 
-=====================  ====  =========  ========================================
-Port                   Dir   Clock      Function
-=====================  ====  =========  ========================================
-``clk``                in    --         core clock, 740.7 ps
-``rst_n``              in    async      core reset, active low
-``ring_clk``           in    --         ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n``         in    async      ring reset, active low
-``trap_shf_data``      in    ``clk``    shifter record, 128 bits
-``trap_shf_valid``     in    ``clk``    shifter record valid
-``trap_shf_ready``     out   ``clk``    shifter record accepted when both high
-``trap_abs_data``      in    ``clk``    absorber record, 128 bits
-``trap_abs_valid``     in    ``clk``    absorber record valid
-``trap_abs_ready``     out   ``clk``    absorber record accepted when both high
-``pixK_data``          out   ``clk``    pixel word of lane K (K = 0 to 5), 128 bits
-``pixK_valid``         out   ``clk``    pixel word valid
-``pixK_ready``         in    ``clk``    pixel word taken when both high
-``ring_in_data``       in    ``ring_clk``  ring byte in
-``ring_in_valid``      in    ``ring_clk``  ring byte in valid
-``ring_out_data``      out   ``ring_clk``  ring byte out
-``ring_out_valid``     out   ``ring_clk``  ring byte out valid
-``scan_en``            in    --         scan enable, 0 in functional mode
-``scan_in[7:0]``       in    ``clk``    scan chains 0 to 7 (core domain)
-``scan_out[7:0]``      out   ``clk``    scan chain outputs 0 to 7
-``scan_in[8]``         in    ``ring_clk``  scan chain 8 (ring domain)
-``scan_out[8]``        out   ``ring_clk``  scan chain output 8
-=====================  ====  =========  ========================================
+==================  ===  ============  ===========================================
+Port                Dir  Clock         Function
+==================  ===  ============  ===========================================
+``clk``             in   --            core clock, 740.7 ps
+``rst_n``           in   async         core reset, active low
+``ring_clk``        in   --            ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``      in   async         ring reset, active low
+``trap_shf_data``   in   ``clk``       shifter record, 128 bits
+``trap_shf_valid``  in   ``clk``       shifter record valid
+``trap_shf_ready``  out  ``clk``       shifter record accepted when both high
+``trap_abs_data``   in   ``clk``       absorber record, 128 bits
+``trap_abs_valid``  in   ``clk``       absorber record valid
+``trap_abs_ready``  out  ``clk``       absorber record accepted when both high
+``pixK_data``       out  ``clk``       pixel word of lane K (K = 0 to 5), 128 bits
+``pixK_valid``      out  ``clk``       pixel word valid
+``pixK_ready``      in   ``clk``       pixel word taken when both high
+``ring_in_data``    in   ``ring_clk``  ring byte in
+``ring_in_valid``   in   ``ring_clk``  ring byte in valid
+``ring_out_data``   out  ``ring_clk``  ring byte out
+``ring_out_valid``  out  ``ring_clk``  ring byte out valid
+``scan_en``         in   --            scan enable, 0 in functional mode
+``scan_in[7:0]``    in   ``clk``       scan chains 0 to 7 (core domain)
+``scan_out[7:0]``   out  ``clk``       scan chain outputs 0 to 7
+``scan_in[8]``      in   ``ring_clk``  scan chain 8 (ring domain)
+``scan_out[8]``     out  ``ring_clk``  scan chain output 8
+==================  ===  ============  ===========================================
 
 Every stream port is valid/ready. A valid, once raised, stays high with its
 data unchanged until the transfer. Every output port comes straight from a
@@ -215,14 +215,14 @@ Configuration ring
 The ring moves bytes on ``ring_clk``. A packet is four bytes, each marked by
 ``ring_in_valid``; bytes of a packet may have gaps between them.
 
-====  =====================================================
+====  ========================================================
 Byte  Content
-====  =====================================================
+====  ========================================================
 0     hop count; 0xFF marks a response
 1     bit 7: write (1) or read (0); bits 6:0: register address
 2     data bits 7:0
 3     data bits 15:8
-====  =====================================================
+====  ========================================================
 
 The node forwards every byte one ``ring_clk`` cycle after it arrives. A
 packet with hop count 0xFF passes unchanged. A packet with hop count 0 is
@@ -231,24 +231,24 @@ register when byte 3 arrives and forwards the written data, and a read
 forwards the register's value (sampled when byte 1 arrives) in bytes 2 and 3.
 Any other hop count is forwarded decremented by one.
 
-=======  ==========  ====  =======  ============================================
-Address  Name        Type  Reset    Function
-=======  ==========  ====  =======  ============================================
-0x00     ID          ro    0x5241   block identifier
-0x01     CONTROL     wo    0        bit 0: commit the staged set (reads as 0)
-0x02     STATUS      ro    0        bit 0: committed set valid
-                                    bit 1: committed set not yet crossed
-                                    bit 2: core error flag
-                                    bit 3: core holds a set
-0x04     TS_RE       rw    0        staged shifter transmission, real
-0x05     TS_IM       rw    0        staged shifter transmission, imaginary
-0x06     TA_RE       rw    0        staged absorber transmission, real
-0x07     TA_IM       rw    0        staged absorber transmission, imaginary
-0x08     CS_RE       ro    0        committed shifter transmission, real
-0x09     CS_IM       ro    0        committed shifter transmission, imaginary
-0x0A     CA_RE       ro    0        committed absorber transmission, real
-0x0B     CA_IM       ro    0        committed absorber transmission, imaginary
-=======  ==========  ====  =======  ============================================
+=======  =======  ====  ======  ==========================================
+Address  Name     Type  Reset   Function
+=======  =======  ====  ======  ==========================================
+0x00     ID       ro    0x5241  block identifier
+0x01     CONTROL  wo    0       bit 0: commit the staged set (reads as 0)
+0x02     STATUS   ro    0       bit 0: committed set valid
+                                bit 1: committed set not yet crossed
+                                bit 2: core error flag
+                                bit 3: core holds a set
+0x04     TS_RE    rw    0       staged shifter transmission, real
+0x05     TS_IM    rw    0       staged shifter transmission, imaginary
+0x06     TA_RE    rw    0       staged absorber transmission, real
+0x07     TA_IM    rw    0       staged absorber transmission, imaginary
+0x08     CS_RE    ro    0       committed shifter transmission, real
+0x09     CS_IM    ro    0       committed shifter transmission, imaginary
+0x0A     CA_RE    ro    0       committed absorber transmission, real
+0x0B     CA_IM    ro    0       committed absorber transmission, imaginary
+=======  =======  ====  ======  ==========================================
 
 Other addresses read as 0 and ignore writes. STATUS bits 2 and 3 come from
 the core domain through synchronizers, so they lag by up to three
@@ -259,28 +259,28 @@ Resets
 
 Each reset acts alone.
 
-=====================  ========================================================
-Event                  Effect
-=====================  ========================================================
-``rst_n`` low          The dispatcher, credits, error flag, lanes, tile buffers
-                       (every written flag cleared), merge and output buffers
-                       are cleared. Both ready and all six pixel valid outputs
-                       are low. The core discards its set and requests a
-                       reload. The ring keeps its registers and keeps
-                       forwarding packets.
-``rst_n`` high         After the synchronizer (three ``clk`` edges), the core
-                       requests the committed set. Ready stays low until the
-                       set has been sent to the lanes and rises one cycle
-                       later. If no set has been committed since the last
-                       ring reset, the core waits for a commit. A commit made
-                       while the core is in reset is the set that it gets.
-``ring_rst_n`` low     The ring registers return to their reset values and the
-                       committed set becomes invalid. ``ring_out_valid`` is
-                       low and ring bytes are ignored. The core keeps
-                       rendering with the set that it holds.
-``ring_rst_n`` high    After the synchronizer, the node takes bytes from the
-                       third ``ring_clk`` rising edge on.
-=====================  ========================================================
+===================  ========================================================
+Event                Effect
+===================  ========================================================
+``rst_n`` low        The dispatcher, credits, error flag, lanes, tile buffers
+                     (every written flag cleared), merge and output buffers
+                     are cleared. Both ready and all six pixel valid outputs
+                     are low. The core discards its set and requests a
+                     reload. The ring keeps its registers and keeps
+                     forwarding packets.
+``rst_n`` high       After the synchronizer (three ``clk`` edges), the core
+                     requests the committed set. Ready stays low until the
+                     set has been sent to the lanes and rises one cycle
+                     later. If no set has been committed since the last
+                     ring reset, the core waits for a commit. A commit made
+                     while the core is in reset is the set that it gets.
+``ring_rst_n`` low   The ring registers return to their reset values and the
+                     committed set becomes invalid. ``ring_out_valid`` is
+                     low and ring bytes are ignored. The core keeps
+                     rendering with the set that it holds.
+``ring_rst_n`` high  After the synchronizer, the node takes bytes from the
+                     third ``ring_clk`` rising edge on.
+===================  ========================================================
 
 No port accepts a transfer while the logic behind it is in reset: ready
 outputs are low, and ring bytes are ignored until the third ``ring_clk`` edge
@@ -294,29 +294,29 @@ Render lane ports
 
 The lane is a hardened partition. All its ports are on ``clk``.
 
-=====================  ====  ======================================================
-Port                   Dir   Function
-=====================  ====  ======================================================
-``clk``                in    core clock
-``rst_n``              in    synchronous core reset, active low, registered once inside
-``trap_shf_valid``     in    shifter record for this lane (no ready: credit flow)
-``trap_shf_data``      in    shifter record, 128 bits
-``trap_shf_credit``    out   one-cycle pulse for each shifter FIFO entry freed
-``trap_abs_valid``     in    absorber record for this lane
-``trap_abs_data``      in    absorber record, 128 bits
-``trap_abs_credit``    out   one-cycle pulse for each absorber FIFO entry freed
-``cfg_valid``          in    one-cycle pulse: a transmission set is delivered
-``cfg_now``            in    with ``cfg_valid``: apply at once
-``cfg_tag``            in    first tile column that uses the set, 16 bits
-``cfg_data``           in    ``{Tai, Tar, Tsi, Tsr}``, 64 bits
-``cfg_busy``           out   a delivered set waits for its column
-``pix_data``           out   pixel word, 128 bits
-``pix_valid``          out   pixel word valid
-``pix_ready``          in    pixel word taken when both high
-``scan_en``            in    scan enable; test enable of the clock gates
-``scan_in[7:0]``       in    scan chain inputs
-``scan_out[7:0]``      out   scan chain outputs
-=====================  ======================================================
+===================  ===  ==========================================================
+Port                 Dir  Function
+===================  ===  ==========================================================
+``clk``              in   core clock 
+``rst_n``            in   synchronou s core reset, active low, registered once inside
+``trap_shf_valid``   in   shifter re cord for this lane (no ready: credit flow)
+``trap_shf_data``    in   shifter re cord, 128 bits
+``trap_shf_credit``  out  one-cycle  pulse for each shifter FIFO entry freed
+``trap_abs_valid``   in   absorber r ecord for this lane
+``trap_abs_data``    in   absorber r ecord, 128 bits
+``trap_abs_credit``  out  one-cycle  pulse for each absorber FIFO entry freed
+``cfg_valid``        in   one-cycle  pulse: a transmission set is delivered
+``cfg_now``          in   with ``cfg _valid``: apply at once
+``cfg_tag``          in   first tile  column that uses the set, 16 bits
+``cfg_data``         in   ``{Tai, Ta r, Tsi, Tsr}``, 64 bits
+``cfg_busy``         out  a delivere d set waits for its column
+``pix_data``         out  pixel word , 128 bits
+``pix_valid``        out  pixel word  valid
+``pix_ready``        in   pixel word  taken when both high
+``scan_en``          in   scan enabl e; test enable of the clock gates
+``scan_in[7:0]``     in   scan chain  inputs
+``scan_out[7:0]``    out  scan chain  outputs
+===================  ===  ==========================================================
 
 The input FIFO of each layer holds 8 records. The sender starts with 8
 credits on each layer, spends one for each record sent and gets one back for
