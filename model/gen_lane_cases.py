@@ -146,12 +146,18 @@ def bypass_tile(rng, lane, column):
 
 
 def descending_rows(lane, column):
-    return [rectangle(lane, column, row, 1, 0, model.TILE_PIXELS) for row in reversed(range(32))]
+    records = [rectangle(lane, column, 31, 1, 28, 4), rectangle(lane, column, 31, 1, 0, 28)]
+    records += [rectangle(lane, column, row, 1, 0, model.TILE_PIXELS) for row in range(30, 0, -1)]
+    records += [rectangle(lane, column, 0, 1, 4, 28), rectangle(lane, column, 0, 1, 0, 4)]
+    return records
 
 
 def ascending_rows(lane, column):
-    return [model.trapezoid(lane, column, 16 * row, 16 * row + 16, PIXEL // 3, 5,
-                            FULL_WIDTH - PIXEL // 5, -7) for row in range(32)]
+    records = [model.trapezoid(lane, column, 16 * row, 16 * row + 16, PIXEL // 3, 5,
+                               FULL_WIDTH - PIXEL // 5, -7) for row in range(1, 32)]
+    records += [rectangle(lane, column, 0, 1, 8, 24), rectangle(lane, column, 0, 1, 4, 4),
+                rectangle(lane, column, 0, 1, 1, 2)]
+    return records
 
 
 # Build the sparse tiles
@@ -283,11 +289,16 @@ def reset_tile_cases():
 
 def reset_traffic_cases():
     lane = 4
-    workload_case("reset_traffic_before", 47, 3, lane, ROTATED)
-    rng = random.Random(53)
+    rng = random.Random(47)
+    shifter = layer_stream([workload_tile(rng, lane, 0) for _ in range(3)], lane)
+    absorber = layer_stream([workload_tile(rng, lane, 0) for _ in range(3)], lane)
+    waiting = {"before": first_record_of(shifter, 1), "mode": WAIT_IDLE_SET, "tag": 2,
+               "set": SKEWED}
+    write_case("reset_traffic_before", shifter, absorber, [apply_now(ROTATED), waiting])
     burst = [rectangle(lane, 0, row, 1, 4 * (row % 8), 4) for row in range(10)]
-    shifter = layer_stream([burst, workload_tile(rng, lane, 0)], lane)
-    absorber = layer_stream([burst[:9], random_tile(rng, lane, 0, 6)], lane)
+    full = [full_rect(lane, 0)]
+    shifter = layer_stream([burst, workload_tile(rng, lane, 0), full], lane)
+    absorber = layer_stream([burst[:9], random_tile(rng, lane, 0, 6), full], lane)
     write_case("reset_traffic", shifter, absorber, [apply_now(EXTREME)])
 
 

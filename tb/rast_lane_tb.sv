@@ -181,6 +181,8 @@ module rast_lane_tb;
         fail("pix_valid is not low in reset");
       if (trap_shf_credit !== 1'b0 || trap_abs_credit !== 1'b0)
         fail("credit pulse in reset");
+      if (cfg_busy !== 1'b0)
+        fail("cfg_busy is not low in reset");
     end
 
     if (judging && !in_reset) begin
@@ -283,6 +285,7 @@ module rast_lane_tb;
             deliver = cfg_busy === 1'b0 && words_seen == shifter_closed * WORDS_PER_TILE;
         end
         if (deliver) begin
+          shifter_held = 1'b0;
           if (mode == REPLACE_WAITING && cfg_busy !== 1'b1)
             fail("cfg_busy low before a replacing set");
           cfg_valid <= 1'b1;
