@@ -90,7 +90,6 @@ module rast_lane_tb;
   bit sending;
   bit judging;
   bit in_reset;
-  int reset_cycles;
   int cycle;
   int idle_cycles;
   int errors;
@@ -104,6 +103,7 @@ module rast_lane_tb;
   int words_seen;
   int next_set;
   int set_spacing;
+  int set_cycle;
   bit set_waiting;
   int waiting_tag;
 
@@ -155,6 +155,7 @@ module rast_lane_tb;
     words_seen = 0;
     next_set = 0;
     set_spacing = 0;
+    set_cycle = cycle;
     set_waiting = 1'b0;
     idle_cycles = 0;
     $display("case %s: %0d + %0d records, %0d sets, %0d words", name, shifter_count,
@@ -174,8 +175,7 @@ module rast_lane_tb;
   endfunction
 
   // Check the outputs
-  always @(posedge clk) begin
-    cycle++;
+  task automatic check_outputs();
     if (judging && in_reset) begin
       if (pix_valid !== 1'b0)
         fail("pix_valid is not low in reset");
@@ -235,10 +235,13 @@ module rast_lane_tb;
       held_data = pix_data;
 
       // Hold cfg_busy while a set waits
-      if (set_waiting && set_spacing == 0
-          && !column_reached(words_seen / WORDS_PER_TILE + 1, waiting_tag)
-          && cfg_busy !== 1'b1)
-        fail($sformatf("cfg_busy low while the set for column %0d waits", waiting_tag));
+      if (cycle >= set_cycle + 2) begin
+        if (set_waiting && !column_reached(words_seen / WORDS_PER_TILE + 1, waiting_tag)
+            && cfg_busy !== 1'b1)
+          fail($sformatf("cfg_busy low while the set for column %0d waits", waiting_tag));
+        if (!set_waiting && cfg_busy !== 1'b0)
+          fail("cfg_busy high with no set waiting");
+      end
     end else begin
       held_valid = 1'b0;
     end
@@ -252,10 +255,10 @@ module rast_lane_tb;
                      absorber_credits));
       idle_cycles = 0;
     end
-  end
+  endtask
 
   // Drive records, sets and pix_ready
-  always @(posedge clk) begin
+  task automatic drive_inputs();
     bit shifter_go;
     bit absorber_go;
     bit shifter_held;
@@ -300,6 +303,7 @@ module rast_lane_tb;
                    sets[next_set][79:64]);
           next_set++;
           set_spacing = 3;
+          set_cycle = cycle;
         end
       end
 
@@ -348,6 +352,12 @@ module rast_lane_tb;
         end
       end
     endcase
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    check_outputs();
+    drive_inputs();
   end
 
   // Apply a core reset and start the next case
