@@ -116,3 +116,6 @@ lane-b:
 
 lane-clean:
 	rm -rf $(LANE_WORK)
+
+include flow/ci.mk
+include flow/rast_lane/route.mk
