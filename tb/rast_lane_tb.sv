@@ -117,9 +117,9 @@ module rast_lane_tb;
     $display("BENCH FAIL %s: cycle %0d, case %s, word %0d: %s", test_name, cycle, case_name,
              words_seen, message);
     errors++;
+    $error("lane bench mismatch");
     if (errors >= ERROR_LIMIT) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
-      $error("lane bench stopped after %0d errors", errors);
       $finish;
     end
   endtask
@@ -129,25 +129,26 @@ module rast_lane_tb;
     string directory;
     directory = {"tests/cases/lane_", name, "/"};
     case_name = name;
+    foreach (sizes[k])
+      sizes[k] = '0;
     $readmemh({directory, "size.hex"}, sizes);
     shifter_count = int'(sizes[0]);
     absorber_count = int'(sizes[1]);
     set_count = int'(sizes[2]);
     word_count = int'(sizes[3]);
-    if (shifter_count > RECORDS_MAX || absorber_count > RECORDS_MAX || set_count > SETS_MAX
-        || word_count > WORDS_MAX) begin
-      $display("BENCH FAIL %s: case %s does not fit the bench arrays", test_name, name);
-      $error("case too large");
+
+    // Refuse a missing or oversized case, because an empty one would pass unchecked
+    if (shifter_count <= 0 || absorber_count <= 0 || set_count <= 0 || word_count <= 0
+        || shifter_count > RECORDS_MAX || absorber_count > RECORDS_MAX
+        || set_count > SETS_MAX || word_count > WORDS_MAX) begin
+      $display("BENCH FAIL %s: case %s is missing or does not fit the bench", test_name, name);
+      $error("unusable case");
       $finish;
     end
-    if (shifter_count > 0)
-      $readmemh({directory, "shifter.hex"}, shifter_records, 0, shifter_count - 1);
-    if (absorber_count > 0)
-      $readmemh({directory, "absorber.hex"}, absorber_records, 0, absorber_count - 1);
-    if (set_count > 0)
-      $readmemh({directory, "config.hex"}, sets, 0, set_count - 1);
-    if (word_count > 0)
-      $readmemh({directory, "expected.hex"}, expected, 0, word_count - 1);
+    $readmemh({directory, "shifter.hex"}, shifter_records, 0, shifter_count - 1);
+    $readmemh({directory, "absorber.hex"}, absorber_records, 0, absorber_count - 1);
+    $readmemh({directory, "config.hex"}, sets, 0, set_count - 1);
+    $readmemh({directory, "expected.hex"}, expected, 0, word_count - 1);
     shifter_sent = 0;
     absorber_sent = 0;
     shifter_closed = 0;
