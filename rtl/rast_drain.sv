@@ -2,13 +2,15 @@
 
 module rast_drain #(
   parameter int COLUMNS = 4,
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 8,
+  parameter int REFILL_LATENCY = 3
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 draining,
   input  logic                 drain_buf,
   output logic                 drain_done,
+  output logic                 drain_release,
   output logic [1:0]           drain_owner,
   output logic [1:0]           drain_read,
   output logic [6:0]           drain_address,
@@ -35,6 +37,8 @@ module rast_drain #(
   logic [1:0]        spacing;
   logic [3:0]        reserved;
   logic              issue;
+  logic              last_read_due;
+  logic              released;
   logic              read_valid;
   logic              read_first;
   logic [1:0]        shf_select;
@@ -50,6 +54,22 @@ module rast_drain #(
   assign issue = draining && spacing == 2'd0 && reserved <= 4'(FIFO_DEPTH - 2);
   assign drain_done = issue && address == 7'd127;
   assign drain_address = address;
+
+  // Release the buffer once its last read can no longer be held back, so that
+  // it comes within its read spacing and before the refill's first access.
+  // The room check leaves out this cycle's pop to keep pix_ready off the path
+  // to the span generators.
+  assign last_read_due = address == 7'd127 && reserved <= 4'(FIFO_DEPTH - 2) && int'(spacing) < REFILL_LATENCY;
+  assign drain_release = last_read_due && !released;
+
+  // release each buffer once
+  always_ff @(posedge clk) begin
+    if (!reset_n || drain_done) begin
+      released <= 1'b0;
+    end else if (drain_release) begin
+      released <= 1'b1;
+    end
+  end
 
   // drive the read ports
   always_comb begin

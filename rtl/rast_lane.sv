@@ -28,6 +28,10 @@ module rast_lane
 
   localparam int OUT_FIFO_DEPTH = 8;
 
+  // A span generator reaches the accumulator three cycles after buf_free: one
+  // to register the pulse and two through the clip array.
+  localparam int REFILL_LATENCY = 3;
+
   logic                    reset_n;
   logic [1:0]              buf_free;
   logic                    shf_span_valid;
@@ -68,6 +72,7 @@ module rast_lane
   logic                    drain_buf;
   logic [COL_W-1:0]        drain_column;
   logic                    drain_done;
+  logic                    drain_release;
   logic [1:0]              drain_owner;
   logic [1:0]              drain_read;
   logic [6:0]              drain_address;
@@ -250,6 +255,7 @@ module rast_lane
     .abs_tile_end_buf    (abs_tile_end_buf),
     .abs_tile_end_column (abs_tile_end_column),
     .drain_done          (drain_done),
+    .drain_release       (drain_release),
     .draining            (draining),
     .drain_buf           (drain_buf),
     .drain_column        (drain_column),
@@ -258,14 +264,16 @@ module rast_lane
   );
 
   rast_drain #(
-    .COLUMNS    (COLUMNS),
-    .FIFO_DEPTH (OUT_FIFO_DEPTH)
+    .COLUMNS        (COLUMNS),
+    .FIFO_DEPTH     (OUT_FIFO_DEPTH),
+    .REFILL_LATENCY (REFILL_LATENCY)
   ) u_drain (
     .clk           (clk),
     .reset_n       (reset_n),
     .draining      (draining),
     .drain_buf     (drain_buf),
     .drain_done    (drain_done),
+    .drain_release (drain_release),
     .drain_owner   (drain_owner),
     .drain_read    (drain_read),
     .drain_address (drain_address),
@@ -284,6 +292,23 @@ module rast_lane
     .group_shf     (group_shf),
     .group_abs     (group_abs)
   );
+
+  // Check the buffer hand-over. Only the closing tile's last write may meet
+  // the drain's first read, which takes that word through the bypass.
+  for (genvar b = 0; b < 2; b++) begin : g_handover_check
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (!(drain_owner[b] && (shf_fill_read[b] || abs_fill_read[b])))
+          else $error("accumulator read of buffer %0d while the drain still reads it", b);
+        assert (!(drain_owner[b] && drain_address != 7'd0 && (shf_write_enable[b] || abs_write_enable[b])))
+          else $error("accumulator write of buffer %0d while the drain still reads it", b);
+
+        // flags clear by the earliest refill access
+        assert (!($past(buf_free[b], REFILL_LATENCY) && (|u_accum_shf.written[b] || |u_accum_abs.written[b])))
+          else $error("written flags of buffer %0d set when its refill can start", b);
+      end
+    end
+  end
 
   // blend and transmissions
   rast_lane_cfg u_cfg (

@@ -10,6 +10,7 @@ module rast_tile_ctrl (
   input  logic        abs_tile_end_buf,
   input  logic [15:0] abs_tile_end_column,
   input  logic        drain_done,
+  input  logic        drain_release,
   output logic        draining,
   output logic        drain_buf,
   output logic [15:0] drain_column,
@@ -98,9 +99,12 @@ module rast_tile_ctrl (
     end
   end
 
-  // Free the buffer with the last read, because the generators register the pulse before they write again.
+  // Clear the written flags with the last read, which still needs them.
   assign written_clear[0] = drain_done && !drain_buf;
   assign written_clear[1] = drain_done && drain_buf;
-  assign buf_free = written_clear;
+
+  // free the drained buffer
+  assign buf_free[0] = drain_release && !drain_buf;
+  assign buf_free[1] = drain_release && drain_buf;
 
 endmodule
