@@ -331,6 +331,13 @@ one cycle after delivery. A second ``cfg_valid`` while ``cfg_busy`` is high
 replaces the waiting set, and a waiting set that falls due in the same cycle
 as a newer delivery takes that tile, the newer one then waiting.
 
+The lane registers ``rst_n`` once more, so its ports take their first
+record and set at the second rising edge of ``clk`` that samples ``rst_n``
+high. A core reset discards a waiting set. A replacing set brings its own tag.
+The lane takes its tile row from the port that a record arrives on and
+ignores the record's ``lane`` field. Send ``cfg_now`` only while the lane has
+no closed tile left to drain.
+
 The lane's data ports are timed with 300 ps outside the lane on each side,
 which covers the register in the top's slice and the channel wire.
 
