@@ -716,6 +716,29 @@ def check_top(args, results, settings, design, macros, vias):
     print(f"top cells {total - lane_area:,.1f} um2 over {channel_area:,.1f} um2 of channels"
           f" ({100 * (total - lane_area) / channel_area:.1f}%)", flush=True)
 
+    # bumps over their own rail's M9 straps
+    print("checking bumps", flush=True)
+    straps = [(net, box) for net, layer, box in design["wires"] if layer == "M9"]
+    x0, y0 = float(sizes["RAST_BUMP_X0"]), float(sizes["RAST_BUMP_Y0"])
+    half = float(sizes["RAST_BUMP_PITCH"]) / 2
+    reach = float(sizes["RAST_BUMP_PAD"]) / 2
+    bumps = 0
+    unfed = []
+    column = 0
+    while x0 + column * half <= die[2] - reach + 1e-6:
+        x = x0 + column * half
+        net = "VDD" if column % 2 == 0 else "VSS"
+        y = y0 + (column % 2) * half
+        while y <= die[3] - reach + 1e-6:
+            bumps += 1
+            if not any(strap_net == net and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                       for strap_net, box in straps):
+                unfed.append(f"{net} ({x:.3f}, {y:.3f})")
+            y += 2 * half
+        column += 1
+    results.check("bumps over their rail's M9 straps", bumps > 0 and not unfed,
+                  f"{len(unfed)} of {bumps} without a strap, such as {unfed[0]}" if unfed else f"{bumps} bumps")
+
     # Chains 0 to 7 run through the top's own flops and then every lane in
     # turn, and chain 8 holds the ring's flops alone.
     print("checking scan chains", flush=True)
