@@ -11,6 +11,10 @@ export RAST_ROW_Y = 11.88 139.32
 export RAST_COLUMN_X_A = 9.504 184.032 360.72
 export RAST_KEEPOUT = 188.082 0 218.082 30
 export RAST_CHANNEL_MAX = 12
+export RAST_BUMP_X0 = 8.704
+export RAST_BUMP_Y0 = 13.38
+export RAST_BUMP_PITCH = 40
+export RAST_BUMP_PAD = 16
 
 # lanes and routing
 export RAST_LANE_PLACES = u_lane0 north 0 u_lane1 north 1 u_lane2 north 2 \
