@@ -118,3 +118,4 @@ lane-clean:
 	rm -rf $(LANE_WORK)
 
 include flow/ci.mk
+include flow/rast_lane/route.mk

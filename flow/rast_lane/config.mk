@@ -52,3 +52,23 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/first_place.tcl
 export SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair after it
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The repair after the tree reads these constraints, which leave scan_en
+# free, so that the shift paths get hold repair too.
+export LANE_FLOW_SDC = $(PROJECT_ROOT)/constraints/rast_lane_flow.sdc
+
+# Keep 10 ps of hold in hand, because hold inside the lane reads a few ps
+# worse when the top is timed flat.
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_report.tcl
+
+# timing views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_BUFFER_LIB)
