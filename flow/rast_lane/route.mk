@@ -5,7 +5,7 @@
 LANE_REPORTS := $(LANE_WORK)/reports/asap7/rast_lane/base
 
 # Each target runs its stage again from the database that the stage before
-# it saved, and builds that database first only where it is missing.
+# it saved, and builds that database first where it is missing or stale.
 lane-cts: | $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) do-cts
 
@@ -34,17 +34,18 @@ lane-views: | $(LANE_RESULTS)/6_final.odb
 	$(LANE_VIEW_RUN) VIEW_CORNER=TT RUN_LOG_NAME_STEM=6_views_TT
 	$(LANE_VIEW_RUN) VIEW_CORNER=FF RUN_LOG_NAME_STEM=6_views_FF
 
+# Build a missing database, or one older than the database before it.
 $(LANE_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory lane-place
-$(LANE_RESULTS)/4_cts.odb:
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory lane-cts
-$(LANE_RESULTS)/5_1_grt.odb:
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory lane-grt
-$(LANE_RESULTS)/5_route.odb:
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory lane-route
-$(LANE_RESULTS)/6_final.odb:
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory lane-final
-$(LANE_RESULTS)/views/rast_lane_SS.lib:
+$(LANE_RESULTS)/views/rast_lane_SS.lib: $(LANE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory lane-views
 
 # Copy the routed lane to where sign-off and the top read it.
