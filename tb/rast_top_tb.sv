@@ -109,7 +109,6 @@ module rast_top_tb;
   // Case data
   string test_name = "workload";
   int seed = 1;
-  string case_name;
   logic [31:0] case_size [0:2];
   logic [63:0] set_values [0:MAX_SETS-1];
   logic [127:0] tile_words [0:MAX_TILES*TILE_WORDS-1];
@@ -161,7 +160,6 @@ module rast_top_tb;
 
   task automatic load_case(input string name, input string order);
     string directory;
-    case_name = name;
     directory = {"tests/cases/top_", name, "/"};
     case_size[0] = '0;
     $readmemh({directory, "size.hex"}, case_size);
@@ -246,9 +244,11 @@ module rast_top_tb;
       fail($sformatf("trapezoid ready %b while it must stay low", trap_ready));
   end
 
+  // Queue tile columns on one stream, behind what it still has to send
   task automatic send_layer(input int layer, input int first, input int last);
     @(posedge clk);
-    source_next[layer] = start_of(layer, first);
+    if (source_stop[layer] != start_of(layer, first))
+      source_next[layer] = start_of(layer, first);
     source_stop[layer] = start_of(layer, last + 1);
   endtask
 
@@ -875,6 +875,11 @@ module rast_top_tb;
     $display("[%0d] sending 16 empty tile columns with every pixel ready low", cycle);
     send_layer(0, 0, 15);
     repeat (200) @(posedge clk);
+
+    // Allow the two records that the input buffer takes before ready falls
+    if (source_next[0] < start_of(0, 1) || source_next[0] > start_of(0, 1) + 2)
+      fail($sformatf("shifter stream at record %0d before the absorber closed tile column 0, expected %0d to %0d",
+                     source_next[0], start_of(0, 1), start_of(0, 1) + 2));
     send_layer(1, 0, 15);
     repeat (3) begin
       repeat (400) @(posedge clk);
@@ -924,17 +929,33 @@ module rast_top_tb;
     send_columns(4, 7);
     wait_sources(3000);
 
-    // Commit while tile column 9 is partly dispatched
-    stage_set(2);
+    // Commit once only the shifter has sent tile column 8, which keeps the older set
+    wait_words(7, 1, 3000);
+    $display("[%0d] sending tile column 8 on the shifter stream alone", cycle);
+    send_layer(0, 8, 8);
+    wait_sources(3000);
+    repeat (50) @(posedge clk);
+    program_set(2);
+    wait_status(STATUS_PENDING, 1'b0, 40);
     expect_columns(8, 8, 4'b0010);
-    expect_columns(9, 10, 4'b0110);
-    send_columns(8, 10);
-    wait_source_record(0, start_of(0, 9) + 4, 3000);
-    commit_set(2);
+    expect_columns(9, 10, 4'b0100);
+    send_layer(1, 8, 8);
+    send_columns(9, 10);
+    wait_sources(3000);
+
+    // Commit while tile column 12 is partly dispatched
+    stage_set(3);
+    expect_columns(11, 11, 4'b0100);
+    expect_columns(12, 13, 4'b1100);
+    send_columns(11, 13);
+    wait_source_record(0, start_of(0, 12) + 4, 3000);
+    commit_set(3);
     wait_status(STATUS_PENDING, 1'b0, 40);
     wait_sources(3000);
-    expect_columns(11, 11, 4'b0100);
-    send_columns(11, 11);
+    wait_words(9, 1, 3000);
+    repeat (64) @(posedge clk);
+    expect_columns(14, 14, 4'b1000);
+    send_columns(14, 14);
     wait_sources(3000);
     wait_tiles(4000);
     finish_run();
@@ -1155,11 +1176,25 @@ module rast_top_tb;
     ring_busy = 1'b0;
     repeat (2) @(negedge ring_clk);
 
-    // Commit, read the committed set back, and render with it
+    // Reset the ring in the middle of a packet, which must start a new one
+    ring_acquire();
+    ring_send_byte(8'h00, 0);
+    ring_send_byte(8'h00, 0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_reset_release();
+    ring_read(ADDRESS_TS_RE + 7'd1, value);
+
+    // Commit twice before any record, so that the second set renders from tile column 0
+    program_set(3);
+    wait_set_taken();
     program_set(0);
     for (int k = 0; k < 4; k++)
       ring_read(ADDRESS_CS_RE + 7'(k), value);
-    wait_set_taken();
+    wait_status(STATUS_PENDING, 1'b0, 40);
+    repeat (64) @(posedge clk);
     set_readies(READY_HIGH, 100);
     expect_columns(0, 2, 4'b0001);
     send_columns(0, 2);
