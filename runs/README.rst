@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with 5% OCV,
+10% on the tile buffers and 22 ps setup uncertainty, at 740.7 ps. Figures
+before routing are from the placer's timing with estimated wires. Area is
+standard cells and macros, without taps.
+
+=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
+Run    What                                Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC    Area (um2)
+=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
+R01    first synthesis, both levels        synthesis   -133       n/a         n/a       n/a       n/a    7,590.6 lane
+R02    lane A, first placement             placement   -118.2     -80.2       not run   not run   n/a    see record
+R03    lane B, first placement             placement   -141.1     -93.7       not run   not run   n/a    see record
+R04    lane A, IR at 3 mW a macro          placement   n/a        n/a         n/a       n/a       n/a    n/a
+R05    top A and B, placement              placement   0.0        0.0         not run   not run   n/a    see record
+R06    lane throughput                     RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
+=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
+
+Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
+R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``.
