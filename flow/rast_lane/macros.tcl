@@ -40,14 +40,18 @@ set cluster_height [expr {2 * $macro_height + $stack_gap}]
 # halos must stay clear of the notch, through which the top's south strip
 # passes the keep-out.
 set site_width 0.054
-set row_height 0.27
 set halo $::env(MACRO_ROWS_HALO_X)
 set centred_x [expr {0.5 * $lane_width - 0.5 * $cluster_width}]
 set notch_clear_x [expr {$::env(LANE_NOTCH_WIDTH) + $halo}]
 set west_x [expr {ceil(max($centred_x, $notch_clear_x) / $site_width - 1e-6) * $site_width}]
 set east_x [expr {round(($west_x + $macro_width + $channel_width) / $site_width) * $site_width}]
-set south_y [expr {round((0.5 * $lane_height - 0.5 * $cluster_height) / $row_height) * $row_height}]
-set north_y [expr {round(($south_y + $macro_height + $stack_gap) / $row_height) * $row_height}]
+
+# Put the tile buffers on a common multiple of the row height and the M4
+# track pitch, because their pins are M4 shapes on the west edge and get no
+# access point off the track grid.
+set macro_y_grid 2.16
+set south_y [expr {round((0.5 * $lane_height - 0.5 * $cluster_height) / $macro_y_grid) * $macro_y_grid}]
+set north_y [expr {round(($south_y + $macro_height + $stack_gap) / $macro_y_grid) * $macro_y_grid}]
 
 foreach {name x y orientation} [list \
     shf0 $west_x $south_y MY \
