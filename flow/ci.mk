@@ -3,10 +3,12 @@
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 15
 
-# Give each level's sign-off run a quarter of the threads and the layout the
-# rest, less one for the early sign-off and floorplan checks beside it.
-CI_SIGNOFF_THREADS := $(shell expr \( $(CI_THREADS) + 2 \) / 4)
-CI_FLOW_THREADS := $(shell expr $(CI_THREADS) - 2 \* $(CI_SIGNOFF_THREADS) - 1)
+# Give half the threads to the top's sign-off run, whose mutants take longest,
+# a quarter to the lane's, and the rest to the layout, less one for the early
+# sign-off and floorplan checks beside it.
+CI_TOP_SIGNOFF_THREADS := $(shell expr $(CI_THREADS) / 2)
+CI_LANE_SIGNOFF_THREADS := $(shell expr $(CI_THREADS) / 4)
+CI_FLOW_THREADS := $(shell expr $(CI_THREADS) - $(CI_TOP_SIGNOFF_THREADS) - $(CI_LANE_SIGNOFF_THREADS) - 1)
 
 CI_STEP = python3 scripts/ci_step.py --dir $(CI_DIR)
 CI_MAKE = $(MAKE) -j1 --no-print-directory REVISION=a FLOW_THREADS=$(CI_FLOW_THREADS)
@@ -22,7 +24,7 @@ CI_STEPS := signoff-lane signoff-top synth-lane synth-top lane-a lane-abstract t
 ci:
 	@rm -rf $(CI_DIR)/*.log $(CI_DIR)/*.result $(CI_DIR)/so_*
 	@mkdir -p $(CI_DIR)
-	@echo "ci: $(CI_THREADS) threads, $(CI_SIGNOFF_THREADS) for each sign-off run and $(CI_FLOW_THREADS) for the layout"
+	@echo "ci: $(CI_THREADS) threads: $(CI_TOP_SIGNOFF_THREADS) for the top's sign-off, $(CI_LANE_SIGNOFF_THREADS) for the lane's, $(CI_FLOW_THREADS) for the layout and 1 for the checks"
 	@started=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)); \
 	python3 scripts/ci_summary.py $(CI_DIR) $(CI_STEPS) --since $$started
@@ -34,11 +36,11 @@ ci-tools:
 # sign-off of the sources
 ci-signoff-lane:
 	@$(CI_STEP) signoff-lane --report $(CI_DIR)/so_lane -- \
-	  signoff run signoff/rast_lane.toml --only $(CI_ONLY) -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/so_lane
+	  signoff run signoff/rast_lane.toml --only $(CI_ONLY) -j $(CI_LANE_SIGNOFF_THREADS) --out $(CI_DIR)/so_lane
 
 ci-signoff-top:
 	@$(CI_STEP) signoff-top --report $(CI_DIR)/so_top -- \
-	  signoff run signoff/rast_top.toml --only $(CI_ONLY) -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/so_top
+	  signoff run signoff/rast_top.toml --only $(CI_ONLY) -j $(CI_TOP_SIGNOFF_THREADS) --out $(CI_DIR)/so_top
 
 # synthesis
 # The synthesis script sets its own thread count, so the two levels run one
@@ -88,8 +90,8 @@ SIGNOFF_REVISIONS := a b
 # Revision B's floorplan check compares its pins with revision A's, so every
 # revision A step comes first.
 SIGNOFF_STEPS := synth-lane synth-top \
-	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-abstract-$(revision) top-$(revision) \
-	  lane-check-$(revision) top-check-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) lane-abstract-$(revision) \
+	  top-$(revision) lane-check-$(revision) top-check-$(revision)) \
 	check-floorplan-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
 
@@ -124,6 +126,10 @@ signoff-step-synth-top:
 
 signoff-step-lane-%:
 	@$(SIGNOFF_STEP) lane-$* --needs synth-lane -- $(SIGNOFF_MAKE) lane-$*
+
+signoff-step-lane-handoff-%:
+	@$(SIGNOFF_STEP) lane-handoff-$* --needs lane-$*=$(BUILD)/rast_lane-$*/results/asap7/rast_lane/base/3_place.odb -- \
+	  $(SIGNOFF_MAKE) lane-handoff REVISION=$*
 
 signoff-step-lane-abstract-%:
 	@$(SIGNOFF_STEP) lane-abstract-$* --needs lane-$*=$(BUILD)/rast_lane-$*/results/asap7/rast_lane/base/3_place.odb -- \
