@@ -119,3 +119,4 @@ lane-clean:
 
 include flow/ci.mk
 include flow/rast_lane/route.mk
+include flow/checks.mk
