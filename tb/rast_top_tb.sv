@@ -678,7 +678,7 @@ module rast_top_tb;
                      value, status));
   endtask
 
-  // Stage a set, read it back, and commit it
+  // Stage a set and read it back through the shadow check
   task automatic stage_set(input int set);
     logic [15:0] readback;
     for (int k = 0; k < 4; k++) begin
