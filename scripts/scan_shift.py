@@ -314,7 +314,7 @@ class Tracer:
                     return chain
                 net = outputs[offset]
                 continue
-            for pattern, _, out_pin, inverts, cell_kind in CHAIN_CELLS:
+            for pattern, _, out_pin, inverts, _ in CHAIN_CELLS:
                 if pattern.match(master):
                     break
             if kind == "flop":
