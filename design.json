@@ -62,14 +62,16 @@
       "+test=tile_order",
       "+test=order_error",
       "+test=empty_stall",
-      "+test=random_ready",
+      "+test=random_ready +seed=1",
+      "+test=random_ready +seed=2",
       "+test=config_change",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=commit_stall",
       "+test=ring",
-      "+test=stress"
-    ]
+      "+test=stress +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rast_model.py",

@@ -150,6 +150,10 @@ The two trapezoid streams must keep three rules.
 3. A record whose ``lane`` is 6 or 7, or whose ``column`` is not the next
    column expected for its lane on its own stream, is an error.
 
+Each stream enters through a two-entry input buffer with a registered
+ready, so a stream whose head record waits still takes up to two more
+records before its ready falls.
+
 The top keeps, for each stream and lane, the expected column, which starts
 at 0 after a core reset and advances with each end-of-tile record of that
 lane on that stream. A record for a column that the other layer has not yet
@@ -201,7 +205,9 @@ set in all six lanes, and a set that has been delivered is never lost. A set
 that arrives while the core has none yet (after a core reset) applies at once.
 
 If you commit while both streams are idle and every accepted record has been
-dispatched, the set applies from the first tile column that you send next.
+dispatched, the set applies from the first tile column that you send after
+it has crossed (``STATUS`` bit 1 clear) and every lane has applied the
+previous set.
 
 After sending a set the top ignores ``cfg_busy`` for 31 cycles, so a lane must
 raise ``cfg_busy`` within 16 cycles of ``cfg_valid`` (the render lane raises
@@ -224,7 +230,9 @@ Byte  Content
 3     data bits 15:8
 ====  ========================================================
 
-The node forwards every byte one ``ring_clk`` cycle after it arrives. A
+The node forwards every byte one ``ring_clk`` cycle after it arrives: a
+byte sampled at a rising edge is driven on ``ring_out_data`` from that edge,
+and the next node samples it at the following edge. A
 packet with hop count 0xFF passes unchanged. A packet with hop count 0 is
 for this node: it is forwarded with hop count 0xFF, a write updates the
 register when byte 3 arrives and forwards the written data, and a read
