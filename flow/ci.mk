@@ -87,17 +87,19 @@ SIGNOFF_STEP = python3 scripts/ci_step.py --dir $(SIGNOFF_LOGS)
 SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_REVISIONS := a b
 
+SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top
+
 # Revision B's floorplan check compares its pins with revision A's, so every
 # revision A step comes first.
 SIGNOFF_STEPS := synth-lane synth-top \
 	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) lane-abstract-$(revision) \
-	  top-$(revision) lane-check-$(revision) top-check-$(revision)) \
-	check-floorplan-bad \
+	  top-$(revision) lane-check-$(revision) top-check-$(revision) \
+	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
+	check-floorplan-bad check-bad-inputs \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
 
 # own checks that have no target yet
-SIGNOFF_NOT_WRITTEN := scan shift simulation through every chain; four-state reset simulation; \
-	flat timing across the hierarchy; equivalence of the routed netlists
+SIGNOFF_NOT_WRITTEN := flat timing across the hierarchy
 
 .PHONY: signoff signoff-steps
 
@@ -147,6 +149,17 @@ signoff-step-top-check-%:
 
 signoff-step-check-floorplan-bad:
 	@$(SIGNOFF_STEP) check-floorplan-bad -- $(SIGNOFF_MAKE) check-floorplan-bad
+
+signoff-step-check-bad-inputs:
+	@$(SIGNOFF_STEP) check-bad-inputs -- $(SIGNOFF_MAKE) check-bad-inputs REVISION=a
+
+# $(call own_check_step,CHECK,REVISION): a project check on the newest database
+define own_check_step
+signoff-step-$(1)-$(2):
+	@$$(SIGNOFF_STEP) $(1)-$(2) -- $$(SIGNOFF_MAKE) $(1) REVISION=$(2) CHECK_THREADS=$$(SIGNOFF_THREADS)
+endef
+$(foreach revision,$(SIGNOFF_REVISIONS),$(foreach check,$(SIGNOFF_OWN_CHECKS),\
+  $(eval $(call own_check_step,$(check),$(revision)))))
 
 signoff-step-signoff-lane-%:
 	@$(SIGNOFF_STEP) signoff-lane-$* --report $(BUILD)/signoff/rast_lane-$* -- \
