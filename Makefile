@@ -14,7 +14,6 @@ RTL_FILES := rtl/rast_pkg.sv $(filter-out rtl/rast_pkg.sv,$(sort $(wildcard rtl/
 
 include tools/tools.mk
 include flow/common/flow.mk
--include flow/rast_top/top.mk
 
 .PHONY: all synth-lane synth-top lane-a lane-b
 all: lane-a
@@ -24,6 +23,9 @@ all: lane-a
 SYNTH_LANE := $(BUILD)/synth
 SYNTH_TOP := $(BUILD)/synth
 SYNTH_SCRIPTS := tools/synth_setup.tcl tools/synth_reports.tcl
+
+# top-level layout, which reads the synthesis folders above
+-include flow/rast_top/top.mk
 
 synth-lane: $(SYNTH_LANE)/rast_lane.v
 synth-top: $(SYNTH_TOP)/rast_top.v
