@@ -50,7 +50,9 @@
       "+test=sparse",
       "+test=config",
       "+test=reset_tile",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=steep",
+      "+test=reset_replay"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,6 +32,9 @@ ATTENUATED = model.Transmission(-16384, 0, -4014, 0)
 ROTATED = model.Transmission(5793, 15137, -11585, -11585)
 EXTREME = model.Transmission(-32768, 32767, 32767, -32768)
 SKEWED = model.Transmission(12000, -9000, -30000, 25000)
+GRAZING = model.Transmission(9000, -3000, -20000, 7000)
+DARK = model.Transmission(-1200, 800, 2500, -14000)
+BRIGHT = model.Transmission(30000, 2000, 16384, -500)
 
 
 def rectangle(lane, column, row, rows, first_pixel, pixels):
@@ -86,6 +89,49 @@ def small_trapezoid(rng, lane, column, budget):
     return model.trapezoid(lane, column, 16 * row + rng.randrange(0, 8), 16 * row + 16,
                            (first * COLUMNS) * PIXEL + rng.randrange(PIXEL), 0,
                            ((first + groups) * COLUMNS) * PIXEL - rng.randrange(1, PIXEL), 0)
+
+
+# Build a full-rate tile of steep edges
+
+def steep_edge(rng, ybot, ytop):
+    while True:
+        slope = int(2 ** rng.uniform(13, 21)) * rng.choice((-1, 1))
+        slope = max(-X_LIMIT, min(X_LIMIT, slope))
+        crossing = rng.randrange(ybot, ytop)
+        position = rng.randint(-2 * PIXEL, FULL_WIDTH + 2 * PIXEL) - slope * (crossing - ybot)
+        if model.fits(position, 22, True):
+            return position, slope
+
+
+def steep_trapezoid(rng, lane, column):
+    ybot = rng.randrange(0, 512)
+    ytop = min(512, ybot + rng.randint(1, 40))
+    xl, sl = steep_edge(rng, ybot, ytop)
+    if rng.random() < 0.3:
+        xr, sr = xl + rng.randint(PIXEL, 12 * PIXEL), sl + rng.randint(-PIXEL, PIXEL)
+        if not model.fits(xr, 22, True) or not model.fits(sr, 22, True):
+            xr, sr = steep_edge(rng, ybot, ytop)
+    else:
+        xr, sr = steep_edge(rng, ybot, ytop)
+    return model.trapezoid(lane, column, ybot, ytop, xl, sl, xr, sr)
+
+
+def steep_tile(rng, lane, column):
+    while True:
+        records = []
+        spans = 0
+        while spans < SPANS_PER_TILE and len(records) < FULL_RATE_TRAPEZOIDS:
+            budget = SPANS_PER_TILE - spans
+            if budget <= 8:
+                candidate = small_trapezoid(rng, lane, column, budget)
+            else:
+                candidate = steep_trapezoid(rng, lane, column)
+            count = model.span_count(candidate, COLUMNS)
+            if 0 < count <= budget:
+                records.append(candidate)
+                spans += count
+        if spans == SPANS_PER_TILE:
+            return records
 
 
 # Build a random tile
@@ -310,6 +356,17 @@ def config_case():
                             for k in range(tiles)], lane)
     absorber = layer_stream([[rectangle(lane, 0, 0, 16, 0, 32)] + random_tile(rng, lane, 0, 3)
                              for k in range(tiles)], lane)
+
+    # Add tiles whose sets wait for an odd column, each behind a tile that the
+    # shifter closes last, so that the drain must take the tile's column from
+    # the shifter's end-of-tile record.
+    heavy = [full_rect(lane, 0)]
+    light = [rectangle(lane, 0, 6, 1, 3, 9)]
+    later = random.Random(61)
+    shifter += layer_stream([random_tile(later, lane, 0, 3), heavy, light, heavy, light,
+                             random_tile(later, lane, 0, 2)], lane, tiles)
+    absorber += layer_stream([random_tile(later, lane, 0, 3), light, heavy, light, heavy,
+                              random_tile(later, lane, 0, 2)], lane, tiles)
     events = [
         apply_now(ATTENUATED),
         {"before": first_record_of(shifter, 0) + 1, "mode": WAIT_IDLE_SET, "tag": 2, "set": ROTATED},
@@ -318,8 +375,32 @@ def config_case():
         {"before": first_record_of(shifter, 3), "mode": REPLACE_WAITING, "tag": 6, "set": SKEWED},
         apply_now(CHROME_ON_SHIFTER, shifter, 7),
         {"before": first_record_of(shifter, 7) + 1, "mode": WAIT_IDLE_SET, "tag": 8, "set": UNITY},
+        {"before": first_record_of(shifter, 10), "mode": WAIT_IDLE_SET, "tag": 11, "set": GRAZING},
+        {"before": first_record_of(shifter, 12), "mode": WAIT_IDLE_SET, "tag": 14, "set": DARK,
+         "replaced": True},
+        {"before": first_record_of(shifter, 12), "mode": REPLACE_WAITING, "tag": 13, "set": BRIGHT},
     ]
     write_case("config", shifter, absorber, events)
+
+
+def steep_case():
+    rng = random.Random(67)
+    lane = 2
+    shifter = layer_stream([steep_tile(rng, lane, 0) for _ in range(5)], lane)
+    absorber = layer_stream([steep_tile(rng, lane, 0) for _ in range(5)], lane)
+    write_case("steep", shifter, absorber, [apply_now(SKEWED)])
+
+
+def replay_case():
+    rng = random.Random(71)
+    lane = 4
+    shifter = layer_stream([workload_tile(rng, lane, 0), random_tile(rng, lane, 0, 6),
+                            [full_rect(lane, 0)], steep_tile(rng, lane, 0)], lane)
+    absorber = layer_stream([random_tile(rng, lane, 0, 5), workload_tile(rng, lane, 0),
+                             [rectangle(lane, 0, 9, 4, 2, 20)], steep_tile(rng, lane, 0)], lane)
+    waiting = {"before": first_record_of(shifter, 1), "mode": WAIT_IDLE_SET, "tag": 2,
+               "set": GRAZING}
+    write_case("replay", shifter, absorber, [apply_now(ROTATED), waiting])
 
 
 def sparse_case():
@@ -341,6 +422,8 @@ def main():
     reset_traffic_cases()
     config_case()
     sparse_case()
+    steep_case()
+    replay_case()
     print("done", flush=True)
 
 

@@ -22,6 +22,10 @@ module rast_lane_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG_STALLS = 2;
 
+  localparam int TIMING_FREE = 0;
+  localparam int TIMING_RECORD = 1;
+  localparam int TIMING_MATCH = 2;
+
   // Clock and reset
   real period_ns = 0.7407;
   logic clk = 1'b0;
@@ -112,6 +116,9 @@ module rast_lane_tb;
   int stall_left;
   int burst_left;
   int tile_done [64];
+  int case_start;
+  int timing_mode;
+  int word_cycles [WORDS_MAX];
 
   task automatic fail(string message);
     $display("BENCH FAIL %s: cycle %0d, case %s, word %0d: %s", test_name, cycle, case_name,
@@ -159,6 +166,7 @@ module rast_lane_tb;
     set_cycle = cycle;
     set_waiting = 1'b0;
     idle_cycles = 0;
+    case_start = cycle;
     $display("case %s: %0d + %0d records, %0d sets, %0d words", name, shifter_count,
              absorber_count, set_count, word_count);
   endtask
@@ -218,6 +226,15 @@ module rast_lane_tb;
           fail($sformatf("tile %0d word %0d: expected %032x, got %032x",
                          words_seen / WORDS_PER_TILE, words_seen % WORDS_PER_TILE,
                          expected[words_seen], pix_data));
+
+        // compare with the first pass
+        if (timing_mode == TIMING_RECORD)
+          word_cycles[words_seen] = cycle - case_start;
+        else if (timing_mode == TIMING_MATCH && words_seen < word_count
+                 && word_cycles[words_seen] != cycle - case_start)
+          fail($sformatf("word came %0d cycles after the start, %0d in the first pass",
+                         cycle - case_start, word_cycles[words_seen]));
+
         if (words_seen % WORDS_PER_TILE == 0 && set_waiting
             && column_reached(words_seen / WORDS_PER_TILE, waiting_tag)) begin
           if (cfg_busy !== 1'b0)
@@ -411,16 +428,34 @@ module rast_lane_tb;
   endtask
 
   // Measure the steady tile period
-  task automatic report_period();
+  task automatic report_period(bit figure, bit hold_rate);
     int tiles;
+    int interval;
+    int longest;
     real period;
     tiles = word_count / WORDS_PER_TILE;
     if (tiles < 4) begin
-      fail("workload too short to measure the tile period");
+      fail("case too short to measure the tile period");
       return;
     end
+
+    // Every layer of these cases has exactly 1,024/COLUMNS spans a tile, so each
+    // tile after the first must follow the previous one within that many cycles.
+    longest = 0;
+    for (int k = 1; k < tiles; k++) begin
+      interval = tile_done[k] - tile_done[k - 1];
+      if (interval > longest)
+        longest = interval;
+      if (hold_rate && interval > WORDS_PER_TILE)
+        fail($sformatf("tile %0d of %s took %0d cycles, more than %0d", k, case_name, interval,
+                       WORDS_PER_TILE));
+    end
+
     period = real'(tile_done[tiles - 1] - tile_done[1]) / real'(tiles - 2);
-    $display("FIGURE tile_period_pct %0.1f", 100.0 * period / real'(WORDS_PER_TILE));
+    $display("tile period of %s: %0.1f%% of %0d cycles, longest tile %0d cycles", case_name,
+             100.0 * period / real'(WORDS_PER_TILE), WORDS_PER_TILE, longest);
+    if (figure)
+      $display("FIGURE tile_period_pct %0.1f", 100.0 * period / real'(WORDS_PER_TILE));
   endtask
 
   // Runs
@@ -445,6 +480,7 @@ module rast_lane_tb;
     held_valid = 1'b0;
     set_count = 0;
     word_count = 0;
+    timing_mode = TIMING_FREE;
 
     // Judge nothing until the reset has acted, because gate-level runs start from any state.
     repeat (3) @(negedge clk);
@@ -459,7 +495,11 @@ module rast_lane_tb;
     case (test_name)
       "workload": begin
         run_case("workload");
-        report_period();
+        report_period(1'b1, 1'b1);
+      end
+      "steep", "steep_rate": begin
+        run_case("steep");
+        report_period(1'b0, test_name == "steep_rate");
       end
       "random_a", "random_b": begin
         ready_mode = READY_RANDOM;
@@ -470,8 +510,10 @@ module rast_lane_tb;
         ready_mode = READY_LONG_STALLS;
         run_case("bypass");
       end
-      "refill":
+      "refill": begin
         run_case("refill");
+        report_period(1'b0, 1'b1);
+      end
       "sparse": begin
         ready_mode = READY_RANDOM;
         run_case("sparse");
@@ -499,6 +541,22 @@ module rast_lane_tb;
                  shifter_sent, absorber_sent);
         core_reset(5, "reset_traffic");
         run_case("reset_traffic", 1'b1);
+      end
+      "reset_replay": begin
+        timing_mode = TIMING_RECORD;
+        run_case("replay");
+        timing_mode = TIMING_MATCH;
+
+        // reset in both phases of the read spacing
+        for (int stop = 300; stop <= 301; stop++) begin
+          $display("core reset at cycle %0d, replay until word %0d", cycle, stop);
+          core_reset(1, "replay");
+          while (words_seen < stop)
+            @(negedge clk);
+        end
+        $display("core reset at cycle %0d in mid-drain, replay to the end", cycle);
+        core_reset(1, "replay");
+        run_case("replay", 1'b1);
       end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
