@@ -343,7 +343,9 @@ The lane registers ``rst_n`` once more, so its ports take their first
 record and set at the second rising edge of ``clk`` that samples ``rst_n``
 high. A core reset discards a waiting set. A replacing set brings its own tag.
 The lane takes its tile row from the port that a record arrives on and
-ignores the record's ``lane`` field. Send ``cfg_now`` only while the lane has
+ignores the record's ``lane`` field. Both layers must close each tile with
+the same column, as the top's release rule ensures, because the drain takes
+the column of the layer that closes last. Send ``cfg_now`` only while the lane has
 no closed tile left to drain.
 
 The lane's data ports are timed with 300 ps outside the lane on each side,
