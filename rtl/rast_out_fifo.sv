@@ -27,6 +27,7 @@ module rast_out_fifo #(
   logic                    take_store;
   logic                    take_write;
   logic                    push_store;
+  logic                    head_load;
 
   // The head register drives the port, and the store behind it refills the head.
   assign pop = pix_valid && pix_ready;
@@ -35,13 +36,14 @@ module rast_out_fifo #(
   assign take_store = head_free && !store_empty;
   assign take_write = head_free && store_empty && write_valid;
   assign push_store = write_valid && !take_write;
+  assign head_load = !store_empty || write_valid;
 
   // update the head
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pix_valid <= 1'b0;
     end else if (head_free) begin
-      pix_valid <= !store_empty || write_valid;
+      pix_valid <= head_load;
     end
   end
 
@@ -54,11 +56,10 @@ module rast_out_fifo #(
     end
   end
 
+  // Choose the head's source ahead of pix_ready, which then only enables the load.
   always_ff @(posedge clk) begin
-    if (take_store) begin
-      pix_data <= store_head;
-    end else if (take_write) begin
-      pix_data <= write_data;
+    if (head_free && head_load) begin
+      pix_data <= store_empty ? write_data : store_head;
     end
   end
 
@@ -79,9 +80,11 @@ module rast_out_fifo #(
     end
   end
 
+  // Write the free slot under the write pointer even when the word goes
+  // straight to the head, to keep pix_ready off the slot enables.
   always_ff @(posedge clk) begin
     for (int k = 0; k < STORE; k++) begin
-      if (push_store && write_pointer == POINTER_W'(k)) begin
+      if (write_valid && write_pointer == POINTER_W'(k)) begin
         store[k] <= write_data;
       end
     end
