@@ -22,68 +22,103 @@ module rast_blend #(
   localparam logic signed [27:0] RE_BIAS = 28'sd4194432;
   localparam logic signed [27:0] IM_BIAS = 28'sd128;
 
-  logic [COLUMNS-1:0][4:0]  shf_low_digit;
-  logic [COLUMNS-1:0][3:0]  shf_high_digit;
-  logic [COLUMNS-1:0][4:0]  abs_low_digit;
-  logic [COLUMNS-1:0][3:0]  abs_high_digit;
-  logic                     part_valid;
-  logic [2:0]               part_size;
-  logic [COLUMNS-1:0][20:0] shf_re_low;
-  logic [COLUMNS-1:0][20:0] shf_re_high;
-  logic [COLUMNS-1:0][20:0] abs_re_low;
-  logic [COLUMNS-1:0][20:0] abs_re_high;
-  logic [COLUMNS-1:0][20:0] shf_im_low;
-  logic [COLUMNS-1:0][20:0] shf_im_high;
-  logic [COLUMNS-1:0][20:0] abs_im_low;
-  logic [COLUMNS-1:0][20:0] abs_im_high;
-  logic [COLUMNS-1:0][27:0] re_sum;
-  logic [COLUMNS-1:0][27:0] im_sum;
+  // weight indices
+  localparam int SHF_RE = 0;
+  localparam int ABS_RE = 1;
+  localparam int SHF_IM = 2;
+  localparam int ABS_IM = 3;
+
+  logic                          split_valid;
+  logic [2:0]                    split_size;
+  logic [COLUMNS-1:0][3:0][3:1]  shf_select;
+  logic [COLUMNS-1:0][3:0][3:1]  abs_select;
+  logic [COLUMNS-1:0]            shf_full;
+  logic [COLUMNS-1:0]            abs_full;
+  logic signed [16:0]            weight [4];
+  logic signed [18:0]            triple [4];
+  logic [COLUMNS-1:0][27:0]      re_sum;
+  logic [COLUMNS-1:0][27:0]      im_sum;
+
+  // Sum the base-4 rows of a scaled coverage times a weight. Each digit picks
+  // 1, 2 or 3 times the weight, and the full coverage of 256 is a row of its own.
+  function automatic logic signed [27:0] weigh(
+    input logic [3:0][3:1]    select,
+    input logic               full,
+    input logic signed [16:0] once,
+    input logic signed [18:0] thrice
+  );
+    logic signed [27:0] total;
+    logic signed [18:0] row;
+    total = full ? 28'(once) <<< 8 : 28'sd0;
+    for (int d = 0; d < 4; d++) begin
+      row = ({19{select[d][1]}} & 19'(once))
+          | ({19{select[d][2]}} & (19'(once) <<< 1))
+          | ({19{select[d][3]}} & thrice);
+      total = total + (28'(row) <<< (2 * d));
+    end
+    return total;
+  endfunction
 
   // track valid groups
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      part_valid <= 1'b0;
+      split_valid <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
-      part_valid <= group_valid;
-      pixel_valid <= part_valid;
+      split_valid <= group_valid;
+      pixel_valid <= split_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    part_size <= group_size;
-    pixel_size <= part_size;
+    split_size <= group_size;
+    pixel_size <= split_size;
   end
 
-  // Split the scaled coverage C + (C >> 7) into the digits of 16 * C[7:4] + (C[3:0] + C[7]) to halve the depth of each product.
-  always_comb begin
+  // Scale each coverage to C + (C >> 7) and register it as one-hot base-4
+  // digits, which keeps the drain's group select and the digit decode off
+  // the products.
+  always_ff @(posedge clk) begin
     for (int j = 0; j < COLUMNS; j++) begin
-      shf_low_digit[j] = 5'(group_shf[8*j +: 4]) + 5'(group_shf[8*j + 7]);
-      shf_high_digit[j] = group_shf[8*j + 4 +: 4];
-      abs_low_digit[j] = 5'(group_abs[8*j +: 4]) + 5'(group_abs[8*j + 7]);
-      abs_high_digit[j] = group_abs[8*j + 4 +: 4];
+      shf_full[j] <= group_shf[8*j +: 8] == 8'hFF;
+      abs_full[j] <= group_abs[8*j +: 8] == 8'hFF;
+      for (int d = 0; d < 4; d++) begin
+        for (int m = 1; m < 4; m++) begin
+          shf_select[j][d][m] <= scaled_digit(group_shf[8*j +: 8], d) == 2'(m);
+          abs_select[j][d][m] <= scaled_digit(group_abs[8*j +: 8], d) == 2'(m);
+        end
+      end
     end
   end
 
-  // weigh both layers
+  function automatic logic [1:0] scaled_digit(input logic [7:0] coverage, input int d);
+    logic [8:0] scaled;
+    scaled = 9'(coverage) + 9'(coverage[7]);
+    return scaled[2*d +: 2];
+  endfunction
+
+  // Register the weights beside the digits, so that a new set still meets
+  // the first group of its tile.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      shf_re_low[j] <= $signed({1'b0, shf_low_digit[j]}) * shf_re_weight;
-      shf_re_high[j] <= $signed({1'b0, shf_high_digit[j]}) * shf_re_weight;
-      abs_re_low[j] <= $signed({1'b0, abs_low_digit[j]}) * abs_re_weight;
-      abs_re_high[j] <= $signed({1'b0, abs_high_digit[j]}) * abs_re_weight;
-      shf_im_low[j] <= $signed({1'b0, shf_low_digit[j]}) * shf_im_weight;
-      shf_im_high[j] <= $signed({1'b0, shf_high_digit[j]}) * shf_im_weight;
-      abs_im_low[j] <= $signed({1'b0, abs_low_digit[j]}) * abs_im_weight;
-      abs_im_high[j] <= $signed({1'b0, abs_high_digit[j]}) * abs_im_weight;
-    end
+    weight[SHF_RE] <= shf_re_weight;
+    weight[ABS_RE] <= abs_re_weight;
+    weight[SHF_IM] <= shf_im_weight;
+    weight[ABS_IM] <= abs_im_weight;
+    triple[SHF_RE] <= 19'(shf_re_weight) * 19'sd3;
+    triple[ABS_RE] <= 19'(abs_re_weight) * 19'sd3;
+    triple[SHF_IM] <= 19'(shf_im_weight) * 19'sd3;
+    triple[ABS_IM] <= 19'(abs_im_weight) * 19'sd3;
   end
 
-  // add the parts
+  // weigh both layers and add
   always_ff @(posedge clk) begin
     for (int j = 0; j < COLUMNS; j++) begin
-      re_sum[j] <= ($signed(shf_re_high[j]) <<< 4) + $signed(shf_re_low[j]) + ($signed(abs_re_high[j]) <<< 4) + $signed(abs_re_low[j]) + RE_BIAS;
-      im_sum[j] <= ($signed(shf_im_high[j]) <<< 4) + $signed(shf_im_low[j]) + ($signed(abs_im_high[j]) <<< 4) + $signed(abs_im_low[j]) + IM_BIAS;
+      re_sum[j] <= weigh(shf_select[j], shf_full[j], weight[SHF_RE], triple[SHF_RE])
+                 + weigh(abs_select[j], abs_full[j], weight[ABS_RE], triple[ABS_RE])
+                 + RE_BIAS;
+      im_sum[j] <= weigh(shf_select[j], shf_full[j], weight[SHF_IM], triple[SHF_IM])
+                 + weigh(abs_select[j], abs_full[j], weight[ABS_IM], triple[ABS_IM])
+                 + IM_BIAS;
     end
   end
 
