@@ -35,16 +35,23 @@ module rast_edge_eval
   logic signed [OFFSET_W-1:0]                right_last_offset;
   logic signed [X_W-1:0]                     left_slope;
   logic signed [X_W-1:0]                     right_slope;
-  logic signed [POSITION_W-1:0]              left_base_start;
-  logic signed [POSITION_W-1:0]              right_base_start;
-  logic signed [OFFSET_W-1:0]                left_last_start;
-  logic signed [OFFSET_W-1:0]                right_last_start;
-  logic signed [POSITION_W-1:0]              left_high_start;
-  logic signed [POSITION_W-1:0]              right_high_start;
+  logic signed [4:0]                         load_low;
+  logic signed [4:0]                         load_high;
+  logic signed [4:0]                         load_last;
+  logic signed [POSITION_W-1:0]              left_far_row;
+  logic signed [POSITION_W-1:0]              right_far_row;
+  logic signed [POSITION_W-1:0]              left_far_last;
+  logic signed [POSITION_W-1:0]              right_far_last;
+  logic [9:0]                                left_load_least;
+  logic [9:0]                                right_load_greatest;
   logic signed [POSITION_W-1:0]              left_base_next;
   logic signed [POSITION_W-1:0]              right_base_next;
-  logic signed [POSITION_W-1:0]              left_high_next;
-  logic signed [POSITION_W-1:0]              right_high_next;
+  logic signed [POSITION_W-1:0]              left_far_next;
+  logic signed [POSITION_W-1:0]              right_far_next;
+  logic signed [POSITION_W-1:0]              left_far_next_last;
+  logic signed [POSITION_W-1:0]              right_far_next_last;
+  logic [9:0]                                left_step_least;
+  logic [9:0]                                right_step_greatest;
   logic signed [SUBROWS-1:0][POSITION_W-1:0] left_position;
   logic signed [SUBROWS-1:0][POSITION_W-1:0] right_position;
   logic [SUBROWS-1:0]                        covered;
@@ -63,26 +70,78 @@ module rast_edge_eval
     return clamped;
   endfunction
 
-  // The highest covered subrow of a row is subrow 15, or in the last row the
-  // subrow below ytop, so its position is the base plus 15 or g slopes.
-  assign left_base_start = POSITION_W'(load_left) - load_left_slope * $signed({1'b0, load_subrow});
-  assign right_base_start = POSITION_W'(load_right) - load_right_slope * $signed({1'b0, load_subrow});
-  assign left_last_start = load_left_slope * $signed({1'b0, load_last_subrow});
-  assign right_last_start = load_right_slope * $signed({1'b0, load_last_subrow});
-  assign left_high_start = left_base_start + (load_single ? left_last_start : load_left_slope * OFFSET_W'(15));
-  assign right_high_start = right_base_start + (load_single ? right_last_start : load_right_slope * OFFSET_W'(15));
-  assign left_base_next = left_base + left_slope * POSITION_W'(SUBROWS);
-  assign right_base_next = right_base + right_slope * POSITION_W'(SUBROWS);
-  assign left_high_next = left_base_next + (step_last ? left_last_offset : left_slope * OFFSET_W'(15));
-  assign right_high_next = right_base_next + (step_last ? right_last_offset : right_slope * OFFSET_W'(15));
+  // subrow offsets in the first row
+  assign load_low = $signed({1'b0, load_subrow});
+  assign load_high = $signed({1'b0, 4'd15 - load_subrow});
+  assign load_last = $signed({1'b0, load_last_subrow});
+
+  // The far subrow of the first row is subrow 15, or the subrow below ytop
+  // in a single row. Each is one sum of the record's fields rather than the
+  // row base plus an offset, which would put two carries in a row.
+  assign left_far_row = POSITION_W'(load_left) + load_left_slope * load_high;
+  assign right_far_row = POSITION_W'(load_right) + load_right_slope * load_high;
+  assign left_far_last = POSITION_W'(load_left) + load_left_slope * load_last - load_left_slope * load_low;
+  assign right_far_last = POSITION_W'(load_right) + load_right_slope * load_last - load_right_slope * load_low;
+
+  // An edge is monotonic in y, so its least and greatest positions in a row
+  // lie at the near or far covered subrow, and the near one of the first
+  // row is ybot itself.
+  always_comb begin
+    if (load_left_slope >= 0) begin
+      left_load_least = tile_edge(POSITION_W'(load_left));
+    end else if (load_single) begin
+      left_load_least = tile_edge(left_far_last);
+    end else begin
+      left_load_least = tile_edge(left_far_row);
+    end
+  end
+
+  always_comb begin
+    if (load_right_slope < 0) begin
+      right_load_greatest = tile_edge(POSITION_W'(load_right));
+    end else if (load_single) begin
+      right_load_greatest = tile_edge(right_far_last);
+    end else begin
+      right_load_greatest = tile_edge(right_far_row);
+    end
+  end
+
+  // The far subrow of a later row is subrow 15, or in the last row the
+  // subrow below ytop.
+  assign left_base_next = left_base + (POSITION_W'(left_slope) <<< 4);
+  assign right_base_next = right_base + (POSITION_W'(right_slope) <<< 4);
+  assign left_far_next = left_base + left_slope * POSITION_W'(31);
+  assign right_far_next = right_base + right_slope * POSITION_W'(31);
+  assign left_far_next_last = left_base + (POSITION_W'(left_slope) <<< 4) + POSITION_W'(left_last_offset);
+  assign right_far_next_last = right_base + (POSITION_W'(right_slope) <<< 4) + POSITION_W'(right_last_offset);
+
+  always_comb begin
+    if (left_slope >= 0) begin
+      left_step_least = tile_edge(left_base_next);
+    end else if (step_last) begin
+      left_step_least = tile_edge(left_far_next_last);
+    end else begin
+      left_step_least = tile_edge(left_far_next);
+    end
+  end
+
+  always_comb begin
+    if (right_slope < 0) begin
+      right_step_greatest = tile_edge(right_base_next);
+    end else if (step_last) begin
+      right_step_greatest = tile_edge(right_far_next_last);
+    end else begin
+      right_step_greatest = tile_edge(right_far_next);
+    end
+  end
 
   // step the row base
   always_ff @(posedge clk) begin
     if (load) begin
-      left_base <= left_base_start;
-      right_base <= right_base_start;
-      left_last_offset <= left_last_start;
-      right_last_offset <= right_last_start;
+      left_base <= POSITION_W'(load_left) - load_left_slope * load_low;
+      right_base <= POSITION_W'(load_right) - load_right_slope * load_low;
+      left_last_offset <= load_left_slope * load_last;
+      right_last_offset <= load_right_slope * load_last;
       left_slope <= load_left_slope;
       right_slope <= load_right_slope;
     end else if (step) begin
@@ -91,16 +150,14 @@ module rast_edge_eval
     end
   end
 
-  // Keep the least left and greatest right edge of the covered subrows. Each
-  // edge is monotonic in y, so they lie at the lowest or highest covered
-  // subrow, and the lowest one of the first row is ybot itself.
+  // keep the row's least left and greatest right edge
   always_ff @(posedge clk) begin
     if (load) begin
-      least_left <= tile_edge(load_left_slope < 0 ? left_high_start : POSITION_W'(load_left));
-      greatest_right <= tile_edge(load_right_slope < 0 ? POSITION_W'(load_right) : right_high_start);
+      least_left <= left_load_least;
+      greatest_right <= right_load_greatest;
     end else if (step) begin
-      least_left <= tile_edge(left_slope < 0 ? left_high_next : left_base_next);
-      greatest_right <= tile_edge(right_slope < 0 ? right_base_next : right_high_next);
+      least_left <= left_step_least;
+      greatest_right <= right_step_greatest;
     end
   end
 
