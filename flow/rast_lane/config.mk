@@ -53,6 +53,11 @@ export SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Buffer the ports with LVT cells rather than the SLVT ones that the placer
+# picks as the strongest. The repair after the tree swaps a port buffer
+# whose path needs it.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+
 # clock tree and repair after it
 export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_repair.tcl
@@ -66,9 +71,21 @@ export LANE_FLOW_SDC = $(PROJECT_ROOT)/constraints/rast_lane_flow.sdc
 # worse when the top is timed flat.
 export HOLD_SLACK_MARGIN = 10
 
+# Swap SLVT cells back to LVT after the repair, down to 23% of the logic
+# cells against the specification's 25%, where every path that a swap
+# touches keeps 10 ps for the routes still to come.
+export VT_RECOVER_TARGET = 23
+export VT_RECOVER_CTS_MARGIN = 10
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/grt_report.tcl
+
+# final report: the routed lane's SLVT cells are swapped to LVT once more
+# before the final database, GDS and views are written, wherever every path
+# that a swap touches stays at zero slack or more
+export PRE_FINAL_REPORT_TCL = $(LANE_FLOW_DIR)/final_prepare.tcl
+export VT_RECOVER_ROUTE_MARGIN = 0
 
 # timing views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_BUFFER_LIB)

@@ -80,3 +80,7 @@ report_tns -digits 1
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
+
+# swap SLVT cells with slack to spare to LVT
+source $::env(PROJECT_ROOT)/flow/common/vt_recover.tcl
+vt_recover $::env(VT_RECOVER_TARGET) $::env(VT_RECOVER_CTS_MARGIN)
