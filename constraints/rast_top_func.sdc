@@ -70,6 +70,16 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# scan chains
+# Leave scan_in of the lanes untimed here. The lane views check it against clk
+# whatever scan_en is, but it reaches only the scan input of a lane flop, which
+# is selected while scan_en is high, and scan_en is held at 0.
+set_false_path -to [get_pins u_lane*/scan_in*]
+
+# Leave scan_out of the lanes untimed here for the same reason. It feeds only
+# a lockup latch before the next lane's scan_in, or a scan_out port.
+set_false_path -through [get_pins u_lane*/scan_out*]
+
 # Leave the chain outputs untimed here. Each core chain ends in lane 5, far
 # from the north edge, and carries data only while scan_en is high.
 set_false_path -to [get_ports scan_out*]
