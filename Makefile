@@ -121,4 +121,5 @@ lane-clean:
 
 include flow/ci.mk
 include flow/rast_lane/route.mk
+include flow/rast_top/route.mk
 include flow/checks.mk

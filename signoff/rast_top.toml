@@ -17,7 +17,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rast_lane"
-lef = "build/rast_lane-$revision/views/rast_lane.lef"
+lef = "build/rast_top-$revision/rast_lane.lef"
 gds = "build/rast_lane-$revision/final.gds"
 lib = { slow = "build/rast_lane-$revision/views/rast_lane_SS.lib", typical = "build/rast_lane-$revision/views/rast_lane_TT.lib", fast = "build/rast_lane-$revision/views/rast_lane_FF.lib" }
 
