@@ -82,3 +82,9 @@ set_input_delay {*}$ring_outside -max 3000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
+
+# Time scan_en into each domain against that domain's clock alone. Its
+# arrival on ring_clk describes the ring's flops, and its arrival on clk the
+# core's, so a path from one arrival into the other domain does not exist.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
