@@ -58,3 +58,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# record bits that the lane does not read
+[[allow]]
+what = "unread_input"
+names = ["trap_shf_data[124]", "trap_shf_data[125]", "trap_shf_data[126]", "trap_abs_data[124]", "trap_abs_data[125]", "trap_abs_data[126]"]
+reason = "the record's lane field; a lane takes its tile row from the port that the record arrives on, and the top has already steered the record by this field"
