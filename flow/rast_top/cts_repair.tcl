@@ -1,36 +1,39 @@
 # Top-level repair after the clock tree
 
 # Read the functional constraints again now that the tree is built, so that
-# the port budgets count from the mean clock arrival at the registers. Leave
-# out the case analysis on scan_en and the false paths on the scan pins, so
-# that the chains are timed and hold repair covers the shift paths too.
-set source [open $::env(RAST_TOP_SDC)]
-set lines [split [read $source] "\n"]
-close $source
-set flow_sdc $::env(OBJECTS_DIR)/rast_top_flow.sdc
-set copy [open $flow_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^set_(case_analysis|false_path) .*scan_}] "\n"]
-close $copy
+# the port budgets count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-source $flow_sdc
+source $::env(RAST_TOP_SDC)
+set_propagated_clock [all_clocks]
 
-# Give the scan ports the whole period, because their own budget is 3 ns of
-# the 10 ns shift clock and the functional clock would only overconstrain
-# them. Chain 8 and its share of scan_en shift on ring_clk.
+# Free scan_en and time the chains through the lanes as well, so that hold
+# repair covers the shift paths, which the shift mode times at sign-off.
+# Chain 8 and its share of scan_en shift on ring_clk.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -to [get_pins u_lane*/scan_in*]
+unset_path_exceptions -through [get_pins u_lane*/scan_out*]
+unset_path_exceptions -to [get_ports scan_out*]
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[8]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
-set_propagated_clock [all_clocks]
-puts "clock tree: constraints read again from $flow_sdc, scan chains timed"
+set_input_delay {*}$core_outside 0 $core_scan_inputs
+set_output_delay {*}$core_outside 0 $core_scan_outputs
+set_input_delay {*}$ring_outside 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside 0 [get_ports {scan_out[8]}]
+
+# Time scan_en into each domain against that domain's clock alone, as the
+# shift mode does.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+# Leave the setup of the shift paths to the shift mode, whose 10 ns clock
+# they meet with room to spare. At the functional clock the lanes' scan_en
+# pins alone would miss by 280 ps and draw the repair away from real paths.
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -to [get_pins u_lane*/scan_in*]
+set_false_path -setup -through [get_pins u_lane*/scan_out*]
+puts "clock tree: constraints read again, scan_en free and the scan chains timed"
 
 # time the tree before repair
 estimate_parasitics -placement

@@ -10,5 +10,5 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.25
 puts "routing: layer adjustments M2 0.15, M4 and M6 0.05, vertical layers 0.25"
 
-# mend the supply grid at the open notches
+# mend the supply grid beside the lanes
 source $::env(RAST_TOP_DIR)/notch_grid.tcl
