@@ -15,7 +15,9 @@ R03    lane B, first placement             placement   -141.1     -93.7       no
 R04    lane A, IR at 3 mW a macro          placement   n/a        n/a         n/a       n/a       n/a    n/a
 R05    top A and B, placement              placement   0.0        0.0         not run   not run   n/a    see record
 R06    lane throughput                     RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
+R07    lane A, first whole sign-off        routed      +11.1      0.0         +10.5     0         0      8,776.0
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
-R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``.
+R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
+``r07_lane_signoff_a.rst``.
