@@ -52,7 +52,8 @@
       "+test=reset_tile",
       "+test=reset_traffic",
       "+test=steep",
-      "+test=reset_replay"
+      "+test=reset_replay",
+      "+test=steep_rate"
     ]
   },
   "spec": "doc/interface.rst",

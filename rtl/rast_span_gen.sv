@@ -27,6 +27,12 @@ module rast_span_gen
   localparam int ENTRY_END = ENTRY_W - 1;
   localparam int CLIP_LATENCY = 2;
 
+  typedef struct packed {
+    logic [SUBROWS-1:0][9:0] left;
+    logic [SUBROWS-1:0][9:0] right;
+    logic [SUBROWS-1:0]      covered;
+  } edges_t;
+
   logic [ENTRY_W-1:0]          entry;
   logic                        head_valid;
   logic [ENTRY_W-1:0]          head;
@@ -44,8 +50,13 @@ module rast_span_gen
   logic [SUBROWS-1:0]          row_covered;
   logic [9:0]                  least_left;
   logic [9:0]                  greatest_right;
+  logic                        queue_load;
   logic                        row_load;
+  logic                        row_from_queue;
   logic [4:0]                  group_start;
+  edges_t                      row_edges;
+  edges_t                      queue_edges;
+  edges_t                      next_edges;
 
   // An end-of-tile record carries its tile column in the sr field, which it
   // does not use otherwise.
@@ -89,7 +100,9 @@ module rast_span_gen
     .subrow_high     (subrow_high),
     .least_left      (least_left),
     .greatest_right  (greatest_right),
+    .queue_load      (queue_load),
     .row_load        (row_load),
+    .row_from_queue  (row_from_queue),
     .group_start     (group_start),
     .buf_free        (buf_free),
     .span_valid      (span_valid),
@@ -123,14 +136,27 @@ module rast_span_gen
     .greatest_right   (greatest_right)
   );
 
+  // queue the edges of a waiting row
+  assign row_edges.left = left_edge;
+  assign row_edges.right = right_edge;
+  assign row_edges.covered = row_covered;
+
+  always_ff @(posedge clk) begin
+    if (queue_load) begin
+      queue_edges <= row_edges;
+    end
+  end
+
+  assign next_edges = row_from_queue ? queue_edges : row_edges;
+
   rast_clip_array #(
     .COLUMNS (COLUMNS)
   ) u_clip (
     .clk         (clk),
     .row_load    (row_load),
-    .row_left    (left_edge),
-    .row_right   (right_edge),
-    .row_covered (row_covered),
+    .row_left    (next_edges.left),
+    .row_right   (next_edges.right),
+    .row_covered (next_edges.covered),
     .group_start (group_start),
     .coverage    (span_cov)
   );

@@ -24,7 +24,9 @@ module rast_span_walker
   output logic [3:0]       subrow_high,
   input  logic [9:0]       least_left,
   input  logic [9:0]       greatest_right,
+  output logic             queue_load,
   output logic             row_load,
+  output logic             row_from_queue,
   output logic [4:0]       group_start,
   input  logic [1:0]       buf_free,
   output logic             span_valid,
@@ -40,6 +42,15 @@ module rast_span_walker
   localparam int SLOTS = (WORD_PX + COLUMNS - 1) / COLUMNS;
   localparam int GROUPS = (TILE_PX / WORD_PX) * SLOTS;
   localparam int GROUP_W = $clog2(GROUPS);
+
+  typedef struct packed {
+    logic               rowless;
+    logic               tile_end;
+    logic [COL_W-1:0]   column;
+    logic [4:0]         number;
+    logic [GROUP_W-1:0] first;
+    logic [GROUP_W-1:0] last;
+  } row_t;
 
   typedef struct packed {
     logic             span;
@@ -83,8 +94,18 @@ module rast_span_walker
   logic [4:0]         row_number;
   logic [GROUP_W-1:0] row_first;
   logic [GROUP_W-1:0] row_last;
-  logic               row_merge;
+  logic               row_direct;
   logic               row_open;
+  row_t               row_entry;
+
+  logic               queue_valid;
+  row_t               queue;
+  logic               queue_pop;
+
+  logic               next_valid;
+  row_t               next_row;
+  logic               next_pop;
+  logic               end_merge;
 
   logic               hold_valid;
   logic               hold_rowless;
@@ -129,16 +150,27 @@ module rast_span_walker
   assign hold_open = !hold_valid || hold_done;
   assign issue_span = hold_ready && !hold_rowless;
 
-  // A tile end that reaches the row stage without a row of its own joins the
-  // held row when that row belongs to the same tile.
-  assign row_merge = row_valid && row_rowless && hold_valid && !hold_end;
-  assign hold_take = row_valid && hold_open && !row_merge;
-  assign row_open = !row_valid || row_merge || hold_take;
-  assign issue_end = hold_done && (hold_end || row_merge);
+  // pick the oldest waiting row
+  assign next_valid = queue_valid || row_valid;
+  assign next_row = queue_valid ? queue : row_entry;
+
+  // A tile end that arrives without a row of its own joins the held row when
+  // that row belongs to the same tile.
+  assign end_merge = next_valid && next_row.rowless && hold_valid && !hold_end;
+  assign hold_take = next_valid && hold_open && !end_merge;
+  assign next_pop = end_merge || hold_take;
+  assign issue_end = hold_done && (hold_end || end_merge);
+
+  // Move a row that the hold stage cannot take yet into the queue, to free
+  // the row stage for the next row with spans.
+  assign queue_pop = next_pop && queue_valid;
+  assign row_direct = next_pop && !queue_valid;
+  assign queue_load = row_valid && !row_direct && (!queue_valid || queue_pop);
+  assign row_open = !row_valid || row_direct || queue_load;
 
   // Skip a row without spans, which needs the row stage only to carry a tile
-  // end. This runs while the row stage is full, so such rows mostly cost no
-  // cycle of the hold stage.
+  // end. This runs while the rows ahead wait in the row stage and the queue,
+  // so such rows mostly cost no cycle of the hold stage.
   assign right_limit = greatest_right - 1'b1;
   assign trap_spans = !trap_rowless && least_left < greatest_right;
   assign trap_last_row = trap_rowless || trap_rows_left == '0;
@@ -221,6 +253,31 @@ module rast_span_walker
     end
   end
 
+  // gather the row stage
+  assign row_entry.rowless = row_rowless;
+  assign row_entry.tile_end = row_end;
+  assign row_entry.column = row_column;
+  assign row_entry.number = row_number;
+  assign row_entry.first = row_first;
+  assign row_entry.last = row_last;
+
+  // load the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+    end else if (queue_load) begin
+      queue_valid <= 1'b1;
+    end else if (queue_pop) begin
+      queue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_load) begin
+      queue <= row_entry;
+    end
+  end
+
   // load the hold stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,25 +286,25 @@ module rast_span_walker
       hold_end <= 1'b0;
     end else if (hold_take) begin
       hold_valid <= 1'b1;
-      hold_rowless <= row_rowless;
-      hold_end <= row_end;
+      hold_rowless <= next_row.rowless;
+      hold_end <= next_row.tile_end;
     end else if (hold_done) begin
       hold_valid <= 1'b0;
       hold_end <= 1'b0;
-    end else if (row_merge) begin
+    end else if (end_merge) begin
       hold_end <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hold_take) begin
-      hold_column <= row_column;
-      hold_number <= row_number;
-      hold_group <= row_first;
-      hold_last <= row_last;
+      hold_column <= next_row.column;
+      hold_number <= next_row.number;
+      hold_group <= next_row.first;
+      hold_last <= next_row.last;
     end else begin
-      if (row_merge) begin
-        hold_column <= row_column;
+      if (end_merge) begin
+        hold_column <= next_row.column;
       end
       if (issue_span) begin
         hold_group <= hold_group + 1'b1;
@@ -255,7 +312,8 @@ module rast_span_walker
     end
   end
 
-  assign row_load = hold_take && !row_rowless;
+  assign row_load = hold_take && !next_row.rowless;
+  assign row_from_queue = queue_valid;
   assign group_start = group_column(hold_group);
 
   // Track the buffers. Tiles alternate between them, and a tile waits until
@@ -281,7 +339,7 @@ module rast_span_walker
   assign issue.offset = group_start[2:0];
   assign issue.tile_end = issue_end;
   assign issue.end_buf = hold_buf;
-  assign issue.column = row_merge ? row_column : hold_column;
+  assign issue.column = end_merge ? next_row.column : hold_column;
 
   always_ff @(posedge clk) begin
     stage[0] <= issue;
