@@ -18,9 +18,9 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 4 * ROW_HEIGHT
 
-# lane standard cells and flops from its synthesis (45,695 cells)
-LANE_STD_CELL_AREA = 6489.9
-LANE_FLOPS = 7787
+# lane standard cells and flops from its synthesis (49,018 cells)
+LANE_STD_CELL_AREA = 6954.9
+LANE_FLOPS = 8096
 
 # taps and end caps, as measured in the first placed lane (2,420 cells)
 LANE_TAP_AREA = 70.6
