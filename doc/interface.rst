@@ -305,25 +305,25 @@ The lane is a hardened partition. All its ports are on ``clk``.
 ===================  ===  ==========================================================
 Port                 Dir  Function
 ===================  ===  ==========================================================
-``clk``              in   core clock 
-``rst_n``            in   synchronou s core reset, active low, registered once inside
-``trap_shf_valid``   in   shifter re cord for this lane (no ready: credit flow)
-``trap_shf_data``    in   shifter re cord, 128 bits
-``trap_shf_credit``  out  one-cycle  pulse for each shifter FIFO entry freed
-``trap_abs_valid``   in   absorber r ecord for this lane
-``trap_abs_data``    in   absorber r ecord, 128 bits
-``trap_abs_credit``  out  one-cycle  pulse for each absorber FIFO entry freed
-``cfg_valid``        in   one-cycle  pulse: a transmission set is delivered
-``cfg_now``          in   with ``cfg _valid``: apply at once
-``cfg_tag``          in   first tile  column that uses the set, 16 bits
-``cfg_data``         in   ``{Tai, Ta r, Tsi, Tsr}``, 64 bits
-``cfg_busy``         out  a delivere d set waits for its column
-``pix_data``         out  pixel word , 128 bits
-``pix_valid``        out  pixel word  valid
-``pix_ready``        in   pixel word  taken when both high
-``scan_en``          in   scan enabl e; test enable of the clock gates
-``scan_in[7:0]``     in   scan chain  inputs
-``scan_out[7:0]``    out  scan chain  outputs
+``clk``              in   core clock
+``rst_n``            in   synchronous core reset, active low, registered once inside
+``trap_shf_valid``   in   shifter record for this lane (no ready: credit flow)
+``trap_shf_data``    in   shifter record, 128 bits
+``trap_shf_credit``  out  one-cycle pulse for each shifter FIFO entry freed
+``trap_abs_valid``   in   absorber record for this lane
+``trap_abs_data``    in   absorber record, 128 bits
+``trap_abs_credit``  out  one-cycle pulse for each absorber FIFO entry freed
+``cfg_valid``        in   one-cycle pulse: a transmission set is delivered
+``cfg_now``          in   with ``cfg_valid``: apply at once
+``cfg_tag``          in   first tile column that uses the set, 16 bits
+``cfg_data``         in   ``{Tai, Tar, Tsi, Tsr}``, 64 bits
+``cfg_busy``         out  a delivered set waits for its column
+``pix_data``         out  pixel word, 128 bits
+``pix_valid``        out  pixel word valid
+``pix_ready``        in   pixel word taken when both high
+``scan_en``          in   scan enable
+``scan_in[7:0]``     in   scan chain inputs
+``scan_out[7:0]``    out  scan chain outputs
 ===================  ===  ==========================================================
 
 The input FIFO of each layer holds 8 records. The sender starts with 8
@@ -368,7 +368,10 @@ covered subrow (``ybot <= y < min(ytop, 512)``), let L be the least ``EL(y)``
 and H the greatest ``ER(y)`` over those subrows, each clamped to 0 to 512.
 If H <= L the row has no span. Otherwise the row has a span for every group
 from the one that holds column ``L / 16`` to the one that holds column
-``(H - 1) / 16``. Rows without spans, and trapezoids that cover nothing, cost
+``(H - 1) / 16``. The walker examines one pixel row a cycle. Rows without spans cost no
+issue cycle while the spans already waiting, in up to three rows (the row
+held for the clip array, one queued row and the row being examined), last
+until the next row with spans is found. Trapezoids that cover nothing cost
 no walker cycle. An end-of-tile record joins the tile's last span and costs
 a cycle of its own only for a tile without spans, or when it reaches the
 lane after that span.
