@@ -197,9 +197,11 @@ can overtake it. The rules that you can observe, including what happens after
 each reset, are given in the sections Transmission sets and Resets of
 *Chagres-RAST interface*.
 
-Configuration, clock gates and synchronizers sit behind wrappers
-(``rast_sync``, ``rast_reset_sync`` and ``rast_clock_gate``). The clock
-gates are ASAP7 ICG cells with the test enable on ``scan_en``.
+Synchronizers sit behind wrappers (``rast_sync`` and ``rast_reset_sync``).
+The design has no clock gates. The registers that hold data over many cycles
+(input FIFOs, the span walker's rows, the output FIFO) draw little power
+beside the tile buffers, which take about two thirds of the lane's power in
+the workload, so gating them was not worth the skew of gated branches.
 
 Sizing parameter
 ----------------
@@ -436,8 +438,7 @@ lanes. Chain 8 covers the ring domain. Shift runs at 100 MHz on both clocks.
 
 The ``func`` mode holds ``scan_en`` at 0 by case analysis. The ``shift`` mode
 leaves ``scan_en`` free and times it against its port budget, so the enable
-tree and the shift paths through the clock gates are timed and repaired for
-hold. The lane timing views are written from constraints with ``scan_en``
+tree and the shift paths are timed and repaired for hold. The lane timing views are written from constraints with ``scan_en``
 free, so that the top sees the enable paths in the lanes.
 
 Port budgets
