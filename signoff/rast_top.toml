@@ -1,5 +1,5 @@
 # Renderer top level
-include = "signoff/rast_top.limits.toml"
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top_power_$revision.toml"]
 name = "rast_top-$revision"
 design = "design.json"
 
@@ -44,3 +44,5 @@ reason = "both resets are asynchronous at the pins and reach only their own rese
 
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
