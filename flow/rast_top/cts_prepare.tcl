@@ -18,3 +18,21 @@ set_wire_rc -clock -layer M5
 # insertion delay, which the lane's timing view gives.
 set lanes [get_cells -filter "ref_name == rast_lane" *]
 puts "clock tree: [llength $lanes] lanes as sinks of clk, [llength [all_registers -clock clk]] registers on clk in all"
+
+# Keep the buffer at each port, which sign-off asks for. The repairs after
+# the tree would otherwise take out one whose path is short of time and join
+# the port straight to its logic.
+set block [ord::get_db_block]
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "clock tree: the buffers of $kept ports kept through the repairs"
