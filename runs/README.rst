@@ -16,8 +16,8 @@ R04    lane A, IR at 3 mW a macro          placement   n/a        n/a         n/
 R05    top A and B, placement              placement   0.0        0.0         not run   not run   n/a    see record
 R06    lane throughput                     RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
 R07    lane A, first whole sign-off        routed      +11.1      0.0         +10.5     0         0      8,776.0
-R08    lane A, sign-off PASS               signed off  +15.8      0.0         +9.9      0         0      8,151.7
-R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8.7      0         0      8,097.1
+R08    lane A, sign-off PASS               signed off  +15.8      0.0         +9.9      0         0      9,275.2
+R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8.7      0         0      9,220.7
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
