@@ -17,7 +17,7 @@ def read_notch():
     return float(sizes["RAST_NOTCH_WIDTH"]), float(sizes["RAST_NOTCH_HEIGHT"])
 
 
-def outside_notch(box, notch_width, notch_height):
+def outside_notch(box, notch_width, notch_height, gap):
     """Split a rectangle into the parts that lie outside the notch."""
     x0, y0, x1, y1 = box
     if x0 >= notch_width or y0 >= notch_height:
@@ -26,8 +26,16 @@ def outside_notch(box, notch_width, notch_height):
     if y1 > notch_height:
         parts.append((x0, notch_height, x1, y1))
     if x1 > notch_width:
-        parts.append((notch_width, y0, x1, min(y1, notch_height)))
+        parts.append((notch_width, y0, x1, min(y1, notch_height - gap)))
     return parts
+
+
+def database_unit(lines):
+    for line in lines:
+        match = re.match(r"^\s*DATABASE MICRONS (\d+)", line)
+        if match:
+            return 1.0 / int(match.group(1))
+    return 0.001
 
 
 def main():
@@ -38,6 +46,13 @@ def main():
 
     notch_width, notch_height = read_notch()
     lines = Path(args.source).read_text().splitlines()
+
+    # Stop the part beside the notch one database unit short of the part
+    # above it. Joined, the router sees one obstruction whose part beside the
+    # notch runs up to the spine side as a wide rectangle, and a pin just west
+    # of the notch edge there gets no access point. No wire fits the gap.
+    gap = database_unit(lines)
+
     out = []
     in_obstructions = False
     cut = 0
@@ -52,7 +67,7 @@ def main():
             out.append(line)
             continue
         box = tuple(float(value) for value in match.groups()[1:])
-        parts = outside_notch(box, notch_width, notch_height)
+        parts = outside_notch(box, notch_width, notch_height, gap)
         if parts != [box]:
             cut += 1
         for part in parts:
