@@ -42,6 +42,36 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and reach only their own reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan leaves the reset synchronizers out of the chains, so in shift too each reset pin reaches only its own synchronizer"
+
+# configuration handshake between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.request", "u_cfg_cross.acknowledge", "u_cfg_cross.reload"]
+reason = "request and acknowledge of the four-phase handshake that carries a committed set, and the core's reload request, each pass a two-flop rast_sync into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.hold_set"]
+to = ["u_cfg_cross.set_data_q"]
+reason = "the held set stays unchanged from the ring edge that raises the request until the acknowledge returns, and the core loads it only in the cycle that the synchronized request is first seen"
+
+# status bits read over the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_dist.have_set_q", "u_dispatch.error_q"]
+reason = "STATUS bits 2 and 3 are levels from the core that reach the ring through a two-flop rast_sync"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch between each lane and the next on every core scan chain, open while clk is low, holds the bit for half a cycle so that the lanes' clock skew cannot cause a hold failure in shift"
+
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
