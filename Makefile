@@ -123,3 +123,4 @@ include flow/ci.mk
 include flow/rast_lane/route.mk
 include flow/rast_top/route.mk
 include flow/checks.mk
+include flow/flat.mk
