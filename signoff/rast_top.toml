@@ -30,10 +30,10 @@ name = "shift"
 sdc = ["constraints/rast_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the chains and the lockup latches between lanes are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains and the lockup latches between lanes are stitched after the first global placement; the RTL ties the lanes' scan_in low, and the layout joins them to the chains, which a lane reads only while scan_en is high"
 
 # resets
 [[crossing]]
