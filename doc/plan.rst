@@ -219,15 +219,19 @@ a group of three, a group of three and a group of two, so a tile takes 384
 cycles to fill and to drain, which is 112.5% of 1,024 / 3. You should
 therefore choose 4 or 2.
 
-The value follows the first synthesis of the full design. The cell counts
-below are entered from that run.
+The value follows the first synthesis of the full design (run R01 in
+``runs/``), which gave 45,695 lane cells at ``COLUMNS`` = 4, the nearest to
+the 48,000 estimate that the range allows. ``COLUMNS`` therefore stays at 4.
+The frozen RTL, with the timing fixes and the span walker's row queue, gives
+the counts below (runs R08 and the synthesis of the same RTL with
+``LANE_COLUMNS=2``). Six lanes and the top come to about 316,000 cells.
 
-===========  ==================  ==================  ====================
-``COLUMNS``  Lane cells          Top cells           Tile period (cycles)
-===========  ==================  ==================  ====================
-4            *first synthesis*   *first synthesis*   256
-2            *first synthesis*   *first synthesis*   512
-===========  ==================  ==================  ====================
+===========  ==========  ==========================  ====================
+``COLUMNS``  Lane cells  Top cells, lanes excluded   Tile period (cycles)
+===========  ==========  ==========================  ====================
+4            49,018      21,686                      256
+2            44,956      21,686                      512
+===========  ==========  ==========================  ====================
 
 Floorplan
 ---------
