@@ -294,10 +294,20 @@ module rast_lane
   );
 
   // Check the buffer hand-over. Only the closing tile's last write may meet
-  // the drain's first read, which takes that word through the bypass.
+  // the drain's first read, which takes that word through the bypass. The
+  // checks start after the first reset, because a simulation from a random
+  // start state holds no meaning before it; only the checks read the flag.
+  logic handover_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      handover_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_handover_check
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && handover_armed) begin
         assert (!(drain_owner[b] && (shf_fill_read[b] || abs_fill_read[b])))
           else $error("accumulator read of buffer %0d while the drain still reads it", b);
         assert (!(drain_owner[b] && drain_address != 7'd0 && (shf_write_enable[b] || abs_write_enable[b])))
