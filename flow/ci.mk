@@ -3,35 +3,48 @@
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 15
 
-# Give half the threads to the top's sign-off run, whose mutants take longest,
-# a quarter to the lane's, and the rest to the layout, less one for the early
-# sign-off and floorplan checks beside it.
+# Give the top's source sign-off, whose mutants take longest, half the
+# threads, and the layout the rest. The lane's source sign-off is short and
+# runs on one thread beside them.
 CI_TOP_SIGNOFF_THREADS := $(shell expr $(CI_THREADS) / 2)
-CI_LANE_SIGNOFF_THREADS := $(shell expr $(CI_THREADS) / 4)
-CI_FLOW_THREADS := $(shell expr $(CI_THREADS) - $(CI_TOP_SIGNOFF_THREADS) - $(CI_LANE_SIGNOFF_THREADS) - 1)
+CI_LANE_SIGNOFF_THREADS := 1
+CI_FLOW_THREADS := $(shell expr $(CI_THREADS) - $(CI_TOP_SIGNOFF_THREADS) - $(CI_LANE_SIGNOFF_THREADS))
 
 CI_STEP = python3 scripts/ci_step.py --dir $(CI_DIR)
-CI_MAKE = $(MAKE) -j1 --no-print-directory REVISION=a FLOW_THREADS=$(CI_FLOW_THREADS)
-CI_ONLY := lock,design,bench,mutants
-CI_LANE_DEF := $(BUILD)/rast_lane-a/results/asap7/rast_lane/base/3_place.def
-CI_TOP_DEF := $(BUILD)/rast_top-a/results/asap7/rast_top/base/3_place.def
+CI_MAKE = $(MAKE) -j1 --no-print-directory REVISION=a FLOW_THREADS=$(CI_FLOW_THREADS) CHECK_THREADS=$(CI_FLOW_THREADS) \
+	FLAT_THREADS=$(CI_FLOW_THREADS)
+CI_ONLY := lock,design,bench,mutants,coverage
+CI_LAYOUT_ONLY := placement,macros,grid
 
-CI_STEPS := signoff-lane signoff-top synth-lane synth-top lane-a lane-abstract top-a \
-	early-lane early-top lane-check top-check check-floorplan-bad
+CI_LANE_WORK := $(BUILD)/rast_lane-a
+CI_LANE_RESULTS := $(CI_LANE_WORK)/results/asap7/rast_lane/base
+CI_LANE_LOGS := $(CI_LANE_WORK)/logs/asap7/rast_lane/base
+CI_TOP_WORK := $(BUILD)/rast_top-a
+CI_TOP_RESULTS := $(CI_TOP_WORK)/results/asap7/rast_top/base
+CI_TOP_LOGS := $(CI_TOP_WORK)/logs/asap7/rast_top/base
+
+CI_SOURCE_STEPS := signoff-lane signoff-top
+CI_LANE_STEPS := synth-lane lane-a lane-cts lane-grt lane-route lane-final lane-views lane-handoff
+CI_TOP_STEPS := synth-top top-a top-cts top-grt top-route top-final
+CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
+	early-top top-check gate-top layout-top equiv-top \
+	check-scan-lane check-scan-top check-reset check-vt check-flat check-bad-inputs check-flat-bad \
+	check-floorplan-bad check-gate-bad
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	@rm -rf $(CI_DIR)/*.log $(CI_DIR)/*.result $(CI_DIR)/so_*
 	@mkdir -p $(CI_DIR)
-	@echo "ci: $(CI_THREADS) threads: $(CI_TOP_SIGNOFF_THREADS) for the top's sign-off, $(CI_LANE_SIGNOFF_THREADS) for the lane's, $(CI_FLOW_THREADS) for the layout and 1 for the checks"
+	@echo "ci: $(CI_THREADS) threads: $(CI_TOP_SIGNOFF_THREADS) for the top's source sign-off, $(CI_LANE_SIGNOFF_THREADS) for the lane's, $(CI_FLOW_THREADS) for the layout and the checks after it"
 	@started=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)); \
 	python3 scripts/ci_summary.py $(CI_DIR) $(CI_STEPS) --since $$started
 
 # executables that CI calls, for its own check of the machine
 ci-tools:
-	@echo $(firstword $(SYNTH_EXE)) $(firstword $(PNR_EXE)) signoff python3
+	@echo $(firstword $(SYNTH_EXE)) $(firstword $(PNR_EXE)) $(firstword $(SIM_EXE)) $(firstword $(EQUIV_EXE)) signoff python3
 
 # sign-off of the sources
 ci-signoff-lane:
@@ -51,34 +64,144 @@ ci-synth-lane:
 ci-synth-top: | ci-synth-lane
 	@$(CI_STEP) synth-top -- $(CI_MAKE) synth-top
 
-# layout through placement, revision A
+# lane layout, revision A, through routing and hand-off
 ci-lane-a: ci-synth-lane
 	@$(CI_STEP) lane-a --needs synth-lane -- $(CI_MAKE) lane-a
 
-ci-lane-abstract: ci-lane-a
-	@$(CI_STEP) lane-abstract --needs lane-a=$(dir $(CI_LANE_DEF))3_place.odb -- $(CI_MAKE) lane-abstract
+ci-lane-cts: ci-lane-a
+	@$(CI_STEP) lane-cts --needs lane-a=$(CI_LANE_RESULTS)/3_place.odb -- $(CI_MAKE) lane-cts
 
-ci-top-a: ci-synth-top ci-lane-abstract
-	@$(CI_STEP) top-a --needs synth-top --needs lane-abstract -- $(CI_MAKE) top-a
+ci-lane-grt: ci-lane-cts
+	@$(CI_STEP) lane-grt --needs lane-cts -- $(CI_MAKE) lane-grt
+
+ci-lane-route: ci-lane-grt
+	@$(CI_STEP) lane-route --needs lane-grt -- $(CI_MAKE) lane-route
+
+ci-lane-final: ci-lane-route
+	@$(CI_STEP) lane-final --needs lane-route -- $(CI_MAKE) lane-final
+
+ci-lane-views: ci-lane-final
+	@$(CI_STEP) lane-views --needs lane-final -- $(CI_MAKE) lane-views
+
+ci-lane-handoff: ci-lane-views
+	@$(CI_STEP) lane-handoff --needs lane-views -- $(CI_MAKE) lane-handoff
+
+# top layout, revision A, on the lane's handed-off views
+ci-top-a: ci-synth-top ci-lane-handoff
+	@$(CI_STEP) top-a --needs synth-top --needs lane-handoff -- $(CI_MAKE) top-a
+
+ci-top-cts: ci-top-a
+	@$(CI_STEP) top-cts --needs top-a=$(CI_TOP_RESULTS)/3_place.odb -- $(CI_MAKE) top-cts
+
+ci-top-grt: ci-top-cts
+	@$(CI_STEP) top-grt --needs top-cts -- $(CI_MAKE) top-grt
+
+ci-top-route: ci-top-grt
+	@$(CI_STEP) top-route --needs top-grt -- $(CI_MAKE) top-route
+
+ci-top-final: ci-top-route
+	@$(CI_STEP) top-final --needs top-route -- $(CI_MAKE) top-final
 
 # early sign-off on the placed DEF
 ci-early-lane: ci-lane-a
-	@$(CI_STEP) early-lane --needs lane-a=$(CI_LANE_DEF) --report $(CI_DIR)/so_lane_early -- \
-	  signoff run signoff/rast_lane.toml --early $(CI_LANE_DEF) -j 1 --out $(CI_DIR)/so_lane_early
+	@$(CI_STEP) early-lane --needs lane-a=$(CI_LANE_RESULTS)/3_place.def --report $(CI_DIR)/so_lane_early -- \
+	  signoff run signoff/rast_lane.toml --early $(CI_LANE_RESULTS)/3_place.def -j 1 --out $(CI_DIR)/so_lane_early
 
 ci-early-top: ci-top-a
-	@$(CI_STEP) early-top --needs top-a=$(CI_TOP_DEF) --report $(CI_DIR)/so_top_early -- \
-	  signoff run signoff/rast_top.toml --early $(CI_TOP_DEF) -j 1 --out $(CI_DIR)/so_top_early
+	@$(CI_STEP) early-top --needs top-a=$(CI_TOP_RESULTS)/3_place.def --report $(CI_DIR)/so_top_early -- \
+	  signoff run signoff/rast_top.toml --early $(CI_TOP_RESULTS)/3_place.def -j 1 --out $(CI_DIR)/so_top_early
 
-# floorplan checks
+# floorplan checks on the placed DEF
 ci-lane-check: ci-lane-a
-	@$(CI_STEP) lane-check --needs lane-a=$(CI_LANE_DEF) -- $(CI_MAKE) lane-check
+	@$(CI_STEP) lane-check --needs lane-a=$(CI_LANE_RESULTS)/3_place.def -- $(CI_MAKE) lane-check
 
 ci-top-check: ci-top-a
-	@$(CI_STEP) top-check --needs top-a=$(CI_TOP_DEF) -- $(CI_MAKE) top-check
+	@$(CI_STEP) top-check --needs top-a=$(CI_TOP_RESULTS)/3_place.def -- $(CI_MAKE) top-check
 
 ci-check-floorplan-bad:
 	@$(CI_STEP) check-floorplan-bad -- $(CI_MAKE) check-floorplan-bad
+
+# routed layout: slack and router violations that signoff/pending does not
+# list, then sign-off's placement, macro and supply checks
+ci-gate-lane: ci-lane-final
+	@$(CI_STEP) gate-lane --needs lane-final -- python3 scripts/ci_layout_gate.py --level rast_lane --revision a \
+	  --report $(CI_LANE_LOGS)/6_report_lane.log --logs $(CI_LANE_LOGS) --database $(CI_LANE_RESULTS)/6_final.odb
+
+ci-gate-top: ci-top-final
+	@$(CI_STEP) gate-top --needs top-final -- python3 scripts/ci_layout_gate.py --level rast_top --revision a \
+	  --report $(CI_TOP_LOGS)/6_report_top.log --logs $(CI_TOP_LOGS) --database $(CI_TOP_RESULTS)/6_final.odb
+
+ci-layout-lane: ci-lane-handoff
+	@$(CI_STEP) layout-lane --needs lane-handoff --report $(CI_DIR)/so_lane_layout -- \
+	  signoff run signoff/rast_lane.toml --only $(CI_LAYOUT_ONLY) -j 1 --out $(CI_DIR)/so_lane_layout
+
+ci-layout-top: ci-top-final
+	@$(CI_STEP) layout-top --needs top-final --report $(CI_DIR)/so_top_layout -- \
+	  signoff run signoff/rast_top.toml --only $(CI_LAYOUT_ONLY) -j 1 --out $(CI_DIR)/so_top_layout
+
+# The gate must fail on each of its bad inputs, and pass where the pending
+# list names the failing check.
+CI_GATE_CASES := tests/cases/ci_layout_gate
+CI_GATE = python3 scripts/ci_layout_gate.py --level rast_lane --revision a
+CI_GATE_RUNS := \
+	1:negative_slack.log::none \
+	1:negative_hold.log::none \
+	1:router_violations.log::none \
+	1:cut_short.log::none \
+	1:missing_report.log::none \
+	1:good_report.log:unrouted_logs:none \
+	1:negative_slack.log::pending_other \
+	0:negative_slack.log::pending_lane_slack \
+	0:router_violations.log::pending_other \
+	0:good_report.log::none
+
+ci-check-gate-bad:
+	@$(CI_STEP) check-gate-bad -- $(MAKE) --no-print-directory check-gate-bad
+
+.PHONY: check-gate-bad
+check-gate-bad:
+	@failed=0; \
+	for run in $(CI_GATE_RUNS); do \
+	  IFS=: read want report logs pending <<< "$$run"; \
+	  echo "check-gate-bad: $$report$${logs:+ with $$logs}, pending list $$pending, must end with status $$want"; \
+	  $(CI_GATE) --report $(CI_GATE_CASES)/$$report $${logs:+--logs $(CI_GATE_CASES)/$$logs} \
+	    --pending $(CI_GATE_CASES)/$$pending; \
+	  status=$$?; \
+	  if [ $$status != $$want ]; then echo "check-gate-bad: ended with status $$status"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-gate-bad: PASS"; else echo "check-gate-bad: FAIL"; fi; \
+	exit $$failed
+
+# equivalence of each level's last netlist with its RTL
+# The checks pick the newest database, so they wait for the hand-off, and the
+# netlist that the lane's check writes is then read by the checks after it.
+ci-equiv-lane: ci-lane-handoff
+	@$(CI_STEP) equiv-lane --needs lane-final -- $(CI_MAKE) check-equiv-lane
+
+ci-equiv-top: ci-top-final
+	@$(CI_STEP) equiv-top --needs top-final -- $(CI_MAKE) check-equiv-top
+
+# own checks on the routed netlists
+ci-check-scan-lane: ci-equiv-lane
+	@$(CI_STEP) check-scan-lane --needs lane-final -- $(CI_MAKE) check-scan-lane
+
+ci-check-scan-top: ci-equiv-top ci-check-scan-lane
+	@$(CI_STEP) check-scan-top --needs lane-final --needs top-final -- $(CI_MAKE) check-scan-top
+
+ci-check-reset: ci-check-scan-top
+	@$(CI_STEP) check-reset --needs lane-final --needs top-final -- $(CI_MAKE) check-reset
+
+ci-check-vt: ci-equiv-lane ci-equiv-top
+	@$(CI_STEP) check-vt --needs lane-final --needs top-final -- $(CI_MAKE) check-vt
+
+ci-check-flat: ci-check-reset
+	@$(CI_STEP) check-flat --needs lane-final --needs top-final -- $(CI_MAKE) check-flat
+
+ci-check-bad-inputs: ci-check-scan-lane
+	@$(CI_STEP) check-bad-inputs --needs lane-final -- $(CI_MAKE) check-bad-inputs
+
+ci-check-flat-bad: ci-check-flat
+	@$(CI_STEP) check-flat-bad --needs lane-final --needs top-final -- $(CI_MAKE) check-flat-bad
 
 # full sign-off, every level and revision, one step at a time
 SIGNOFF_THREADS ?= 15
@@ -87,19 +210,16 @@ SIGNOFF_STEP = python3 scripts/ci_step.py --dir $(SIGNOFF_LOGS)
 SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_REVISIONS := a b
 
-SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top
+SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top check-flat
 
 # Revision B's floorplan check compares its pins with revision A's, so every
 # revision A step comes first.
 SIGNOFF_STEPS := synth-lane synth-top \
-	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) lane-abstract-$(revision) \
-	  top-$(revision) lane-check-$(revision) top-check-$(revision) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) \
+	  top-$(revision) top-final-$(revision) lane-check-$(revision) top-check-$(revision) \
 	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
-	check-floorplan-bad check-bad-inputs \
+	check-floorplan-bad check-bad-inputs check-flat-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
-
-# own checks that have no target yet
-SIGNOFF_NOT_WRITTEN := flat timing across the hierarchy
 
 .PHONY: signoff signoff-steps
 
@@ -115,7 +235,6 @@ signoff:
 	  python3 scripts/ci_inputs.py signoff/rast_top.toml -D revision=$$revision \
 	    --results $(BUILD)/rast_top-$$revision/results/asap7/rast_top/base; \
 	done; \
-	echo "signoff: own checks not written yet: $(SIGNOFF_NOT_WRITTEN)"; \
 	python3 scripts/ci_summary.py $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) --since $$started
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
@@ -133,12 +252,14 @@ signoff-step-lane-handoff-%:
 	@$(SIGNOFF_STEP) lane-handoff-$* --needs lane-$*=$(BUILD)/rast_lane-$*/results/asap7/rast_lane/base/3_place.odb -- \
 	  $(SIGNOFF_MAKE) lane-handoff REVISION=$*
 
-signoff-step-lane-abstract-%:
-	@$(SIGNOFF_STEP) lane-abstract-$* --needs lane-$*=$(BUILD)/rast_lane-$*/results/asap7/rast_lane/base/3_place.odb -- \
-	  $(SIGNOFF_MAKE) lane-abstract REVISION=$*
-
+# The top is placed on the routed lane's views, and its final target builds
+# the clock tree and routes first.
 signoff-step-top-%:
-	@$(SIGNOFF_STEP) top-$* --needs synth-top --needs lane-abstract-$* -- $(SIGNOFF_MAKE) top-$*
+	@$(SIGNOFF_STEP) top-$* --needs synth-top --needs lane-handoff-$* -- $(SIGNOFF_MAKE) top-$*
+
+signoff-step-top-final-%:
+	@$(SIGNOFF_STEP) top-final-$* --needs top-$*=$(BUILD)/rast_top-$*/results/asap7/rast_top/base/3_place.odb -- \
+	  $(SIGNOFF_MAKE) top-final REVISION=$*
 
 signoff-step-lane-check-%:
 	@$(SIGNOFF_STEP) lane-check-$* --needs lane-$* -- $(SIGNOFF_MAKE) lane-check REVISION=$*
@@ -153,10 +274,14 @@ signoff-step-check-floorplan-bad:
 signoff-step-check-bad-inputs:
 	@$(SIGNOFF_STEP) check-bad-inputs -- $(SIGNOFF_MAKE) check-bad-inputs REVISION=a
 
+signoff-step-check-flat-bad:
+	@$(SIGNOFF_STEP) check-flat-bad -- $(SIGNOFF_MAKE) check-flat-bad REVISION=a
+
 # $(call own_check_step,CHECK,REVISION): a project check on the newest database
 define own_check_step
 signoff-step-$(1)-$(2):
-	@$$(SIGNOFF_STEP) $(1)-$(2) -- $$(SIGNOFF_MAKE) $(1) REVISION=$(2) CHECK_THREADS=$$(SIGNOFF_THREADS)
+	@$$(SIGNOFF_STEP) $(1)-$(2) -- $$(SIGNOFF_MAKE) $(1) REVISION=$(2) CHECK_THREADS=$$(SIGNOFF_THREADS) \
+	  FLAT_THREADS=$$(SIGNOFF_THREADS)
 endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach check,$(SIGNOFF_OWN_CHECKS),\
   $(eval $(call own_check_step,$(check),$(revision)))))
