@@ -71,6 +71,23 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan chains
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 3000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 3000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
+
+# Leave the setup of the scan ports to the shift mode. They carry data only
+# while scan_en is high, and scan_en is held at 0 here, so only their hold is
+# checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Leave scan_in of the lanes untimed here. The lane views check it against clk
 # whatever scan_en is, but it reaches only the scan input of a lane flop, which
 # is selected while scan_en is high, and scan_en is held at 0.
@@ -79,7 +96,3 @@ set_false_path -to [get_pins u_lane*/scan_in*]
 # Leave scan_out of the lanes untimed here for the same reason. It feeds only
 # a lockup latch before the next lane's scan_in, or a scan_out port.
 set_false_path -through [get_pins u_lane*/scan_out*]
-
-# Leave the chain outputs untimed here. Each core chain ends in lane 5, far
-# from the north edge, and carries data only while scan_en is high.
-set_false_path -to [get_ports scan_out*]

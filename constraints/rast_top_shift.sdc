@@ -69,22 +69,20 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Leave scan_en free and time it against the 3 ns scan budget, so that the
 # enable tree and the clock gates' test enables are timed. Chains 0 to 7
-# shift on clk, and chain 8 and its share of scan_en on ring_clk.
+# shift on clk, and chain 8 on ring_clk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 3000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
-# Time scan_en into each domain against that domain's clock alone. Its
-# arrival on ring_clk describes the ring's flops, and its arrival on clk the
-# core's, so a path from one arrival into the other domain does not exist.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Bound scan_en into the ring's flops to one ring_clk period instead of
+# timing it against clk, as for the other crossings. Hold is meaningless
+# between the unrelated clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $ring_registers
+set_false_path -hold -from [get_ports scan_en] -to $ring_registers

@@ -35,6 +35,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains and the lockup latches between lanes are stitched after the first global placement; the RTL ties the lanes' scan_in low, and the layout joins them to the chains, which a lane reads only while scan_en is high"
 
+# clocks, resets and scan access at the north edge
+[[timing.port]]
+name = "*clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # resets
 [[crossing]]
 scheme = "reset"
