@@ -21,8 +21,9 @@ set_input_delay {*}$ring_outside 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside 0 [get_ports {scan_out[8]}]
 
-# Time scan_en into each domain against that domain's clock alone, as the
-# shift mode does.
+# Time scan_en into each domain against that domain's clock alone. The shift
+# mode only bounds its path into the ring's flops, but timing it here as well
+# lets hold repair cover that part.
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 

@@ -16,9 +16,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offse
 # M7 over everything, M8 across it, M9 under the bumps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+
+# Run the M9 straps from die edge to die edge. Left to end at their last M8
+# crossing, the VDD straps stop 2 um short of the bottom row of VDD bumps.
 add_pdn_stripe -grid top -layer M9 -width $::env(RAST_BUMP_STRAP_WIDTH) -starts_with POWER \
   -spacing [expr {$::env(RAST_BUMP_PITCH) / 2.0 - $::env(RAST_BUMP_STRAP_WIDTH)}] \
-  -pitch $::env(RAST_BUMP_PITCH) -offset $::env(RAST_BUMP_X0)
+  -pitch $::env(RAST_BUMP_PITCH) -offset $::env(RAST_BUMP_X0) -extend_to_boundary
 
 # Space the M6-M7 and M8-M9 cuts wider than the grid's default, which breaks
 # the via spacing rules of the kit.
