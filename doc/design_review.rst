@@ -59,7 +59,7 @@ one that it is to have.
        as zero, the drain reads an unwritten word as zero, and no clearing
        writes are made.
      - lane ``refill`` (the worst case at full rate), top ``workload``
-     - fixed, lane run planned
+     - fixed, lane ``refill`` passes (R08)
    * - DR-4
      - All six pixel ports valid, ``pix3_ready`` low, the others high. Ports
        0, 1, 2, 4 and 5 transfer word j, the merge does not pop, and they
@@ -94,7 +94,7 @@ one that it is to have.
        core reset empties all buffers in one cycle.
      - lane ``reset_tile`` and the gate-level runs, which start from an
        unknown memory state; top ``core_reset`` (reset in mid-column)
-     - fixed, lane run planned
+     - fixed, lane ``reset_tile`` and gate-level runs pass (R08)
    * - DR-7
      - ``scan_en`` held at 1 in shift and 0 in func, so the enable tree is
        never timed, the sign-off rule on inserted enables fails, and gated
@@ -104,7 +104,7 @@ one that it is to have.
        3 ns budget, and the lane views are written with ``scan_en`` free.
      - sign-off timing in the shift mode at both levels, and the early
        sign-off check in CI
-     - fixed, run planned
+     - fixed, shift timing passes at the lane (R08) and at the top (R09)
    * - DR-8
      - Sign-off tests each copy of a hardened block, so lane gate-level and
        power runs inside the top bench would simulate six lane netlists
@@ -116,7 +116,7 @@ one that it is to have.
        ``COLUMNS`` is lowered if a lane exceeds the practical ceiling.
      - sign-off of ``rast_lane`` with the lane bench, whole, and lane
        ``workload``
-     - fixed, run planned
+     - fixed, lane sign-off passes whole (R08)
    * - DR-9
      - 12 mW of macros in a cluster of about 2,000 um2 and about 3.5 W/mm2
        over the lane. Scaling 1.3% at 1.6 W/mm2 (16 um pads 50 um apart)
@@ -128,7 +128,7 @@ one that it is to have.
        data is registered once more.
      - IR run on the first placed lane at 3 mW a macro, then sign-off IR at
        both levels
-     - fixed, run planned
+     - fixed, IR run made (R04); lane IR 0.27% (R08), top IR open (R09)
    * - SR-1
      - Empty tiles, six end-of-tile records per column on each stream. Column
        2 is sent from cycle 12 while every lane still needs about 256 cycles
@@ -156,7 +156,7 @@ one that it is to have.
        every two cycles, which fits the 256-cycle period.
      - lane ``bypass`` (long output stalls, words touched repeatedly), lane
        ``refill``; top ``random_ready``
-     - fixed, lane runs planned
+     - fixed, lane ``bypass`` and ``refill`` pass (R08); the release comes one cycle before the last read, once no stall can delay it (R06)
    * - SR-3
      - Lanes 0 to 2 are released into column 10 and the source pauses before
        the end-of-tile records of lanes 3 to 5. Lanes 0 to 2 drain column 10
