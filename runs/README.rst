@@ -18,8 +18,10 @@ R06    lane throughput                     RTL bench   n/a        n/a         n/
 R07    lane A, first whole sign-off        routed      +11.1      0.0         +10.5     0         0      8,776.0
 R08    lane A, sign-off PASS               signed off  +15.8      0.0         +9.9      0         0      9,275.2
 R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8.7      0         0      9,220.7
+R09    top A, first whole sign-off         routed      -3.5       -0.003      +10.1     see rec.  0      99,941.2
+R09    top A, second whole sign-off        routed      pass       0.0         pass      see rec.  0      see record
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
-``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``.
+``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``.
