@@ -65,12 +65,17 @@ straps now run from die edge to die edge, so that the bottom row of VDD
 bumps lands on them. The top was routed again and a second whole run was
 started on it.
 
-When this record was written, that run had passed every check but one that
-had finished: lock, design, size, structure, parasitics, electrical,
-corners, slack (42 of 42 items), crossings, equiv, bench, placement, grid,
-rtl, coverage, macros, routing, power, gatesim (24 of 24), constrained,
-exceptions, sdc, lvs, ir and mutants. DRC had not finished, and the
-levels and record checks had not been judged.
+The second run ended in ``SIGNOFF FAIL`` with 27 checks passed and three
+failed: clocks, levels and record. Setup slack was +14.4 ps at SS, hold
++9.1 ps at FF, shift +420 ps and +9.1 ps; IR drop 2.13% against the top's
+2.4% share (an estimate, with the lanes' and tile buffers' power from their
+own views); DRC passed with no marker beyond the stock classes; mutants 27
+of 30 and 16 of 20 in control logic; power 418.1 mW.
+
+``levels`` found a lane run that was older than the last change of
+``rast_lane.sv`` (the hand-over checks, which synthesis drops); the lane
+passed again on the frozen RTL, but in a folder that this check does not
+read. ``record`` had no row yet.
 
 ``clocks`` failed on port skew: the port registers' clock arrival lies up
 to 45.4 ps (FF), 44.3 ps (TT) and 37.5 ps (SS) from the mean, against 37.0 ps
