@@ -20,6 +20,7 @@ R08    lane A, sign-off PASS               signed off  +15.8      0.0         +9
 R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8.7      0         0      9,220.7
 R09    top A, first whole sign-off         routed      -3.5       -0.003      +10.1     see rec.  0      99,941.2
 R09    top A, second whole sign-off        routed      +14.4      0.0         +9.1      see rec.  0      100,305.4
+R09    top B, whole sign-off               routed      +38.9      0.0         +6.8      see rec.  0      see record
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,

@@ -84,3 +84,12 @@ to 45.4 ps (FF), 44.3 ps (TT) and 37.5 ps (SS) from the mean, against 37.0 ps
 next step is to balance the merge's port registers in the tree (a bound on
 the tree's skew, or the spare registers on the same leaf buffers as their
 ports) before routing again.
+
+Revision B
+----------
+
+The top of revision B was routed the same way, with no router violations,
+and had one whole run on it. It ended with 28 checks passed and only
+``levels`` failed, for the same reason as in A, with ``record`` open: setup
++38.9 ps at SS, hold +6.8 ps at FF, IR drop 2.10%, power 417 mW, DRC and LVS
+pass.
