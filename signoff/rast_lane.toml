@@ -1,5 +1,5 @@
 # Render lane partition
-include = "signoff/rast_lane.limits.toml"
+include = ["signoff/rast_lane.limits.toml", "signoff/rast_lane_outline_$revision.toml"]
 name = "rast_lane-$revision"
 design = "designs/rast_lane.json"
 

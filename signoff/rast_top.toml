@@ -1,5 +1,5 @@
 # Renderer top level
-include = ["signoff/rast_top.limits.toml", "signoff/rast_top_power_$revision.toml"]
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top_outline_$revision.toml", "signoff/rast_top_power_$revision.toml"]
 name = "rast_top-$revision"
 design = "design.json"
 
