@@ -32,7 +32,7 @@ set_output_delay {*}$outside -max 300 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 # Leave scan_en free and time it with the chains against the 3 ns scan budget,
-# so that the enable tree and the clock gates' test enables are timed.
+# so that the enable tree to every scan flop's select pin is timed.
 set scan_ports_in [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 3000 $scan_ports_in
 set_input_delay {*}$outside -min 0 $scan_ports_in

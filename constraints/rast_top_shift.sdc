@@ -68,8 +68,8 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Leave scan_en free and time it against the 3 ns scan budget, so that the
-# enable tree and the clock gates' test enables are timed. Chains 0 to 7
-# shift on clk, and chain 8 on ring_clk.
+# enable tree to every scan flop's select pin and to the lanes is timed.
+# Chains 0 to 7 shift on clk, and chain 8 on ring_clk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
