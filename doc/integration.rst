@@ -2,123 +2,391 @@ Chagres-RAST integration notes
 ==============================
 
 Chagres-RAST is placed in the chip as one hard block for each sensor swath.
-It takes trapezoid records on its west edge, sends six pixel streams from its
-east edge toward the coherent-blur block, and is programmed over the
-configuration ring on its north edge. Both revisions are delivered. Revision A
-has the full outline, and revision B gives a strip of 7% of the width on the
-east edge to the blur block. You choose the revision when the growth of the
-blur block is decided.
+It takes the shifter and absorber trapezoid streams on its west edge, drives
+six pixel streams from its east edge toward the coherent-blur block, and
+takes its clocks, resets, scan access and configuration ring on its north
+edge. Inside, six copies of the render lane ``rast_lane`` (``u_lane0`` to
+``u_lane5``) stand in two rows of three about a spine that runs from west to
+east, and the top logic fills the strips and channels between them.
 
-The ports, the record format, the ring registers and the behaviour after
-each reset are specified in *Chagres-RAST interface*.
+Two revisions are delivered. Revision A has the full outline. Revision B
+cedes a strip on the east edge to the blur block and is otherwise the same
+block with the same pins. You choose one when the growth of the blur block
+is decided. The ports, the record and pixel formats, the ring registers and
+the input contract are specified in *Chagres-RAST interface*.
 
-Deliverables
-------------
+The block is not signed off yet. What stays open is listed under Known
+limits at the end of these notes.
 
-Each revision is handed over as the following set of files.
+Outline
+-------
 
-=======================================  ==================  ==================
-Item                                     Revision A          Revision B
-=======================================  ==================  ==================
-GDS, merged with the lanes               not yet delivered   not yet delivered
-LEF abstract with pins and obstructions  not yet delivered   not yet delivered
-scan-inserted gate netlist               not yet delivered   not yet delivered
-Liberty timing view                      not yet delivered   not yet delivered
-constraints (SDC) by mode                not yet delivered   not yet delivered
-parasitics (SPEF)                        not yet delivered   not yet delivered
-timing reports, SS and FF, both modes    not yet delivered   not yet delivered
-static IR drop report                    not yet delivered   not yet delivered
-routing congestion report                not yet delivered   not yet delivered
-pin comparison against revision A        not applicable      not yet delivered
-=======================================  ==================  ==================
+The outline is a rectangle with its origin at the south-west corner. The
+sizes below are those of ``flow/floorplan_sizes.mk``, which
+``scripts/floorplan_sizes.py`` writes from the lane's synthesized area. Their
+derivation is given in the section Floorplan of *Chagres-RAST design plan*.
 
-Revision B uses the scan-inserted netlist of revision A, which is proved
-equivalent, so one netlist serves both revisions.
+================================  =======================  =======================
+Size                              Revision A               Revision B
+================================  =======================  =======================
+die width                         491.616 um               457.056 um
+die height                        245.16 um                245.16 um
+die area                          120,524.6 um2            112,051.8 um2
+outline limit                     120,600 um2              112,087 um2
+lane outline                      150.336 x 104.76 um      139.536 x 104.76 um
+lane columns, west side (x)       8.640, 167.616,          9.504, 158.544,
+                                  329.616 um               307.584 um
+lane rows, south side (y)         11.88, 128.52 um         11.88, 128.52 um
+west strip, channel 1,            8.640, 8.640,            9.504, 9.504,
+channel 2, east strip             11.664, 11.664 um        9.504, 9.936 um
+south strip, spine, north strip   11.88 um each            11.88 um each
+================================  =======================  =======================
 
-Clocks and resets
------------------
+Revision B cedes the strip from x = 457.056 um to x = 491.616 um over the
+full height. It is 34.56 um wide, or 7.03% of the revision A width, since
+the script rounds B's lane and channel widths to the lane grid and keeps B
+within 93% of A. The west edge, the south edge and the height are those of
+revision A.
 
-You must provide the following clocks and resets at the north edge.
-
-================  ============================================================
-Signal            Requirement
-================  ============================================================
-``clk``           740.7 ps (1.35 GHz) in functional mode, 10 ns in scan shift
-``ring_clk``      10 ns, asynchronous to ``clk``, also 10 ns in scan shift
-``rst_n``         active low, may be asserted and released asynchronously
-``ring_rst_n``    active low, may be asserted and released asynchronously
-``scan_en``       held at 0 in functional mode
-================  ============================================================
-
-Each reset is synchronized inside the block and acts alone. A core reset does
-not lose the programmed transmissions, and a ring reset does not stop
-rendering. After a ring reset, the block renders nothing new after a later
-core reset until you commit a set again.
-
-The clock entry is balanced against the insertion delay of the lanes. The
-insertion delay and the latency that the chip tree must match are given in
-the Liberty view.
-
-Data streams
-------------
-
-The source of the trapezoid records must keep the input contract given in the
-section Input contract of *Chagres-RAST interface*. A record that breaks it
-sets the sticky error flag (``STATUS`` bit 2 on the ring) and stops both
-streams until a core reset. The full render rate also depends on the order
-and density of the records, as given in the section Tile buffers and rates of
-the same document.
-
-The port budgets outside the block are 300 ps on ``trap_*``, 335 ps on
-``pix*``, 5 ns on ``ring_*`` and 3 ns on ``scan_*`` in shift. Every output
-comes straight from a register. The pixel streams leave the east edge in the
-order ``pix0`` (north) to ``pix5`` (south).
-
-Scan
-----
-
-The block has nine scan chains. Chains 0 to 7 are on ``clk``, and each runs
-through a segment of the top logic and then through lanes 0 to 5, with a
-lockup latch between lanes. Chain 8 covers the ``ring_clk`` domain. Shift runs
-at 100 MHz with ``scan_en`` driven from the chip's test controller. The chain
-lengths are given with the netlist.
-
-Power
------
-
-The block takes its supply from the chip's bumps directly over it, on a pitch
-of 40 um on each rail, with VDD and VSS offset by 20 um and each bump a 16 um
-pad over the block's M9 straps. The static IR limit of 3% per rail is measured
-from these bumps to the cells, so the drop above the bumps is the chip's own.
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so
-no chip routing can pass over it.
+The lanes of the north row are placed mirrored (MX), so that every lane
+faces the spine with its input side. Each lane outline has a notch of
+48.384 x 23.76 um in its south-west corner (north-west in the north row),
+which is kept free of lane cells and lane wiring.
 
 Keep-out
 --------
 
-A keep-out of 30 x 30 um on the south edge is reserved for the process and
-thermal monitor. Its west side lies at 35% of the revision A width from the
-west corner, and its coordinates are the same in both revisions. The block
-places no cells and routes no signal inside it, on M1 to M7. Only the M8 and
-M9 power mesh passes over it.
+The process and thermal monitor takes a keep-out of 30 x 30 um on the south
+edge. It spans x = 172.044 to 202.044 um and y = 0 to 30 um in both
+revisions. Its west side is at 35% of the revision A width, snapped down to
+the placement grid. It lies in the notch of ``u_lane4``, the middle lane of
+the south row, and the top's south strip passes it on the north side.
 
-Outline and pins
-----------------
+The block places no cells in the keep-out and routes no signal over it on
+M1 to M7 (``flow/rast_top/keepout.tcl``). On M3 to M7 the routing blockage
+reaches 0.2 um past the keep-out on its west, east and north sides, where the
+supply straps end. Only the M8 and M9 supply mesh crosses it. The keep-out
+is open to the south edge, so the monitor's own wires can enter it from
+there.
 
-The die sizes, the lane positions and the keep-out coordinates of both
-revisions are given in the section Floorplan of *Chagres-RAST design plan*.
-They rest on the cell estimate until the first synthesis, and the LEF
-abstract of each revision is the reference once it is delivered.
+Pins
+----
 
-The trapezoid pins are on the west edge around the middle of the die height.
-The pixel pins are on the east edge. The clock, reset, scan and ring pins are
-on the north edge, directly above the keep-out.
+Every signal pin is a shape of 0.084 by 0.024 um at the die edge, with its
+long side across the edge, on M4 for the west and east edges and on M5 for
+the north edge. The positions below are the
+pin centres that ``flow/rast_top/pins.tcl`` gives, as read from the placed
+top of revision A. The pin file in the hand-off is the reference.
 
-Revision B
-----------
+=====  ======================  =====  ==========================  ==========  ==================================
+Edge   Pins                    Layer  Position (um)               Pitch       Order
+=====  ======================  =====  ==========================  ==========  ==================================
+west   ``trap_shf_*`` (130)    M4     y = 123.564 to 173.100      0.384 um    ``valid``, ``ready``, ``data[0]``
+                                                                              to ``data[127]``, going north
+west   ``trap_abs_*`` (130)    M4     y = 121.596 to 72.060       0.384 um    ``valid``, ``ready``, ``data[0]``
+                                                                              to ``data[127]``, going south
+east   ``pixK_*`` (6 x 130)    M4     six bands, table below      0.24 um     ``ready``, ``valid``, ``data[0]``
+                                                                              to ``data[127]``, away from the
+                                                                              spine
+north  41 pins                 M5     x = 172.524 to 199.404      0.672 um    ``clk``, ``rst_n``, ``scan_en``,
+                                                                              ``scan_in[0]`` to ``[8]``,
+                                                                              ``scan_out[0]`` to ``[8]``,
+                                                                              ``ring_clk``, ``ring_rst_n``,
+                                                                              ``ring_in_valid``,
+                                                                              ``ring_in_data[0]`` to ``[7]``,
+                                                                              ``ring_out_valid``,
+                                                                              ``ring_out_data[0]`` to ``[7]``,
+                                                                              going east
+south  none
+=====  ======================  =====  ==========================  ==========  ==================================
 
-In revision B the east edge moves west by 7% of the revision A width. The
-east pins move with it and keep their order and their offsets along the edge.
-Every north and west pin, the keep-out and the die height keep their
-revision A coordinates, and the south edge has no pins. The pin comparison that is delivered with revision B
-shows that no pin changed off the east edge.
+The east pins stand in six bands of 130, one for each pixel stream, which
+move outward from the spine. The pitch is 0.24 um, and a few steps are 0.192
+or 0.288 um where the nominal position falls between two M4 tracks.
+
+======  ===================  ===================
+Stream  First pin, y (um)    Last pin, y (um)
+======  ===================  ===================
+pix0    192.204              223.164
+pix1    158.124              189.084
+pix2    124.044              155.004
+pix3    121.164              90.204
+pix4    87.084               56.124
+pix5    53.004               21.996
+======  ===================  ===================
+
+The north pins lie over the notch of ``u_lane1``, directly above the
+keep-out's columns, so that they have the same coordinates in both
+revisions. Their x range lies within the west 93% of the revision A width.
+
+In revision B every north and west pin keeps its coordinates, the keep-out
+is unchanged and the south edge still has no pins. The east pins move west
+with the edge, by 34.56 um, and keep their order and their y coordinates.
+The pin comparison in the hand-off of revision B checks this against the
+routed pins of revision A.
+
+The outside budgets of the ports are the specification's. They count from
+the mean clock arrival at the block's registers, and every output comes
+straight from a register. The block was timed with each input driven by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF.
+
+======================================  ==============  ==========  ==========
+Ports                                   Clock           Max delay   Min delay
+======================================  ==============  ==========  ==========
+``trap_*``                              ``clk``         300 ps      0
+``pix*``                                ``clk``         335 ps      0
+``ring_in_*``, ``ring_out_*``           ``ring_clk``    5 ns        0
+``scan_en``, ``scan_in``, ``scan_out``  shift clocks    3 ns        0
+======================================  ==============  ==========  ==========
+
+Clocks
+------
+
+==============  ==================  ==================  =======================================
+Clock           Functional mode     Shift mode          Notes
+==============  ==================  ==================  =======================================
+``clk``         740.7 ps            10 ns               core, lanes and chains 0 to 7
+``ring_clk``    10 ns               10 ns               ring node, configuration registers and
+                                                        chain 8, asynchronous to ``clk``
+==============  ==================  ==================  =======================================
+
+Both clocks are timed with 22 ps of setup and 8 ps of hold uncertainty and a
+5% derate, early and late, on cells and wires. The crossings between them are
+synchronized inside the block, so you need no phase relation between the two.
+
+``clk`` enters at its north pin (x = 172.524 um), over the notch of
+``u_lane1`` in both revisions. The top tree runs down through the notch
+column to the spine and along it to the six lane clock pins, each in the
+middle of the spine side of its lane. Every lane has its own tree, and the
+top tree balances each lane's clock pin against the lane's insertion delay,
+which the lane's timing view gives. The tile buffers' clock pins hang on the
+register tree of their lane.
+
+The port registers of the west edge (the trapezoid skid buffers) and of the
+east edge (the merge's output buffers) are balanced as one group on branches
+of their own. The port budgets count from their mean arrival, so their
+spread counts against the specification's port skew limit of 5% of the
+period (37.0 ps). The top's Liberty views count every arc from the ``clk``
+pin, so they include the insertion delay below, and you need not add it.
+
+The figures in this table come from the clocks check of the release run,
+the whole sign-off (``make signoff``) of the layouts that are handed off,
+whose record is kept in ``runs/``.
+
+========  ======  ==================================  ==================================  =========
+Revision  Corner  Insertion delay, ``clk`` pin to     Skew at the port registers,         Limit
+                  the port registers (mean)           largest from the mean
+========  ======  ==================================  ==================================  =========
+A         SS      to be filled from the release run   to be filled from the release run   37.0 ps
+A         TT      to be filled from the release run   to be filled from the release run   37.0 ps
+A         FF      to be filled from the release run   to be filled from the release run   37.0 ps
+B         SS      to be filled from the release run   to be filled from the release run   37.0 ps
+B         TT      to be filled from the release run   to be filled from the release run   37.0 ps
+B         FF      to be filled from the release run   to be filled from the release run   37.0 ps
+========  ======  ==================================  ==================================  =========
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, and both can be
+asserted and released asynchronously at the pins. Each passes its own
+two-stage reset synchronizer beside the north pins, which asserts at once and
+releases on the second edge of its clock. The core reset is then distributed
+synchronously and registered once more in each lane. Every other register
+that is reset has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one, so a register clears only on an edge of its clock. You must therefore keep
+both clocks running while a reset is low. The testbench holds ``rst_n`` low
+for at least four ``clk`` edges and ``ring_rst_n`` for at least two
+``ring_clk`` edges, and shorter pulses are not verified.
+
+Each reset acts alone. The full rules, with the cycles at which the ports
+take transfers again, are in the section Resets of *Chagres-RAST interface*.
+
+====================  ======================================================
+Reset alone           Effect
+====================  ======================================================
+``rst_n``             The dispatcher, lanes, tile buffers, merge and error
+                      flag are cleared, and every ready and pixel valid is
+                      low. The ring keeps its registers and keeps
+                      forwarding. After release the core fetches the
+                      committed set again and raises its readies once the
+                      set has reached the lanes, so you need not program it
+                      again.
+``ring_rst_n``        The ring registers return to their reset values, the
+                      committed set becomes invalid and ring bytes are
+                      ignored. The core keeps rendering with the set that it
+                      holds. If a core reset follows before you commit a set
+                      again, the core waits for that commit.
+====================  ======================================================
+
+Supply
+------
+
+The block takes VDD and VSS from the chip's bumps directly above it. Each
+bump is a 16 um pad over an M9 strap of its own rail. On each rail the bumps
+are 40 um apart in both directions, and the VSS array is offset from the VDD
+array by 20 um in x and in y. The positions come from
+``scripts/floorplan_sizes.py``, which centres the array on revision A.
+Revision B keeps A's positions and drops the east column of each rail.
+
+========  ========================================  ============  ============
+Rail      Bump centres (um)                         Revision A    Revision B
+========  ========================================  ============  ============
+VDD       x = 15.808 + 40i, y = 12.58 + 40j         72 (12 x 6)   66 (11 x 6)
+VSS       x = 35.808 + 40i, y = 32.58 + 40j         72 (12 x 6)   66 (11 x 6)
+========  ========================================  ============  ============
+
+The grid is built by ``flow/rast_lane/pdn.tcl`` in each lane and by
+``flow/rast_top/pdn.tcl`` at the top. The M9 straps run from die edge to die
+edge under the bumps. The lanes carry their supply pins on M6, and the top
+drops onto them from M7.
+
+=====  ==========  ===============================  ==============================
+Layer  Width       Pitch                            Where
+=====  ==========  ===============================  ==============================
+M1     0.018 um    every row, doubled on M2         lanes and top rows
+M5     0.12 um     1.35 um (lanes), 2.16 um (top)   lanes and channels
+M6     0.288 um    2.7 um                           lanes (their supply pins) and
+                                                    channels
+M7     0.544 um    5.4 um                           whole block
+M8     1.6 um      10.8 um                          whole block
+M9     3.2 um      40 um on each rail               under the bumps
+=====  ==========  ===============================  ==============================
+
+The specification allows a static drop of 3% of the supply on each rail.
+Because the drops of the two levels add, the 3% is shared out. The top may
+drop 2.4% from the bumps to the lanes' M6 pins and to its own cells, and a
+lane may drop 0.6% from its M6 pins to its cells. Sign-off measures each
+share at TT with the workload's activity, with each tile buffer taken as
+3 mW.
+
+==========  ======  =============  =============  ================================
+Level       Share   Revision A     Revision B     Run
+==========  ======  =============  =============  ================================
+top         2.4%    2.13%          2.10%          R09 (A second run, B)
+lane        0.6%    0.27%          0.40%          R08
+==========  ======  =============  =============  ================================
+
+The top's figure assumes that every bump is present at the position above
+and holds the nominal supply. Sign-off feeds each pad at four points on its
+M9 strap, 4 um apart along it, and sees nothing above the bump. Any drop in
+the bumps, the package or the chip's own supply network is outside the 3%,
+and you must budget it at the chip. A missing or moved bump raises the drop
+around it, and the figure then no longer holds. The lane's figure is measured
+in the lane's own run with its M6 pins as ideal sources. The workload's
+power is 418.1 mW for revision A and 417 mW for revision B (R09). All of
+these figures are estimates, as explained below.
+
+Scan
+----
+
+The block has nine scan chains, stitched by location after the first
+placement (``flow/common/scan_stitch.tcl`` in the lane,
+``flow/rast_top/scan_stitch.tcl`` at the top). Each lane has eight chains of
+1,012 scan flops (8,096 registers, R08). Chain *i* of the top (0 to 7) runs
+from ``scan_in[i]`` through a segment of the top's core flops and then
+through chain *i* of ``u_lane0`` to ``u_lane5`` in turn, to ``scan_out[i]``.
+Chain 8 covers the ring domain alone. The lengths below are those of the
+stitch reports (``scan_chains.txt``) of the placed lane and top of
+revision A.
+
+=====  ==============  ==================  ================  ==============
+Chain  Clock           Top segment         Lanes             Length
+=====  ==============  ==================  ================  ==============
+0      ``clk``         873 flops           6 x 1,012 flops   6,945 flops
+1-7    ``clk``         874 flops           6 x 1,012 flops   6,946 flops
+8      ``ring_clk``    239 flops           none              239 flops
+=====  ==============  ==================  ================  ==============
+
+A lockup latch (``scan_lockup_<chain>_<lane>``, a latch open while ``clk``
+is low) sits between each lane and the next on chains 0 to 7, five to a
+chain. It holds the bit for half a cycle, so the clock skew between lanes
+cannot break hold in shift, and it adds no shift cycle. Every scan flop feeds
+the next from its inverted output, so take the polarity of each chain from
+the hand-off netlist. The stages of the synchronizers are on no chain.
+
+Shift runs at 100 MHz on both clocks, so loading the longest chain takes
+6,946 cycles. In the functional mode ``scan_en`` must be held at 0, which the
+timing assumes. In the shift mode it is timed against ``clk`` within the
+3 ns budget above, like ``scan_in`` and ``scan_out``. Its paths into the ring
+domain's flops are only bounded to 10 ns and are not timed against
+``ring_clk``, so change ``scan_en`` at least one ``ring_clk`` period before
+the first ``ring_clk`` edge that must see it.
+
+Revision B is built from the scan-inserted netlist of revision A. It has the
+same chains, in the same order, with the same lockup latches, so one test
+program serves both revisions. Only its placement, clock tree and routing
+are its own.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=a`` and ``make handoff REVISION=b`` build the views
+of each revision into ``build/handoff-a/`` and ``build/handoff-b/`` from the
+routed layouts of both levels. Nothing in them is committed.
+
+===============================  ===========  ===================================================
+View                             Level        Contents
+===============================  ===========  ===================================================
+GDS                              block        the whole block, with the six lanes' layout merged
+GDS                              lane         the lane of the same revision
+LEF                              block        outline, signal pins with layers and coordinates,
+                                              obstructions on M1 to M7 (the keep-out among
+                                              them), VDD and VSS pins on M9
+Liberty                          block        SS, TT and FF, each written in a session of its
+                                              own, with ``scan_en`` free (estimates)
+netlist                          both         routed and scan-inserted, with the lockup latches
+SPEF                             both         one for each corner (SS, TT, FF)
+SDC                              both         ``func`` and ``shift`` modes
+pin file                         both         name, direction, layer, edge, x and y of each pin
+pin comparison                   block, B     B's routed pins against A's, with a summary line
+                                              and a table of any difference
+timing reports                   both, flat   setup at SS and hold at FF in both modes, and the
+                                              block timed flat with its lanes
+IR report                        both         worst drop and worst points on each rail
+                                              (estimates)
+congestion report                both         global routing use and overflow by layer
+===============================  ===========  ===================================================
+
+Estimates
+---------
+
+The tile buffers (``fakeregfile_128x64``, four in each lane) have a
+typical-only timing model. Sign-off derates them by 10% at SS and FF instead
+of 5%, and takes each as 3 mW of power. Every figure that rests on them is
+an estimate: the Liberty views of both levels, the timing of paths into and
+out of the tile buffers, the power of the block, and the IR drop at both
+levels.
+
+Known limits
+------------
+
+The items below are open. Each stands with its figure in
+``signoff/pending`` or in the run record named.
+
+==========================  ==============================================  =======
+Item                        Figure and state                                Run
+==========================  ==============================================  =======
+port skew, revision A       45.4 ps at FF, 44.3 ps at TT and 37.5 ps at     R09
+                            SS against 37.0 ps. That tree did not yet give
+                            the port registers branches of their own, and
+                            its latest port register was ``spare_valid``
+                            of the merge's port 4.
+``levels`` check, A and B   The lane run that the top's check read was      R09
+                            older than the lane's last RTL change
+                            (assertions only). ``make signoff`` signs the
+                            lane off first and supplies that run.
+``record`` check            No whole run of the top is recorded yet.        R09
+flat timing, revision A     -4.4 ps of setup on a merge path in the first   R09
+                            routed top. Not yet repeated on the second.
+scan netlist, revision B    Revision B in R09 was stitched by its own       R09
+                            placement, so its chain order differed from
+                            A's. The hand-off of B is built from a layout
+                            that starts from A's scan netlist.
+tile buffer model           Typical only, so the figures listed under       R08,
+                            Estimates are estimates.                        R09
+==========================  ==============================================  =======
+
+The last whole runs of the top (R09) passed every other check, with setup
+slack of +14.4 ps (A) and +38.9 ps (B) at SS, hold slack of +9.1 ps (A) and
++6.8 ps (B) at FF, and DRC and LVS passing in both revisions.
