@@ -203,32 +203,44 @@ ci-check-bad-inputs: ci-check-scan-lane
 ci-check-flat-bad: ci-check-flat
 	@$(CI_STEP) check-flat-bad --needs lane-final --needs top-final -- $(CI_MAKE) check-flat-bad
 
-# full sign-off, every level and revision, one step at a time
-SIGNOFF_THREADS ?= 15
+# full sign-off, every level and revision
+# Two tracks run side by side: the layouts with the project's checks, one
+# step at a time, and the sign-off runs, one at a time, each starting once
+# its layout is built. A lane is signed off before its top, so that the
+# top's levels check reads the lane run made on the same GDS and RTL.
+SIGNOFF_FLOW_THREADS ?= 7
+SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_LOGS := $(CI_DIR)/signoff
 SIGNOFF_STEP = python3 scripts/ci_step.py --dir $(SIGNOFF_LOGS)
-SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS)
+SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 SIGNOFF_REVISIONS := a b
 
 SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top check-flat
 
-# Revision B's floorplan check compares its pins with revision A's, so every
-# revision A step comes first.
-SIGNOFF_STEPS := synth-lane synth-top \
-	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) \
-	  top-$(revision) top-final-$(revision) lane-check-$(revision) top-check-$(revision) \
+# Revision B starts from revision A's scan-inserted netlists, and its
+# floorplan check compares its pins with revision A's, so the revision A
+# layouts come first. The checks follow all layouts, so that the sign-off
+# runs can start early.
+SIGNOFF_FLOW_STEPS := synth-lane synth-top \
+	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) top-$(revision) top-final-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),lane-check-$(revision) top-check-$(revision) \
 	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
-	check-floorplan-bad check-bad-inputs check-flat-bad \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
+	check-floorplan-bad check-bad-inputs check-flat-bad
+SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
+SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
+
+# Sign-off runs of both revisions go side by side with SIGNOFF_RUN_TRACKS=2,
+# where memory allows, and one after the other by default.
+SIGNOFF_RUN_TRACKS ?= 1
 
 .PHONY: signoff signoff-steps
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(SIGNOFF_THREADS) threads, steps one at a time"
+	@echo "signoff: layouts and checks on $(SIGNOFF_FLOW_THREADS) threads, sign-off runs on $(SIGNOFF_RUN_THREADS), side by side"
 	@started=$$(date +%s); \
-	$(MAKE) --no-print-directory -j1 signoff-steps; \
+	$(MAKE) --no-print-directory -j$$(expr 1 + $(SIGNOFF_RUN_TRACKS)) signoff-steps; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  python3 scripts/ci_inputs.py signoff/rast_lane.toml -D revision=$$revision \
 	    --results $(BUILD)/rast_lane-$$revision/results/asap7/rast_lane/base; \
@@ -238,6 +250,20 @@ signoff:
 	python3 scripts/ci_summary.py $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) --since $$started
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# $(call signoff_after,STEP,EARLIER): order two steps of one track
+define signoff_after
+signoff-step-$(1): | signoff-step-$(2)
+endef
+$(foreach index,$(wordlist 2,$(words $(SIGNOFF_FLOW_STEPS)),$(shell seq $(words $(SIGNOFF_FLOW_STEPS)))),\
+  $(eval $(call signoff_after,$(word $(index),$(SIGNOFF_FLOW_STEPS)),$(word $(shell expr $(index) - 1),$(SIGNOFF_FLOW_STEPS)))))
+$(foreach revision,$(SIGNOFF_REVISIONS),\
+  $(eval $(call signoff_after,signoff-lane-$(revision),lane-handoff-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-$(revision),top-final-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-$(revision),signoff-lane-$(revision))))
+ifeq ($(SIGNOFF_RUN_TRACKS),1)
+$(eval $(call signoff_after,signoff-lane-b,signoff-top-a))
+endif
 
 signoff-step-synth-lane:
 	@$(SIGNOFF_STEP) synth-lane -- $(SIGNOFF_MAKE) synth-lane
@@ -280,16 +306,18 @@ signoff-step-check-flat-bad:
 # $(call own_check_step,CHECK,REVISION): a project check on the newest database
 define own_check_step
 signoff-step-$(1)-$(2):
-	@$$(SIGNOFF_STEP) $(1)-$(2) -- $$(SIGNOFF_MAKE) $(1) REVISION=$(2) CHECK_THREADS=$$(SIGNOFF_THREADS) \
-	  FLAT_THREADS=$$(SIGNOFF_THREADS)
+	@$$(SIGNOFF_STEP) $(1)-$(2) -- $$(SIGNOFF_MAKE) $(1) REVISION=$(2) CHECK_THREADS=$$(SIGNOFF_FLOW_THREADS) \
+	  FLAT_THREADS=$$(SIGNOFF_FLOW_THREADS)
 endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach check,$(SIGNOFF_OWN_CHECKS),\
   $(eval $(call own_check_step,$(check),$(revision)))))
 
+# Each run writes its figures to runs/signoff.csv, to be committed with the
+# run record.
 signoff-step-signoff-lane-%:
-	@$(SIGNOFF_STEP) signoff-lane-$* --report $(BUILD)/signoff/rast_lane-$* -- \
-	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_THREADS)
+	@$(SIGNOFF_STEP) signoff-lane-$* --needs lane-handoff-$* --report $(BUILD)/signoff/rast_lane-$* -- \
+	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --record
 
 signoff-step-signoff-top-%:
-	@$(SIGNOFF_STEP) signoff-top-$* --report $(BUILD)/signoff/rast_top-$* -- \
-	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_THREADS)
+	@$(SIGNOFF_STEP) signoff-top-$* --needs top-final-$* --report $(BUILD)/signoff/rast_top-$* -- \
+	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --record
