@@ -49,18 +49,31 @@ LANE_FLOORPLAN_SCRIPTS := $(LANE_COMMON) flow/rast_lane/floorplan.tcl flow/rast_
 LANE_MACRO_SCRIPTS := $(LANE_COMMON) flow/rast_lane/macros.tcl
 LANE_TAP_SCRIPTS := $(LANE_COMMON) flow/rast_lane/tapcell.tcl
 LANE_PDN_SCRIPTS := $(LANE_COMMON) flow/rast_lane/pdn.tcl
-LANE_PLACE_SCRIPTS := $(LANE_COMMON) flow/rast_lane/first_place.tcl flow/common/scan_stitch.tcl
+LANE_PLACE_SCRIPTS := $(LANE_COMMON) flow/rast_lane/first_place.tcl flow/common/scan_stitch.tcl \
+	flow/common/scan_netlist.tcl
 
 .PHONY: lane-netlist lane-floorplan lane-place lane-report lane-abstract lane-check lane-image lane-ir lane-clean
 
-# Hand the synthesized netlist to the layout flow, which then starts at its
-# floorplan.
+# Hand the netlist to the layout flow, which then starts at its floorplan.
+# Revision A takes the synthesized netlist and inserts scan. Revision B takes
+# the netlist that revision A wrote after its scan stitch, so that both
+# revisions have the same scan flops and chains.
+LANE_SCAN_NETLIST := $(CURDIR)/$(BUILD)/rast_lane-a/results/asap7/rast_lane/base/rast_lane_scan.v
+LANE_NETLIST_SOURCE := $(if $(filter b,$(REVISION)),$(LANE_SCAN_NETLIST),$(SYNTH_LANE)/rast_lane.v)
+
 lane-netlist: $(LANE_RESULTS)/1_2_yosys.v
-$(LANE_RESULTS)/1_2_yosys.v: $(SYNTH_LANE)/rast_lane.v constraints/rast_lane_func.sdc
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST_SOURCE) constraints/rast_lane_func.sdc
 	mkdir -p $(@D)
-	cp $(SYNTH_LANE)/rast_lane.v $@
+	cp $(LANE_NETLIST_SOURCE) $@
 	cp constraints/rast_lane_func.sdc $(LANE_RESULTS)/1_2_yosys.sdc
 	rm -f $(LANE_RESULTS)/1_synth.odb
+
+ifeq ($(REVISION),b)
+$(LANE_SCAN_NETLIST):
+	@echo "lane-b: revision B starts from revision A's scan-inserted netlist, and $@ is missing."
+	@echo "lane-b: run make lane-a first."
+	@exit 1
+endif
 
 # Drop a stage's database when its scripts change, so that the flow restarts
 # from that stage.

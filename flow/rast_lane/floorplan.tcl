@@ -43,4 +43,8 @@ foreach layer_name {M5 M6} {
 }
 
 source $::env(LANE_FLOW_DIR)/pins.tcl
-source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
+# Swap in the scan flops, unless the netlist already holds revision A's.
+if {$::env(SCAN_INSERT)} {
+  source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl
+}

@@ -23,7 +23,7 @@ TOP_MACRO_SCRIPTS := $(TOP_COMMON) flow/rast_top/lanes.tcl
 TOP_TAP_SCRIPTS := $(TOP_COMMON) flow/rast_top/tapcell.tcl
 TOP_PDN_SCRIPTS := $(TOP_COMMON) flow/rast_top/pdn.tcl
 TOP_PLACE_SCRIPTS := $(TOP_COMMON) flow/rast_top/regions.tcl flow/rast_top/first_place.tcl \
-	flow/rast_top/scan_stitch.tcl
+	flow/rast_top/scan_stitch.tcl flow/common/scan_netlist.tcl
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TOP_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
@@ -34,14 +34,25 @@ TOP_REFERENCE_DEF := $(CURDIR)/$(BUILD)/rast_top-a/results/asap7/rast_top/base/3
 .PHONY: top-netlist top-floorplan top-place top-report top-check top-image top-a top-b top-clean \
 	check-floorplan-bad
 
-# Hand the synthesized top to the layout flow, which then starts at its
-# floorplan.
+# Hand the netlist to the layout flow, which then starts at its floorplan.
+# Revision A takes the synthesized top and inserts scan. Revision B takes the
+# netlist that revision A wrote after its scan stitch.
+TOP_SCAN_NETLIST := $(CURDIR)/$(BUILD)/rast_top-a/results/asap7/rast_top/base/rast_top_scan.v
+TOP_NETLIST_SOURCE := $(if $(filter b,$(REVISION)),$(TOP_SCAN_NETLIST),$(SYNTH_TOP)/rast_top.v)
+
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
-$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_TOP)/rast_top.v constraints/rast_top_func.sdc
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST_SOURCE) constraints/rast_top_func.sdc
 	mkdir -p $(@D)
-	cp $(SYNTH_TOP)/rast_top.v $@
+	cp $(TOP_NETLIST_SOURCE) $@
 	cp constraints/rast_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb
+
+ifeq ($(REVISION),b)
+$(TOP_SCAN_NETLIST):
+	@echo "top-b: revision B starts from revision A's scan-inserted netlist, and $@ is missing."
+	@echo "top-b: run make top-a first."
+	@exit 1
+endif
 
 # Drop a stage's database when its scripts change.
 $(eval $(call stage_guard,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_SCRIPTS)))
