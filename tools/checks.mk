@@ -20,3 +20,9 @@ endef
 EQUIV_RUN = python3 tools/eqcheck_run.py --synthesis $(SYNTH_EXE) --prover $(EQUIV_EXE) --threads $(CHECK_THREADS)
 EQUIV_LANE_SETTINGS := tools/eqcheck_lane.yml
 EQUIV_TOP_SETTINGS := tools/eqcheck_top.yml
+
+# Prove a netlist against revision A's scan-inserted netlist of its level,
+# with the scan ports kept and scan_en free.
+EQUIV_SCAN_RUN = python3 tools/eqcheck_scan.py --prover $(EQUIV_EXE) --threads $(CHECK_THREADS)
+EQUIV_SCAN_LANE_SETTINGS := tools/eqcheck_scan_lane.yml
+EQUIV_SCAN_TOP_SETTINGS := tools/eqcheck_scan_top.yml
