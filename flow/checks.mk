@@ -84,6 +84,38 @@ check-equiv-top: $(CHECK_TOP_NETLIST)
 	  --job $(EQUIV_TOP_SETTINGS) --hints $(SYNTH_TOP)/rast_top/stages --blackbox rast_lane \
 	  --work $(CHECKS_DIR)/equiv_top
 
+# Equivalence of a level's netlist with revision A's scan-inserted netlist,
+# which revision B starts from. The scan ports stay and scan_en is free, so
+# the proof covers the chain order too. LEVEL is lane or top.
+LEVEL ?= lane
+SCAN_GOLDEN_LANE := $(BUILD)/rast_lane-a/results/asap7/rast_lane/base/rast_lane_scan.v
+SCAN_GOLDEN_TOP := $(BUILD)/rast_top-a/results/asap7/rast_top/base/rast_top_scan.v
+
+.PHONY: check-equiv-scan check-equiv-scan-lane check-equiv-scan-top check-equiv-scan-bad
+check-equiv-scan: check-equiv-scan-$(LEVEL)
+
+check-equiv-scan-lane: $(CHECK_LANE_NETLIST)
+	$(EQUIV_SCAN_RUN) --top rast_lane --golden $(SCAN_GOLDEN_LANE) --netlist $(CHECK_LANE_NETLIST) \
+	  --lib $(CHECK_LIBERTY) --job $(EQUIV_SCAN_LANE_SETTINGS) --work $(CHECKS_DIR)/equiv_scan_lane-$(REVISION)
+
+# The lanes are boxes with the ports of revision A's scan-inserted lane.
+check-equiv-scan-top: $(CHECK_TOP_NETLIST)
+	$(EQUIV_SCAN_RUN) --top rast_top --golden $(SCAN_GOLDEN_TOP) --netlist $(CHECK_TOP_NETLIST) \
+	  --lib $(CHECK_LIBERTY) --job $(EQUIV_SCAN_TOP_SETTINGS) --blackbox rast_lane=$(SCAN_GOLDEN_LANE) \
+	  --work $(CHECKS_DIR)/equiv_scan_top-$(REVISION)
+
+# The proof must find the fault in a copy of the lane's netlist with the scan
+# inputs of two chain flops swapped, and end with status 1.
+check-equiv-scan-bad: $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@echo "check-equiv-scan-bad: swapping the scan inputs of two chain flops"
+	python3 $(BAD_CASES)/bad_scan_order/swap_scan_inputs.py $(CHECK_LANE_NETLIST) $(CHECKS_DIR)/bad/scan_order.v
+	@$(EQUIV_SCAN_RUN) --top rast_lane --golden $(SCAN_GOLDEN_LANE) --netlist $(CHECKS_DIR)/bad/scan_order.v \
+	  --lib $(CHECK_LIBERTY) --job $(EQUIV_SCAN_LANE_SETTINGS) --work $(CHECKS_DIR)/bad/equiv_scan; \
+	status=$$?; \
+	if [ $$status = 1 ]; then echo "check-equiv-scan-bad: the proof found the swapped chain, as it must"; \
+	else echo "check-equiv-scan-bad: the proof ended with status $$status instead of finding the fault"; exit 1; fi
+
 # Run every check on its bad input. A check passes here only when it ends
 # with its fault status (1), because status 2 means it could not run.
 BAD_CASES := tests/cases
