@@ -6,7 +6,9 @@ alone, by working concrete cases through it and recomputing its budgets. Only
 faults that could be shown with a failing case were kept. The findings DR-1
 to DR-9 come from that review. The corrected plan was then reviewed a second
 time in the same way, which gave the findings SR-1 to SR-6. The fixes are
-part of *Chagres-RAST design plan* and *Chagres-RAST interface*.
+part of *Chagres-RAST design plan* and *Chagres-RAST interface*. Faults
+found later in the implementation are numbered from IF-1 on, and their fixes
+are in the layout flow.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -209,11 +211,28 @@ one that it is to have.
        ``scripts/check_floorplan.py`` on the placed top of each revision
        (channels, keep-out in one notch, notch open in the lane abstract)
      - fixed, check written
+   * - IF-1
+     - Revision B swapped in its own scan flops and stitched its chains by
+       its own first placement, at both levels. Its shift order then
+       followed B's placement and differed from A's, against the
+       requirement that B keep A's scan-inserted netlist. On the placed
+       revision B the proof against A's netlist failed at ``scan_out[0]``
+       of the lane and at ``u_lane0`` ``scan_in[7]`` of the top.
+     - high
+     - Revision A writes its netlist right after the scan stitch, and
+       revision B starts from that netlist with no swap or stitch of its
+       own. Placement, buffering, the clock tree and routing stay B's.
+     - ``make check-equiv-scan REVISION=b`` at both levels (scan ports
+       kept, ``scan_en`` free, registers paired by name), shown failing by
+       ``make check-equiv-scan-bad``; ``check-scan-lane`` and
+       ``check-scan-top`` on B
+     - fixed, both levels pass on the placed revision B (R10)
 
 Status
 ------
 
 All findings above are fixed in the plan or in the interface specification.
 SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
-given in the section Floorplan of *Chagres-RAST design plan*. The results of
-the covering runs are kept with the runs.
+given in the section Floorplan of *Chagres-RAST design plan*. IF-1 is fixed
+in the flow of both levels and has not yet been checked on a routed
+revision B. The results of the covering runs are kept with the runs.
