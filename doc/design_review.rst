@@ -226,7 +226,7 @@ one that it is to have.
        kept, ``scan_en`` free, registers paired by name), shown failing by
        ``make check-equiv-scan-bad``; ``check-scan-lane`` and
        ``check-scan-top`` on B
-     - fixed, both levels pass on the placed revision B (R10)
+     - fixed, both levels pass on the routed revision B (R10)
 
 Status
 ------
@@ -234,5 +234,5 @@ Status
 All findings above are fixed in the plan or in the interface specification.
 SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 is fixed
-in the flow of both levels and has not yet been checked on a routed
-revision B. The results of the covering runs are kept with the runs.
+in the flow of both levels, and a whole sign-off of revision B on the new
+netlist is still to be run. The results of the covering runs are kept with the runs.

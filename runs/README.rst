@@ -22,7 +22,9 @@ R09    top A, first whole sign-off         routed      -3.5       -0.003      +1
 R09    top A, second whole sign-off        routed      +14.4      0.0         +9.1      see rec.  0      100,305.4
 R09    top B, whole sign-off               routed      +38.9      0.0         +6.8      see rec.  0      see record
 R10    lane B on A's scan netlist          placement   -64.9      -16.64      not run   not run   n/a    see record
+R10    lane B on A's scan netlist          routed      +15.0      0.0         +9.1      see rec.  0      see record
 R10    top B on A's scan netlist           placement   +35.8      0.0         not run   not run   n/a    see record
+R10    top B on A's scan netlist           routed      +23.6      0.0         +6.8      see rec.  0      see record
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,

@@ -24,7 +24,7 @@ boxes, whose pins are compared.
 Commands
 --------
 
-All runs used 4 threads, and placement is the last stage run here::
+All runs used 4 threads. The first set stops at placement::
 
     make synth-lane synth-top
     make lane-a lane-b
@@ -35,6 +35,16 @@ All runs used 4 threads, and placement is the last stage run here::
     make check-equiv-scan-bad REVISION=b
     make check-scan-lane REVISION=b
     make check-scan-top REVISION=b
+
+Revision B was then routed on the same netlists, and the checks above were
+repeated on the routed databases::
+
+    make lane-final REVISION=b && make lane-handoff REVISION=b
+    make top-b && make top-route REVISION=b && make top-final REVISION=b
+    signoff run signoff/rast_lane.toml -D revision=b --only slack,electrical -j 4
+    signoff run signoff/rast_top.toml -D revision=b --only slack -j 4
+    signoff run signoff/rast_lane.toml -D revision=b --only equiv -j 4
+    make check-equiv-lane check-equiv-top REVISION=b
 
 For the figures before the change, revision B was also placed the old way
 in separate folders (``make lane-place REVISION=b SCAN_INSERT=1
@@ -97,14 +107,37 @@ netlists.
 Before the change, revision B placed at -55.0 ps (lane) and +58.1 ps (top).
 With A's chains the lane placed at -64.9 ps and the top at +35.8 ps. These
 figures are before the clock tree and the repair after it, which is where
-the lane closes its timing (R08), so they do not yet show whether A's
-chain order costs B anything once routed.
+the lane closes its timing.
+
+Routed revision B
+-----------------
+
+Both levels of revision B routed with no router violations, the top on the
+routed lane's views. The routed netlists still pass the proof against A's
+scan-inserted netlist (lane 1.1 s, top 1.4 s, the dropped instances being
+taps, fill and decaps), the scan shift at both levels, and the proof
+against the RTL with ``scan_en`` held low (``check-equiv-lane``,
+``check-equiv-top`` and sign-off's ``equiv`` on the lane). Sign-off's
+``slack`` check, run alone, passed at both levels, and its ``electrical``
+check passed on the lane:
+
+=======================  ==============  ==============  ======================
+Figure                   Lane B (R08)    Lane B (R10)    Top B (R09 / R10)
+=======================  ==============  ==============  ======================
+setup slack, SS          +18.7 ps        +15.0 ps        +38.9 / +23.6 ps
+hold slack, FF           +8.7 ps         +9.1 ps         +6.8 / +6.8 ps
+router violations        0               0               0 / 0
+=======================  ==============  ==============  ======================
+
+The R08 and R09 figures come from whole sign-off runs of B with its own
+scan insertion, and the R10 figures from ``--only slack`` runs, so they are
+not a like-for-like comparison of the scan order alone.
 
 Not run
 -------
 
-Revision B was not taken past placement here, so the routed netlists of B,
-their equivalence with A's scan netlist, shift timing of A's chain order in
-B's placement and the whole sign-off of B are still to be run. The lane's
-timing views came from the placed lanes. ``check-equiv-scan`` is not part
-of ``make checks`` or CI yet.
+No whole sign-off of revision B was run on A's netlist, so IR, DRC, LVS,
+the crossing checks and the rest are still to be run, and the ``inserted``
+entry of the lane's sign-off configuration still gives the reason that
+fits revision A. ``check-equiv-scan`` is not part of ``make checks`` or CI
+yet.
