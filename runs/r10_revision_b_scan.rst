@@ -91,13 +91,9 @@ top, placed                     FAIL, 16 differences       PASS in 0.7 s,
                                                            and latches
 ==============================  =========================  ====================
 
-The prover's verdict for the lane reads::
-
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register,
-    assuming boxes, compared at their pins alone: 4; instances dropped:
-    0 in the golden, 2264 in the candidate
-
-The instances dropped are B's taps. On a copy of B's lane netlist with the
+The proof of the lane paired every register, compared the four tile
+buffers at their pins and left out 2,264 instances of B's netlist, which are
+its taps. On a copy of B's lane netlist with the
 scan inputs of two chain flops swapped, the check ended with status 1 and
 named the two flops (``make check-equiv-scan-bad``). The scan shift
 simulation passed on B's netlists of both levels: 8 of 8 lane chains of
