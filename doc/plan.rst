@@ -298,79 +298,52 @@ because the notch of ``u_lane4`` carries the south strip past the keep-out.
 Sizes
 ~~~~~
 
-The sizes are derived by ``scripts/floorplan_sizes.py``, which writes the
-values that the layout scripts read. They rest on the latest lane synthesis,
-and the script is run again whenever its area changes. The figures below are
-those of the script at the time of writing.
+The sizes are derived by ``scripts/floorplan_sizes.py`` from the latest lane
+synthesis. ``make sizes`` runs it and writes both the settings that the
+layout scripts read (``flow/floorplan_sizes.mk``) and the tables below, so
+the tables and the layout always show the same sizes. Run it again whenever
+the lane's area changes. ``make check-sizes`` fails when either committed
+file differs from what the script gives.
 
-The standard cell area of the lane is the synthesized area (6,489.9 um2),
-plus the growth of 7,787 flops into scan flops (567.7 um2) and the taps and
-end caps (70.6 um2), which is 7,128.2 um2. The lane cell area L adds the four
-tile buffers (4 x 8.36 x 33.6 um, 1,123.6 um2) and is 8,251.8 um2. The notch is
-48.384 x 23.76 um (1,149.6 um2). A lane outline holds L at the utilization
-of its revision, plus the notch, so its width is w = (L / u + 1,149.6) / h
+The standard cell area of the lane is the synthesized area plus the growth of
+every flop into a scan flop and the taps and end caps. The lane cell area L
+adds the four tile buffers. A lane outline holds L at the utilization u of
+its revision, plus the notch, so its width is w = (L / u + notch area) / h
 for a lane height h that both revisions share.
 
-The die height is three strips of 11.88 um (south strip, spine and north
-strip) plus two lanes, H = 35.64 + 2h. Revision A fills its width with three
-lanes and the four vertical channels. Revision B must hold three lanes at 65%
-within 93% of the revision A width, with no channel wider than 12 um,
-because it keeps the die height and the west edge. The lane widths of A and
-B differ by 65 / 60, and the die widths differ by 1 / 0.93, two ratios that
-lie close together, so one lane height serves both revisions with channels
-just under 12 um. Of the heights that keep the keep-out inside the notch of
-``u_lane4`` in both revisions, with at least 4 um on each side, the script
-takes the one whose die is closest to 2:1.
+The die height is three strips (south strip, spine and north strip) at their
+12 um cap on the row grid, 11.88 um, plus two lanes, H = 35.64 + 2h.
+Revision A fills its width with three lanes and the four vertical channels.
+Revision B must hold three lanes at 65% within 93% of the revision A width,
+with no channel wider than 12 um, because it keeps the die height and the
+west edge. The lane widths of A and B differ by 65 / 60, and the die widths
+differ by 1 / 0.93, two ratios that lie close together, so one lane height
+serves both revisions with channels just under 12 um. Of the heights that
+keep the keep-out inside the notch of ``u_lane4`` in both revisions, with at
+least 4 um on each side, the script takes the one whose die is closest to
+2:1.
 
-================================  =====================  =====================
-Size                              Revision A             Revision B
-================================  =====================  =====================
-lane height                       101.52 um              101.52 um
-lane width                        146.880 um             136.512 um
-lane utilization                  59.96%                 64.93%
-die height                        238.68 um              238.68 um
-die width                         481.248 um             447.552 um (93.00%)
-west strip and channel 1          8.640 um               9.504 um
-channel 2 and east strip          11.664 um              9.504 um
-south strip, spine, north strip   11.88 um               11.88 um
-lane columns from the west (x)    8.640, 164.160,        9.504, 155.520,
-                                  322.704 um             301.536 um
-keep-out (x)                      168.426 to 198.426 um  168.426 to 198.426 um
-notch of ``u_lane4`` (x)          164.160 to 212.544 um  155.520 to 203.904 um
-keep-out to notch edge            4.27 um west,          12.91 um west,
-                                  14.12 um east,         5.48 um east,
-                                  5.64 um north          5.64 um north
-================================  =====================  =====================
+.. include:: floorplan_sizes.rst
 
-The south row starts at y = 11.88 um and the north row at y = 125.28 um. The
-die of revision A is 2.02 times as wide as it is high.
+The lane rows give the y of each row's lower edge. The north row is mirrored,
+so its lanes have their notch at the north-west corner.
 
 Channel routing
 ~~~~~~~~~~~~~~~
 
-The strip widths are checked against the nets that they carry. The estimate
-below counts the signal tracks of the layers that run along each strip (M2,
-M4 and M6 for the horizontal strips, M3, M5 and M7 for the east strip)
+The strip widths are checked against the nets that they carry. The last
+table above counts the signal tracks of the layers that run along each strip
+(M2, M4 and M6 for the horizontal strips, M3, M5 and M7 for the east strip)
 before the power straps take their share.
-
-==========================  ========  ======  ====  =============
-Region                      Width     Tracks  Nets  Tracks in use
-==========================  ========  ======  ====  =============
-spine                       11.88 um  762     380   50%
-north or south strip, east  11.88 um  762     390   51%
-east strip, revision A      11.66 um  749     390   52%
-east strip, revision B      9.50 um   610     390   64%
-over the keep-out           5.64 um   361     130   36%
-==========================  ========  ======  ====  =============
 
 The spine carries both record buses (256 nets), the valids and credits of
 the six lanes (24), the configuration broadcast (82), the lane busy flags,
 the resets and the scan links. A strip carries the three output streams of
 its row (3 x 130 nets) at its east end, and the east strip carries them to
 the pins. Only the output of ``u_lane3`` passes the keep-out, and it turns
-down again within the east margin of the notch (5.48 um in revision B). The
-output buffers of the merge are about 1,540 scan flops, about 560 um2, which
-is 25% of the east strip in revision B.
+down again within the east margin of the notch, which is narrowest in
+revision B. The output buffers of the merge are about 1,540 scan flops,
+about 560 um2, which is 23% of the east strip in revision B.
 
 Lane macros
 ~~~~~~~~~~~
@@ -384,9 +357,10 @@ inside the 1.08 um macro halos, more than the 14 um needed for taps. The
 cluster is 38.32 x 69.36 um.
 
 The cluster is centred in the lane, but it starts no closer to the west edge
-than the notch width plus the halo (49.464 um). In revision A the centred
-cluster starts at 54.3 um. In revision B it would start at 49.1 um, so it is
-moved 0.4 um east to clear the notch.
+than the notch width plus the halo (49.464 um), and the macro script moves it
+east where a narrow lane would bring it closer. At the present lane widths
+the centred cluster clears the notch in both revisions, starting at 56.052 um
+in A and 50.652 um in B.
 
 Power grid and IR drop
 ----------------------
