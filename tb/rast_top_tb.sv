@@ -791,7 +791,29 @@ module rast_top_tb;
     $display("FIGURE tile_period_pct %0.1f", 100.0 * real'(worst) / 8.0 / real'(FULL_RATE_CYCLES));
     $display("FIGURE steady_start_ns %0.1f", done_time[LANES] / 1ns);
     $display("FIGURE steady_end_ns %0.1f", done_time[9 * LANES] / 1ns);
+    edge_rate();
     finish_run();
+  endtask
+
+  // Render tiles whose edges run far outside the tile, still at full rate.
+  // A row that the trapezoid does not touch must cost no span, so a slower
+  // tile fails here.
+  task automatic edge_rate();
+    longint period;
+    core_reset_assert();
+    load_case("edges", "");
+    expect_columns(0, 9, 4'b0001);
+    send_columns(0, 9);
+    core_reset_release();
+    wait_sources(6000);
+    wait_tiles(3000);
+    for (int k = 0; k < LANES; k++) begin
+      period = done_cycle[9 * LANES + k] - done_cycle[LANES + k];
+      $display("edge tiles, pix%0d: %0d cycles for 8 tile columns", k, period);
+      if (period > 8 * FULL_RATE_CYCLES)
+        fail($sformatf("pix%0d took %0d cycles for 8 edge tile columns, more than %0d", k, period,
+                       8 * FULL_RATE_CYCLES));
+    end
   endtask
 
   task automatic test_tile_order();
@@ -807,6 +829,18 @@ module rast_top_tb;
     wait_sources(12000);
     wait_tiles(6000);
     $display("whole-tile order: %0d cycles for 3 tile columns", cycle - first);
+
+    // Close each absorber tile before the shifter sends its first record, in both buffers
+    expect_columns(3, 4, 4'b0001);
+    for (int column = 3; column <= 4; column++) begin
+      $display("[%0d] sending tile column %0d on the absorber stream first", cycle, column);
+      send_layer(1, column, column);
+      wait_sources(12000);
+      repeat (300) @(posedge clk);
+      send_layer(0, column, column);
+      wait_sources(12000);
+    end
+    wait_tiles(6000);
     finish_run();
   endtask
 
@@ -1008,6 +1042,24 @@ module rast_top_tb;
     wait_sources(3000);
     wait_tiles(3000);
     check_status(STATUS_PENDING, 1'b0);
+
+    // Commit twice in one core reset. The first set crosses when the reset
+    // ends and renders tile column 0, and the second follows it.
+    core_reset_assert();
+    commit_set(2);
+    stage_set(3);
+    commit_set(3);
+    expect_columns(0, 0, 4'b0100);
+    send_columns(0, 0);
+    core_reset_release();
+    wait_sources(3000);
+    wait_status(STATUS_PENDING, 1'b0, 40);
+    wait_words(0, 1, 3000);
+    repeat (64) @(posedge clk);
+    expect_columns(1, 1, 4'b1000);
+    send_columns(1, 1);
+    wait_sources(3000);
+    wait_tiles(3000);
     finish_run();
   endtask
 
