@@ -161,6 +161,42 @@ against the pins of their macros. The clip array is bound by wire rather than
 logic, because both edges of each subrow fan out to all columns. It is
 placed as a compact block between the walker and the accumulators.
 
+Clock gating
+~~~~~~~~~~~~
+
+The design has no clock gates. The decision rests on the power of the routed
+lane of revision A in its workload at TT (run R12), which sign-off gives in
+these groups:
+
+=====================  =========  ========
+Group                  Power      Share
+=====================  =========  ========
+tile buffers           41.7 mW    64%
+registers              13.8 mW    21%
+clock network          6.0 mW     9%
+combinational logic    3.4 mW     5%
+lane                   64.9 mW    100%
+=====================  =========  ========
+
+The tile buffer figure is an estimate. It is the clock power of the macro's
+typical-only model (7.4 mW each, charged on every edge of both clock pins
+whether or not the buffer is accessed) plus the 3 mW that the sign-off
+limits add to each macro, as they do for the IR analysis. With the specification's 3 mW a macro alone, the
+lane would draw 35.2 mW and the buffers would take 34% of it.
+
+The registers and the clock network together take 19.8 mW. Of the registers,
+the ones that hold data over many cycles (the entries of the input FIFOs, the
+span walker's row queues and the output FIFO, and the written flags) are
+3,606 of the 8,096 flops and draw 5.8 mW. With their share of the clock
+network, gating them could save at most 8.4 mW, 13% of the lane, and less in
+practice, because each entry is clocked in the cycles that write it and the
+gates draw power of their own. Against that, a gated branch adds skew and an
+enable path at 740.7 ps, where the lane closes with 15.8 ps of setup slack
+(run R08).
+The specification sets no power limit, so the lanes are not gated. If the
+chip gives the block a power budget, this saving (at most about 50 mW for
+six lanes) is the first to take, with the gates behind a wrapper.
+
 Top logic
 ---------
 
@@ -198,10 +234,7 @@ each reset, are given in the sections Transmission sets and Resets of
 *Chagres-RAST interface*.
 
 Synchronizers sit behind wrappers (``rast_sync`` and ``rast_reset_sync``).
-The design has no clock gates. The registers that hold data over many cycles
-(input FIFOs, the span walker's rows, the output FIFO) draw little power
-beside the tile buffers, which take about two thirds of the lane's power in
-the workload, so gating them was not worth the skew of gated branches.
+The design has no clock gates, for the reason given under Clock gating.
 
 Sizing parameter
 ----------------
