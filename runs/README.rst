@@ -21,8 +21,11 @@ R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8
 R09    top A, first whole sign-off         routed      -3.5       -0.003      +10.1     see rec.  0      99,941.2
 R09    top A, second whole sign-off        routed      +14.4      0.0         +9.1      see rec.  0      100,305.4
 R09    top B, whole sign-off               routed      +38.9      0.0         +6.8      see rec.  0      see record
+R12    lane A, workload power by group     routed      n/a        n/a         n/a       n/a       n/a    n/a
+R12    top, mutants after new tests        RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
-``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``.
+``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
+``r12_power_and_mutants.rst``.
