@@ -4,9 +4,9 @@ R12 Lane power breakdown and the top's mutant survivors
 Lane power in the workload
 --------------------------
 
-The power check was run alone on the routed lane of revision A (the layout
-of R08's flow on the frozen RTL, ``final.def`` with SHA-256 ``219932ef``),
-with::
+The power check was run alone on the routed lane of revision A, built from
+the frozen RTL and the present layout scripts (``final.def`` with SHA-256
+``219932ef``), with::
 
     signoff run signoff/rast_lane.toml --only power -j 3 --out build/so_lane_power
 
@@ -25,13 +25,12 @@ name. No separate power analysis was run.
 =====================================  ========  =======  ======
 Group                                  Flops     Power    Share
 =====================================  ========  =======  ======
-tile buffers (4 macros)                          41.66    64.2%
-registers, all                         8,096     13.85    21.3%
-  of them FIFO, row queue and output             5.76     8.9%
-  entries and written flags            3,606
-clock network                                    5.97     9.2%
-combinational logic                              3.39     5.2%
-lane                                             64.86    100%
+tile buffers (4 macros)                n/a       41.66    64.2%
+registers                              8,096     13.85    21.3%
+of which long-lived storage            3,606     5.76     8.9%
+clock network                          n/a       5.97     9.2%
+combinational logic                    n/a       3.39     5.2%
+lane                                   8,096     64.86    100%
 =====================================  ========  =======  ======
 
 Power is in mW at TT. The tile buffers' group is the sum of two figures. The
