@@ -137,3 +137,4 @@ include flow/rast_lane/route.mk
 include flow/rast_top/route.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/docs.mk
