@@ -29,7 +29,7 @@ CI_TOP_STEPS := synth-top top-a top-cts top-grt top-route top-final
 CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 	early-top top-check gate-top layout-top equiv-top \
 	check-scan-lane check-scan-top check-reset check-vt check-flat check-bad-inputs check-flat-bad \
-	check-floorplan-bad check-gate-bad
+	check-floorplan-bad check-gate-bad check-sizes check-sizes-bad
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
@@ -120,6 +120,13 @@ ci-top-check: ci-top-a
 
 ci-check-floorplan-bad:
 	@$(CI_STEP) check-floorplan-bad -- $(CI_MAKE) check-floorplan-bad
+
+# the plan's floorplan tables against the script that sizes the layout
+ci-check-sizes:
+	@$(CI_STEP) check-sizes -- $(CI_MAKE) check-sizes
+
+ci-check-sizes-bad:
+	@$(CI_STEP) check-sizes-bad -- $(CI_MAKE) check-sizes-bad
 
 # routed layout: slack and router violations that signoff/pending does not
 # list, then sign-off's placement, macro and supply checks
@@ -225,7 +232,8 @@ SIGNOFF_FLOW_STEPS := synth-lane synth-top \
 	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) top-$(revision) top-final-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),lane-check-$(revision) top-check-$(revision) \
 	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
-	check-floorplan-bad check-bad-inputs check-flat-bad
+	check-equiv-scan-lane-b check-equiv-scan-top-b \
+	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad
 SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
@@ -302,6 +310,20 @@ signoff-step-check-bad-inputs:
 
 signoff-step-check-flat-bad:
 	@$(SIGNOFF_STEP) check-flat-bad -- $(SIGNOFF_MAKE) check-flat-bad REVISION=a
+
+# Revision B's netlists against revision A's scan-inserted netlists
+signoff-step-check-equiv-scan-%-b:
+	@$(SIGNOFF_STEP) check-equiv-scan-$*-b -- $(SIGNOFF_MAKE) check-equiv-scan-$* REVISION=b \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-check-equiv-scan-bad:
+	@$(SIGNOFF_STEP) check-equiv-scan-bad -- $(SIGNOFF_MAKE) check-equiv-scan-bad REVISION=b
+
+signoff-step-check-sizes:
+	@$(SIGNOFF_STEP) check-sizes -- $(SIGNOFF_MAKE) check-sizes
+
+signoff-step-check-sizes-bad:
+	@$(SIGNOFF_STEP) check-sizes-bad -- $(SIGNOFF_MAKE) check-sizes-bad
 
 # $(call own_check_step,CHECK,REVISION): a project check on the newest database
 define own_check_step
