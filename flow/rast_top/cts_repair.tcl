@@ -43,6 +43,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_latency -include_internal_latency -digits 1
+source $::env(RAST_TOP_DIR)/port_registers.tcl
+report_port_clock "before repair, placement estimate"
 
 # repair at both corners
 repair_design_helper
@@ -60,3 +62,6 @@ report_clock_latency -include_internal_latency -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+
+# Report the clock at the port registers of each edge
+report_port_clock "after the clock tree, placement estimate"

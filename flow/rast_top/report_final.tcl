@@ -27,6 +27,8 @@ report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
+source $::env(RAST_TOP_DIR)/port_registers.tcl
+report_port_clock "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # placement, routing and antennas
