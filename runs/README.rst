@@ -25,6 +25,8 @@ R10    lane B on A's scan netlist          placement   -64.9      -16.64      no
 R10    lane B on A's scan netlist          routed      +15.0      0.0         +9.1      see rec.  0      see record
 R10    top B on A's scan netlist           placement   +35.8      0.0         not run   not run   n/a    see record
 R10    top B on A's scan netlist           routed      +23.6      0.0         +6.8      see rec.  0      see record
+R11    top A, stock tree, clocks check     routed      n/a        n/a         n/a       n/a       0      see record
+R11    top A, port register tree           routed      +27.2      0.0         +1.7      see rec.  0      see record
 R12    lane A, workload power by group     routed      n/a        n/a         n/a       n/a       n/a    n/a
 R12    top, mutants after new tests        RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
@@ -32,4 +34,4 @@ R12    top, mutants after new tests        RTL bench   n/a        n/a         n/
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
-``r10_revision_b_scan.rst``, ``r12_power_and_mutants.rst``.
+``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``.
