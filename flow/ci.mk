@@ -212,9 +212,9 @@ ci-check-flat-bad: ci-check-flat
 
 # full sign-off, every level and revision
 # Two tracks run side by side: the layouts with the project's checks, one
-# step at a time, and the sign-off runs, one at a time, each starting once
-# its layout is built. A lane is signed off before its top, so that the
-# top's levels check reads the lane run made on the same GDS and RTL.
+# step at a time, and the sign-off runs, each starting once its layout is
+# built. A lane is signed off before its top, so that the top's levels check
+# reads the lane run made on the same GDS and RTL.
 SIGNOFF_FLOW_THREADS ?= 7
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_LOGS := $(CI_DIR)/signoff
@@ -225,20 +225,23 @@ SIGNOFF_REVISIONS := a b
 SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top check-flat
 
 # Revision B starts from revision A's scan-inserted netlists, and its
-# floorplan check compares its pins with revision A's, so the revision A
-# layouts come first. The checks follow all layouts, so that the sign-off
-# runs can start early.
+# floorplan check compares its pins with revision A's, so revision A comes
+# first at each level. Both lanes come before the tops, and the checks after
+# all layouts, so that the sign-off runs can start early.
 SIGNOFF_FLOW_STEPS := synth-lane synth-top \
-	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision) top-$(revision) top-final-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),lane-$(revision) lane-handoff-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),top-$(revision) top-final-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),lane-check-$(revision) top-check-$(revision) \
 	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
 	check-equiv-scan-lane-b check-equiv-scan-top-b \
 	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad
-SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision) signoff-top-$(revision))
+SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision))
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
-# Sign-off runs of both revisions go side by side with SIGNOFF_RUN_TRACKS=2,
-# where memory allows, and one after the other by default.
+# The lanes' runs go one after the other, and so do the tops' by default.
+# With SIGNOFF_RUN_TRACKS=2 the two tops' runs go side by side, where the
+# machine's memory allows.
 SIGNOFF_RUN_TRACKS ?= 1
 
 .PHONY: signoff signoff-steps
@@ -268,9 +271,10 @@ $(foreach index,$(wordlist 2,$(words $(SIGNOFF_FLOW_STEPS)),$(shell seq $(words 
 $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-lane-$(revision),lane-handoff-$(revision))) \
   $(eval $(call signoff_after,signoff-top-$(revision),top-final-$(revision))) \
-  $(eval $(call signoff_after,signoff-top-$(revision),signoff-lane-$(revision))))
+  $(eval $(call signoff_after,signoff-top-$(revision),signoff-lane-b)))
+$(eval $(call signoff_after,signoff-lane-b,signoff-lane-a))
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
-$(eval $(call signoff_after,signoff-lane-b,signoff-top-a))
+$(eval $(call signoff_after,signoff-top-b,signoff-top-a))
 endif
 
 signoff-step-synth-lane:
