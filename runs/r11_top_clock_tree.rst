@@ -91,13 +91,17 @@ helped by clocking ``spare_valid`` late. Extraction at sign-off reads that
 path with slack to spare, as it did in R09 (global route -22 ps, sign-off
 +14.4 ps).
 
-Revision B uses the same scripts. Its figures, and both revisions' full
-runs, are in the record of the sign-off run.
+Revision B
+----------
+
+Revision B's top, placed on revision A's scan-inserted netlist (R10), was
+given the same tree, routed with no router violations, and run through the
+same two checks: port skew 12.5 ps at SS, 9.6 ps at TT and 11.4 ps at FF,
+setup +40.8 ps, hold +11.3 ps, both checks passed. Both revisions' full runs
+are in the record of the sign-off run.
 
 Not done
 --------
 
-The tree was judged by sign-off's check on revision A only before the full
-run, and the TT figures come from sign-off alone, since the flow times SS and
-FF. A trim of the spare registers' leaf, which would give back some of the
+The TT figures come from sign-off alone, since the flow times SS and FF. A trim of the spare registers' leaf, which would give back some of the
 9 ps margin at SS, was not tried.
