@@ -124,3 +124,4 @@ include flow/rast_lane/route.mk
 include flow/rast_top/route.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
