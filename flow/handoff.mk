@@ -261,7 +261,7 @@ check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_CHECK_DIR)/rast_top
 check-liberty-lane: $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_CHECK_DIR)/rast_lane_$(corner)_timed.txt)
 	$(call liberty_compare,rast_lane,$(HANDOFF_LANE)/views,$(call HANDOFF_LANE_VIEW_SDC,CORNER))
 
-# The check must fail on a copy of the top's SS view with the rising
+# The check must fail on a copy of the top's SS view with the earliest rising
 # clock-to-output of one pixel pin scaled by 1.1.
 LIBERTY_BAD := tests/cases/bad_liberty
 LIBERTY_BAD_PIN := pix0_valid

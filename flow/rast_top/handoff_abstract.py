@@ -149,8 +149,8 @@ def main():
         print(f"abstract: {args.source} has no M{TOP_SIGNAL_LAYER} obstruction")
         return 1
     Path(args.target).write_text("\n".join(out) + "\n")
-    print(f"abstract: {args.target}, supply pins on {SUPPLY_LAYER} ({len(straps['VDD'])} VDD and"
-          f" {len(straps['VSS'])} VSS straps; {', '.join(sorted(left_out))} shapes left out),"
+    print(f"abstract: {args.target}, supply pins on {len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS"
+          f" {SUPPLY_LAYER} straps in place of the shapes on {', '.join(sorted(left_out))},"
           f" obstructions on {', '.join(kept)}, keep-out {keepout[0]:g} to {keepout[2]:g} um"
           f" open up to M{TOP_SIGNAL_LAYER}")
     return 0
