@@ -1,0 +1,163 @@
+Chagres-RAST hand-off views
+===========================
+
+The hand-off of a revision is the set of views and reports that chip
+integration needs to place ``rast_top`` as one hard block. You build it with
+``make handoff REVISION=a`` (or ``b``) from the routed lane and the routed top
+of that revision. It is written to ``build/handoff-a`` (or ``handoff-b``), and
+the levels' own build folders are only read. The views and the reports are
+built files and are never committed.
+
+Contents
+--------
+
+=================  ==========================================================
+Folder             Files
+=================  ==========================================================
+``gds``            ``rast_top.gds``, which holds the six lanes, and
+                   ``rast_lane.gds``
+``lef``            abstracts ``rast_top.lef`` and ``rast_lane.lef``
+``liberty``        ``rast_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, the lane's
+                   views at the same corners, and ``rast_top_view.sdc``, the
+                   constraints that the top's views were written from
+``netlist``        routed netlists ``rast_top.v`` and ``rast_lane.v``
+``spef``           ``rast_top.spef`` and ``rast_lane.spef``
+``sdc``            ``rast_top_func.sdc``, ``rast_top_shift.sdc`` and the
+                   lane's two modes
+``pins``           pin files ``rast_top.pins`` and ``rast_lane.pins``, and in
+                   revision B ``rast_top_against_a.txt``
+``timing``         setup at SS and hold at FF in both modes for each level,
+                   and the flat timing across the hierarchy in ``flat``
+``ir``             static IR drop of each level with the worst points of each
+                   rail
+``congestion``     global-route congestion by layer of each level
+``liberty_check``  the reports of ``make check-liberty``
+=================  ==========================================================
+
+``contents.txt`` lists every file with its size. ``make handoff`` builds each
+piece whose inputs exist. A piece whose inputs are missing is named with the
+files that it needs, and the target then ends with ``INCOMPLETE`` and exit
+status 1.
+
+Timing views
+------------
+
+Each corner's view of the top is written in a session of its own, with only
+that corner's libraries and the lanes' view of the same corner loaded. The
+views are written from the functional constraints without the port drivers,
+with ``scan_en`` free and the scan chains timed. The view therefore has
+setup and hold arcs on ``scan_en`` and ``scan_in`` as well as on the data
+ports. Inputs have setup and hold arcs against ``clk`` or ``ring_clk``, and
+outputs have the latest and the earliest clock-to-output. The block has no
+path from an input port to an output port without a register.
+
+Note the following when you time the block from its views:
+
+* The delay arcs (clock to output) carry no on-chip variation. Your
+  constraints derate them like any cell. The setup and hold arcs already
+  contain the derated paths inside the block.
+* The load index of an output arc counts the wire inside the block, which
+  the view gives as the pin's capacitance. Your timer adds it to the net.
+* The reset inputs ``rst_n`` and ``ring_rst_n`` have a setup arc only, the
+  recovery time at their synchronizers. Their hold is not timed, because
+  both resets are asynchronous at the pins.
+* The tile buffers have a typical-only timing view, derated by 10%. Every
+  arc that passes through the lanes' tile buffers rests on it and is an
+  estimate. Each view says so in its ``comment``.
+
+The lane's views are those that the lane handed to the top, with the same
+note added to their ``comment``.
+
+Abstract
+--------
+
+The top's abstract has the outline, every signal pin with its layer and
+shape, and obstructions over the whole die on M1 to M8 and the implant
+layers. The keep-out for the process and thermal monitor (x from 172.044 to
+202.044 um, y from 0 to 30 um) is left open on every layer up to M7, so that
+you can place the monitor and route to it there. M8 carries only the block's
+supply mesh and stays closed. The supply pins are the M9 straps, 3.2 um wide,
+which run over the full height of the die. The abstract carries no antenna
+figures.
+
+Parasitics and constraints
+--------------------------
+
+ASAP7 has one set of extraction rules, so each level has one SPEF, which
+serves the SS, TT and FF corners alike. It is the router's extraction of the
+final layout. Sign-off extracts the layout again, so its slack can differ
+from timing on these files.
+
+The constraints are copied as they stand. They source the port-budget helper
+of the installed sign-off command, which sets the port delays against the
+mean clock arrival at the registers.
+
+Pins
+----
+
+A pin file has one line for each signal pin: name, direction, layer, edge and
+the x and y of its centre in um. In revision B, ``rast_top_against_a.txt``
+compares the routed top with revision A's. Every north, west and south pin
+must keep its coordinates and layer, every east pin must move west by exactly
+the ceded width and keep its y, the east pins must keep their order, and the
+keep-out blockage must stay where it is. The first line gives the verdict and
+the counts, and a table of every difference follows. ``scripts/pin_file.py``
+ends with status 1 on any difference and 2 when a DEF cannot be read.
+``make check-pins-bad`` shows it failing on a copy of revision A's routed
+top with ``trap_abs_valid`` moved by 0.96 um.
+
+Reports
+-------
+
+The timing reports time each level alone, the top with the lanes' views,
+on the routed database with its SPEF. The flat timing is the project's own
+check across the hierarchy (``make check-flat``), and its report is carried
+whether the slack is met or not.
+
+The IR reports are the router's static analysis at TT, with vectorless
+activity and each tile buffer at 3 mW. The top takes each lane at the lane's
+own vectorless power and is fed at the bump points that sign-off uses. The
+vectorless power (18.7 W/mm2 in a lane, run R13) is more than five times
+the 3.5 W/mm2 of the power budget, so these drops are upper bounds. The
+judged figures are those of sign-off's ``ir`` check, which runs at the
+workload's power.
+
+The congestion reports are the global router's last table by layer, with the
+tightest area and the wire length.
+
+Checking the timing views
+-------------------------
+
+``make check-liberty REVISION=a`` compares each corner's view of the top with
+the same figures timed on the routed top with its SPEF, the same corner's
+libraries and the view's constraints. Every input is launched at time 0 with
+no driver, one clock at a time. Its setup is the data arrival at the
+capturing register less the clock arrival there, plus the library's setup,
+and its hold is the clock arrival plus the library's hold, less the data
+arrival. For each output, the latest and the earliest arrival from a
+register of each clock are taken at the constraints' load of 5 fF. The view
+is read at the same slews and load, and its delay arcs are derated by the
+constraints' cell derate. ``make check-liberty-lane`` makes the same check on
+the lane's views.
+
+A figure fails when it differs by more than 2 ps plus 1% of itself, or when it
+is found on one side only. The setup and hold arcs are read at the
+table's own zero-slew point, so they differ by rounding alone. An output arc
+lies between two load points of its table, and the straight line between
+them stands in for a delay that grows more slowly than the load and meets the
+resistive port wire as a smaller effective load. That costs about 1 ps at
+5 fF, and the tolerance keeps twice that, with 1% for the longer arcs.
+
+``make check-liberty-bad`` shows the check failing on a copy of the SS view
+with the earliest rising clock-to-output of ``pix0_valid`` scaled by 1.1.
+
+The results of revision A (run R13) are the largest differences below, in ps.
+
+=========================  =======  =======  =======
+Figure                     SS       TT       FF
+=========================  =======  =======  =======
+input setup (570 arcs)     +0.01    +0.01    +0.02
+input hold (568 arcs)      +0.01    -0.01    +0.01
+clock to output, latest    +1.03    +0.57    +0.59
+clock to output, earliest  -0.84    -0.59    -0.42
+=========================  =======  =======  =======
