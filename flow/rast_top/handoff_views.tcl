@@ -20,10 +20,24 @@ set source [open $::env(VIEW_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set dropped {^(set_driving_cell|set_case_analysis .*scan_en|set_false_path .*scan_(in|out))}
+set kept {}
+set comments {}
+foreach line $lines {
+  if {[string match "#*" $line]} {
+    lappend comments $line
+    continue
+  }
+  # Drop a line together with the comment above it.
+  if {![regexp $dropped $line]} {
+    lappend kept {*}$comments $line
+  }
+  set comments {}
+}
 set view_sdc $out/rast_top_view.sdc
 set copy [open $view_sdc.$corner w]
-puts $copy "# Written by flow/rast_top/handoff_views.tcl from $::env(VIEW_SDC)"
-puts $copy [join [lsearch -all -inline -not -regexp $lines $dropped] "\n"]
+puts $copy "# Written by flow/rast_top/handoff_views.tcl from $::env(VIEW_SDC), with scan_en free,"
+puts $copy "# the scan chains timed and no port drivers"
+puts $copy [join $kept "\n"]
 close $copy
 file rename -force $view_sdc.$corner $view_sdc
 
