@@ -216,8 +216,11 @@ handoff-congestion:
 	$(call handoff_congestion,$(HANDOFF_LANE_LOGS)/5_1_grt.log,$(HANDOFF_DIR)/congestion/rast_lane.rpt,rast_lane)
 	$(call handoff_congestion,$(HANDOFF_TOP_LOGS)/5_1_grt.log,$(HANDOFF_DIR)/congestion/rast_top.rpt,rast_top)
 
-# Liberty of a level against its routed layout, at every corner
-LIBERTY_CHECK_LOAD := 5
+# Liberty of a level against its routed layout, at every corner. Each
+# figure is timed at two boundary points, as slew/load in ps and fF: the
+# constraints' own, with no driver and 5 fF, and a port driven with a 40 ps
+# slew into 20 fF of wire and load.
+LIBERTY_CHECK_POINTS := 0/5 40/20
 LIBERTY_CHECK_DIR = $(HANDOFF_DIR)/liberty_check
 HANDOFF_LANE_VIEW_SDC = $(HANDOFF_LANE)/objects/asap7/rast_lane/base/rast_lane_view_$(1).sdc
 
@@ -227,7 +230,7 @@ define liberty_timing
 	@mkdir -p $(dir $(7))
 	@echo "check-liberty: timing the routed $(1) at $(2)"
 	@CHECK_CORNER=$(2) CHECK_LIBERTY='$(3)' CHECK_DATABASE=$(4) CHECK_SPEF=$(5) CHECK_SDC=$(6) \
-	  CHECK_LOAD=$(LIBERTY_CHECK_LOAD) CHECK_OUTPUT=$(7) \
+	  CHECK_POINTS='$(LIBERTY_CHECK_POINTS)' CHECK_OUTPUT=$(7) \
 	  $(HANDOFF_PNR) scripts/liberty_check.tcl > $(7:.txt=.log) 2>&1 || \
 	  { tail -20 $(7:.txt=.log); echo "check-liberty: timing of $(1) at $(2) failed"; exit 2; }
 	@grep '^liberty check:' $(7:.txt=.log) | sed 's/^liberty check:/check-liberty:/'
@@ -244,7 +247,7 @@ define liberty_compare
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  python3 scripts/liberty_check.py --liberty $(2)/$(1)_$$corner.lib \
-	    --timed $(LIBERTY_CHECK_DIR)/$(1)_$${corner}_timed.txt --corner $$corner --load $(LIBERTY_CHECK_LOAD) \
+	    --timed $(LIBERTY_CHECK_DIR)/$(1)_$${corner}_timed.txt --corner $$corner \
 	    --sdc $(subst CORNER,$$corner,$(3)) --report $(LIBERTY_CHECK_DIR)/$(1)_$$corner.rpt; \
 	  result=$$?; if [ $$result -gt $$status ]; then status=$$result; fi; \
 	done; \
@@ -269,7 +272,7 @@ check-liberty-bad: $(HANDOFF_DIR)/liberty/rast_top_SS.lib $(LIBERTY_CHECK_DIR)/r
 	@mkdir -p $(BUILD)/handoff-bad
 	python3 $(LIBERTY_BAD)/scale_arc.py $< $(BUILD)/handoff-bad/rast_top_SS_scaled.lib --pin $(LIBERTY_BAD_PIN) --scale 1.1
 	@python3 scripts/liberty_check.py --liberty $(BUILD)/handoff-bad/rast_top_SS_scaled.lib \
-	  --timed $(LIBERTY_CHECK_DIR)/rast_top_SS_timed.txt --corner SS --load $(LIBERTY_CHECK_LOAD) \
+	  --timed $(LIBERTY_CHECK_DIR)/rast_top_SS_timed.txt --corner SS \
 	  --sdc $(HANDOFF_DIR)/liberty/rast_top_view.sdc --report $(BUILD)/handoff-bad/rast_top_SS_scaled.rpt; \
 	status=$$?; \
 	if [ $$status = 1 ]; then echo "check-liberty-bad: the scaled arc failed the check, as it must"; \

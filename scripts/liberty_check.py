@@ -8,13 +8,13 @@ from pathlib import Path
 
 # Allow 2 ps plus 1% of the figure between an arc of the view and the same
 # figure timed on the routed layout. The view keeps each arc as a table over
-# the slews at its pins and the load on its outputs. The timed ports have no
-# driver, so setup and hold are read at the table's own zero-slew point and
-# differ by rounding alone. Output arcs are read between two load points,
-# where a straight line stands in for a delay that grows more slowly than
-# the load and that sees a resistive port wire as a smaller effective load,
-# about 1 ps at 5 fF. The share covers the same error on the longer arcs,
-# which cross more of the clock tree.
+# the slews at its pins and the load on its outputs, and the layout is timed
+# at the table's points or between them. Between two load points a straight
+# line stands in for a delay that grows more slowly than the load and that
+# sees a resistive port wire as a smaller effective load, about 1 ps at 5 fF.
+# With a 40 ps slew at the ports, the view's setup comes out up to 2.1 ps
+# short, all of it along the data slew axis, while the clock slew axis
+# matches. The share covers the longer arcs, whose paths cross more stages.
 #
 # The view's delay arcs carry no on-chip variation, because the parent
 # derates them as it derates any cell, while its setup and hold already
@@ -127,14 +127,13 @@ def lookup(table, template, point):
     return along(rows[low]) + (along(rows[high]) - along(rows[low])) * share
 
 
-def liberty_arcs(path, load):
-    library = read_liberty(path)
+def liberty_arcs(library, slew, load):
     templates = {g["args"][0]: g for g in library["groups"] if g["name"] == "lu_table_template"}
     cells = [g for g in library["groups"] if g["name"] == "cell"]
     if len(cells) != 1:
-        raise ValueError(f"{path} holds {len(cells)} cells, not one")
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-             "input_net_transition": 0.0, "total_output_net_capacitance": load, "none": 0.0}
+        raise ValueError(f"the view holds {len(cells)} cells, not one")
+    point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
+             "input_net_transition": slew, "total_output_net_capacitance": load, "none": 0.0}
     pins = []
     for group in cells[0]["groups"]:
         if group["name"] == "pin":
@@ -178,7 +177,7 @@ def liberty_arcs(path, load):
                     arcs[key] = worse(arcs.get(key, value), value)
                 else:
                     arcs[(label, key_pin, key_clock, edge)] = value
-    return library["attributes"].get("comment", ""), arcs
+    return arcs
 
 
 def cell_derates(path):
@@ -194,11 +193,13 @@ def cell_derates(path):
 
 
 def timed_figures(path):
-    figures = {}
+    """Read the timed figures, grouped by their boundary point (slew, load)."""
+    points = {}
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        kind, pin, clock, edge, value = line.split()
+        slew, load, kind, pin, clock, edge, value = line.split()
+        figures = points.setdefault((float(slew), float(load)), {})
         if kind.startswith("combinational"):
             clock = ""
         key = (kind, pin, clock, edge)
@@ -207,36 +208,14 @@ def timed_figures(path):
             figures[key] = worse(figures[key], float(value))
         else:
             figures[key] = float(value)
-    return figures
+    return points
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Compare a level's Liberty with its port timing on the routed layout.")
-    parser.add_argument("--liberty", required=True, help="Liberty view of one corner")
-    parser.add_argument("--timed", required=True, help="port timing written by liberty_check.tcl")
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--load", type=float, required=True, help="output load of the timing, in fF")
-    parser.add_argument("--sdc", required=True, help="constraints of the view and the timing, for the derates")
-    parser.add_argument("--report", required=True, help="report to write")
-    args = parser.parse_args()
-
-    print(f"liberty check: {args.liberty} against {args.timed}", flush=True)
-    try:
-        comment, arcs = liberty_arcs(args.liberty, args.load)
-        timed = timed_figures(args.timed)
-        derates = cell_derates(args.sdc)
-    except (OSError, KeyError, ValueError, IndexError, StopIteration) as error:
-        print(f"liberty check: cannot read the inputs ({type(error).__name__}: {error})", flush=True)
-        return 2
-    if not arcs or not timed:
-        print(f"liberty check: {len(arcs)} arcs in the view and {len(timed)} timed figures, nothing to compare")
-        return 2
-
+def compare(arcs, timed, derates):
+    """Return the largest difference of each kind and every failure."""
     for key in arcs:
         if key[0].startswith(("clock_to_output", "combinational")):
             arcs[key] *= derates["late"] if key[0].endswith("max") else derates["early"]
-
-    lines = []
     worst = {}
     failures = []
     for key in sorted(set(arcs) | set(timed)):
@@ -252,23 +231,64 @@ def main():
         if abs(difference) > allowed:
             failures.append(f"{kind} {pin} {clock} {edge}: view {arcs[key]:.2f} ps, layout {timed[key]:.2f} ps,"
                             f" {difference:+.2f} ps against {allowed:.2f}")
+    return worst, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a level's Liberty with its port timing on the routed layout.")
+    parser.add_argument("--liberty", required=True, help="Liberty view of one corner")
+    parser.add_argument("--timed", required=True, help="port timing written by liberty_check.tcl")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--sdc", required=True, help="constraints of the view and the timing, for the derates")
+    parser.add_argument("--report", required=True, help="report to write")
+    args = parser.parse_args()
+
+    print(f"liberty check: {args.liberty} against {args.timed}", flush=True)
+    try:
+        library = read_liberty(args.liberty)
+        points = timed_figures(args.timed)
+        derates = cell_derates(args.sdc)
+    except (OSError, KeyError, ValueError, IndexError, StopIteration) as error:
+        print(f"liberty check: cannot read the inputs ({type(error).__name__}: {error})", flush=True)
+        return 2
+    if not points:
+        print(f"liberty check: {args.timed} holds no timed figure")
+        return 2
+
+    blocks = []
+    failures = []
+    compared = 0
+    for (slew, load), timed in sorted(points.items()):
+        try:
+            arcs = liberty_arcs(library, slew, load)
+        except (KeyError, ValueError, IndexError) as error:
+            print(f"liberty check: cannot read the view's arcs ({type(error).__name__}: {error})", flush=True)
+            return 2
+        if not arcs or not timed:
+            print(f"liberty check: {len(arcs)} arcs in the view and {len(timed)} timed figures, nothing to compare")
+            return 2
+        worst, point_failures = compare(arcs, timed, derates)
+        compared += len(set(arcs) & set(timed))
+        failures.extend(f"at {slew:g} ps and {load:g} fF: {failure}" for failure in point_failures)
+        blocks.append("")
+        blocks.append(f"at a slew of {slew:g} ps on every input and a load of {load:g} fF on every output")
+        blocks.append(f"{'kind':<26} {'arcs':>5} {'largest (ps)':>12} {'allowed':>8}  {'at':<32} {'view':>8} {'layout':>8}")
+        for kind in KIND_NAMES:
+            count = sum(1 for key in arcs if key[0] == kind and key in timed)
+            if kind not in worst:
+                blocks.append(f"{KIND_NAMES[kind]:<26} {count:>5} {'-':>12}")
+                continue
+            difference, allowed, pin, clock, edge, view, layout = worst[kind]
+            blocks.append(f"{KIND_NAMES[kind]:<26} {count:>5} {difference:>+12.2f} {allowed:>8.2f}  "
+                          f"{pin + ' ' + edge:<32} {view:>8.2f} {layout:>8.2f}")
 
     verdict = "PASS" if not failures else "FAIL"
-    compared = len(set(arcs) & set(timed))
-    lines.append(f"liberty check {verdict} at {args.corner}: {compared} figures compared,"
-                 f" {len(failures)} beyond {TOLERANCE_PS:g} ps + {100 * TOLERANCE_SHARE:g}% or unmatched")
-    lines.append(f"view {args.liberty}, delay arcs derated by {derates['late']:g} late and {derates['early']:g} early")
-    lines.append(f"note: {comment}" if comment else "note: the view carries no comment")
-    lines.append("")
-    lines.append(f"{'kind':<26} {'arcs':>5} {'largest (ps)':>12} {'allowed':>8}  {'at':<32} {'view':>8} {'layout':>8}")
-    for kind in KIND_NAMES:
-        count = sum(1 for key in arcs if key[0] == kind and key in timed)
-        if kind not in worst:
-            lines.append(f"{KIND_NAMES[kind]:<26} {count:>5} {'-':>12}")
-            continue
-        difference, allowed, pin, clock, edge, view, layout = worst[kind]
-        lines.append(f"{KIND_NAMES[kind]:<26} {count:>5} {difference:>+12.2f} {allowed:>8.2f}  "
-                     f"{pin + ' ' + edge:<32} {view:>8.2f} {layout:>8.2f}")
+    comment = library["attributes"].get("comment", "")
+    lines = [f"liberty check {verdict} at {args.corner}: {compared} figures compared at {len(points)} boundary points,"
+             f" {len(failures)} beyond {TOLERANCE_PS:g} ps + {100 * TOLERANCE_SHARE:g}% or unmatched",
+             f"view {args.liberty}, delay arcs derated by {derates['late']:g} late and {derates['early']:g} early",
+             f"note: {comment}" if comment else "note: the view carries no comment"]
+    lines.extend(blocks)
     if failures:
         lines.append("")
         lines.append(f"{len(failures)} failures, the first 20:")
