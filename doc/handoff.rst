@@ -130,34 +130,43 @@ Checking the timing views
 
 ``make check-liberty REVISION=a`` compares each corner's view of the top with
 the same figures timed on the routed top with its SPEF, the same corner's
-libraries and the view's constraints. Every input is launched at time 0 with
-no driver, one clock at a time. Its setup is the data arrival at the
-capturing register less the clock arrival there, plus the library's setup,
-and its hold is the clock arrival plus the library's hold, less the data
-arrival. For each output, the latest and the earliest arrival from a
-register of each clock are taken at the constraints' load of 5 fF. The view
-is read at the same slews and load, and its delay arcs are derated by the
-constraints' cell derate. ``make check-liberty-lane`` makes the same check on
-the lane's views.
+libraries and the view's constraints. Every input is launched at time 0, one
+clock at a time. Its setup is the data arrival at the capturing register less
+the clock arrival there, plus the library's setup, and its hold is the clock
+arrival plus the library's hold, less the data arrival. For each output, the
+latest and the earliest arrival from a register of each clock are taken.
+Every figure is timed at two boundary points: the constraints' own, with no
+driver on the inputs and 5 fF on the outputs, and a 40 ps slew on every input,
+the clocks included, with 20 fF on every output. The view is read at the same
+slews and load, and its delay arcs are derated by the constraints' cell
+derate. ``make check-liberty-lane`` makes the same check on the lane's views.
 
 A figure fails when it differs by more than 2 ps plus 1% of itself, or when it
-is found on one side only. The setup and hold arcs are read at the
-table's own zero-slew point, so they differ by rounding alone. An output arc
-lies between two load points of its table, and the straight line between
-them stands in for a delay that grows more slowly than the load and meets the
-resistive port wire as a smaller effective load. That costs about 1 ps at
-5 fF, and the tolerance keeps twice that, with 1% for the longer arcs.
+is found on one side only. At zero slew the setup and hold arcs are read at
+the table's own point and differ by rounding alone. An output arc lies
+between two load points of its table, and the straight line between them
+stands in for a delay that grows more slowly than the load and meets the
+resistive port wire as a smaller effective load, which costs about 1 ps. At
+a 40 ps slew the views' setup reads up to 2.1 ps short, all of it along the
+data slew axis. The 2 ps cover these, and the 1% covers the longer arcs,
+whose paths cross more stages.
 
 ``make check-liberty-bad`` shows the check failing on a copy of the SS view
 with the earliest rising clock-to-output of ``pix0_valid`` scaled by 1.1.
 
-The results of revision A (run R13) are the largest differences below, in ps.
+The results of revision A (run R13) are the largest differences below, in ps,
+view less layout, with no driver and 5 fF, then with 40 ps and 20 fF.
 
-=========================  =======  =======  =======
-Figure                     SS       TT       FF
-=========================  =======  =======  =======
-input setup (570 arcs)     +0.01    +0.01    +0.02
-input hold (568 arcs)      +0.01    -0.01    +0.01
-clock to output, latest    +1.03    +0.57    +0.59
-clock to output, earliest  -0.84    -0.59    -0.42
-=========================  =======  =======  =======
+=========================  ================  ================  ================
+Figure                     SS                TT                FF
+=========================  ================  ================  ================
+input setup (570 arcs)     +0.01 / -2.06     +0.01 / -2.08     +0.02 / -2.09
+input hold (568 arcs)      +0.01 / -0.01     -0.01 / +0.01     +0.01 / -0.01
+clock to output, latest    +1.03 / +1.07     +0.57 / +0.64     +0.59 / +0.65
+clock to output, earliest  -0.84 / -0.92     -0.59 / -0.63     -0.42 / -0.45
+=========================  ================  ================  ================
+
+The allowance at the largest setup difference (``scan_in[5]``) is 3.3 to
+4.2 ps. On the lane, whose setup figures are smaller, the largest difference
+at 40 ps is -1.86 ps against 2.21 ps allowed, the closest that any figure
+came to the limit.

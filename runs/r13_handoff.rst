@@ -72,21 +72,27 @@ Global routing by layer (demand in tracks)::
 Liberty check
 -------------
 
-The top's views matched the routed top at every corner, within 1.03 ps
-against a tolerance of 2 ps plus 1% of the figure. Largest differences in
-ps, view less layout:
+The top's views matched the routed top at every corner, at both boundary
+points, against a tolerance of 2 ps plus 1% of the figure. Largest
+differences in ps, view less layout, with no driver and 5 fF, then with a
+40 ps slew and 20 fF:
 
-=========================  =====  =======  =======  =======
-Figure                     Arcs   SS       TT       FF
-=========================  =====  =======  =======  =======
-input setup                570    +0.01    +0.01    +0.02
-input hold                 568    +0.01    -0.01    +0.01
-clock to output, latest    1588   +1.03    +0.57    +0.59
-clock to output, earliest  1588   -0.84    -0.59    -0.42
-=========================  =====  =======  =======  =======
+=========================  =====  ===============  ===============  ===============
+Figure                     Arcs   SS               TT               FF
+=========================  =====  ===============  ===============  ===============
+input setup                570    +0.01 / -2.06    +0.01 / -2.08    +0.02 / -2.09
+input hold                 568    +0.01 / -0.01    -0.01 / +0.01    +0.01 / -0.01
+clock to output, latest    1588   +1.03 / +1.07    +0.57 / +0.64    +0.59 / +0.65
+clock to output, earliest  1588   -0.84 / -0.92    -0.59 / -0.63    -0.42 / -0.45
+=========================  =====  ===============  ===============  ===============
 
-The lane's views matched the routed lane within 0.54 ps at SS (690 setup and
-690 hold arcs, 280 output arcs of each kind).
+The lane's views matched the routed lane within 0.54 ps with no driver and
+within 1.86 ps at 40 ps (690 setup and 690 hold arcs, 280 output arcs of each
+kind). That lane figure, on the setup of ``cfg_data[55]`` at FF, lies 0.35 ps
+inside its allowance of 2.21 ps and is the closest to the limit. On that pin at SS
+the view's setup follows the timed one exactly along the clock slew axis
+(-28.24 ps at a 40 ps clock slew on both sides) and comes out 1.83 ps short
+along the data slew axis (-7.21 ps against -5.38 ps at a 40 ps data slew).
 
 Two causes were found while the check was written, on the lane, and both were
 in the check, not in the views. The views give their delay arcs without
@@ -101,11 +107,11 @@ recovery time at their synchronizers as a setup arc (-181.98 ps at SS for
 ``rst_n``), although the constraints bound those ports by ``set_max_delay``,
 so the check lifts that bound to time the same figure.
 
-The bad input fails as it must::
+The bad input fails as it must, at both points::
 
-    liberty check FAIL at SS: 4314 figures compared, 1 beyond 2 ps + 1% or unmatched
-      clock_to_output_min pix0_valid clk rise: view 605.82 ps, layout 550.82 ps,
-      +55.00 ps against 7.51
+    liberty check FAIL at SS: 8628 figures compared at 2 boundary points, 2 beyond 2 ps + 1% or unmatched
+      at 0 ps and 5 fF: clock_to_output_min pix0_valid clk rise: view 605.82 ps,
+      layout 550.82 ps, +55.00 ps against 7.51
 
 and so does the moved pin::
 
