@@ -44,6 +44,8 @@ def read_pins(path):
         raise ValueError(f"{path} has no DIEAREA")
     design["pins"] = {name: pin for name, pin in design["pins"].items()
                       if pin["use"] not in ("POWER", "GROUND")}
+    if not design["pins"]:
+        raise ValueError(f"{path} has no signal pin")
     unplaced = [name for name, pin in design["pins"].items() if pin["placed"] is None]
     if unplaced:
         raise ValueError(f"{path}: {len(unplaced)} pins are not placed, such as {unplaced[0]}")
