@@ -73,7 +73,7 @@ handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/liberty/rast_t
 	done
 
 $(HANDOFF_DIR)/liberty/rast_top_%.lib: flow/rast_top/handoff_views.tcl constraints/rast_top_func.sdc \
-		$(wildcard $(HANDOFF_TOP_RESULTS)/6_final.odb)
+		$(wildcard $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_LANE)/views/rast_lane_*.lib)
 	$(call handoff_need,the top's $* view,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF) \
 	  $(HANDOFF_LANE)/views/rast_lane_$*.lib)
 	@mkdir -p $(@D) $(HANDOFF_DIR)/work
@@ -85,7 +85,8 @@ $(HANDOFF_DIR)/liberty/rast_top_%.lib: flow/rast_top/handoff_views.tcl constrain
 	@grep '^views:' $(HANDOFF_DIR)/work/views_$*.log
 
 # The abstract comes from the SS session.
-$(HANDOFF_DIR)/lef/rast_top.lef: $(HANDOFF_DIR)/liberty/rast_top_SS.lib flow/rast_top/handoff_abstract.py
+$(HANDOFF_DIR)/lef/rast_top.lef: $(HANDOFF_DIR)/liberty/rast_top_SS.lib flow/rast_top/handoff_abstract.py \
+		$(wildcard $(HANDOFF_TOP)/final.def)
 	$(call handoff_need,the top's abstract,$(HANDOFF_DIR)/work/rast_top_abstract.lef $(HANDOFF_TOP)/final.def)
 	@mkdir -p $(@D)
 	python3 flow/rast_top/handoff_abstract.py $(HANDOFF_DIR)/work/rast_top_abstract.lef $@ \
