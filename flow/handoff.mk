@@ -148,15 +148,15 @@ handoff_level_spef = $(if $(filter rast_top,$(1)),$(HANDOFF_TOP_SPEF),$(HANDOFF_
 handoff-timing: $(HANDOFF_TIMING_REPORTS)
 
 $(HANDOFF_DIR)/timing/%.rpt: flow/rast_top/handoff_timing.tcl handoff-force
-	$(eval session := $(subst -, ,$*))
-	$(call handoff_need,timing of $*,$(call handoff_level_results,$(word 1,$(session)))/6_final.odb \
-	  $(call handoff_level_spef,$(word 1,$(session))) $(call handoff_level_liberty,$(word 1,$(session)),$(word 3,$(session))))
+	$(eval handoff_session := $(subst -, ,$*))
+	$(call handoff_need,timing of $*,$(call handoff_level_results,$(word 1,$(handoff_session)))/6_final.odb \
+	  $(call handoff_level_spef,$(word 1,$(handoff_session))) $(call handoff_level_liberty,$(word 1,$(handoff_session)),$(word 3,$(handoff_session))))
 	@mkdir -p $(@D)
-	@REPORT_LEVEL=$(word 1,$(session)) REPORT_MODE=$(word 2,$(session)) REPORT_CORNER=$(word 3,$(session)) \
-	  REPORT_CHECK=$(word 4,$(session)) REPORT_LIBERTY='$(call handoff_level_liberty,$(word 1,$(session)),$(word 3,$(session)))' \
-	  REPORT_DATABASE=$(call handoff_level_results,$(word 1,$(session)))/6_final.odb \
-	  REPORT_SPEF=$(call handoff_level_spef,$(word 1,$(session))) \
-	  REPORT_SDC=constraints/$(word 1,$(session))_$(word 2,$(session)).sdc \
+	@REPORT_LEVEL=$(word 1,$(handoff_session)) REPORT_MODE=$(word 2,$(handoff_session)) REPORT_CORNER=$(word 3,$(handoff_session)) \
+	  REPORT_CHECK=$(word 4,$(handoff_session)) REPORT_LIBERTY='$(call handoff_level_liberty,$(word 1,$(handoff_session)),$(word 3,$(handoff_session)))' \
+	  REPORT_DATABASE=$(call handoff_level_results,$(word 1,$(handoff_session)))/6_final.odb \
+	  REPORT_SPEF=$(call handoff_level_spef,$(word 1,$(handoff_session))) \
+	  REPORT_SDC=constraints/$(word 1,$(handoff_session))_$(word 2,$(handoff_session)).sdc \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_timing.tcl > $@.log 2>&1 || \
 	  { tail -20 $@.log; echo "handoff: timing of $* failed, see $@.log"; exit 1; }
 	@sed -n '/^timing: .* mode, /,$$p' $@.log > $@
