@@ -138,3 +138,4 @@ include flow/rast_top/route.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/docs.mk
+include flow/handoff.mk
