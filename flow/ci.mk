@@ -29,7 +29,7 @@ CI_TOP_STEPS := synth-top top-a top-cts top-grt top-route top-final
 CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 	early-top top-check gate-top layout-top equiv-top \
 	check-scan-lane check-scan-top check-reset check-vt check-flat check-bad-inputs check-flat-bad \
-	check-floorplan-bad check-gate-bad check-sizes check-sizes-bad
+	check-floorplan-bad check-gate-bad check-sizes check-sizes-bad check-pins-bad
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
@@ -127,6 +127,10 @@ ci-check-sizes:
 
 ci-check-sizes-bad:
 	@$(CI_STEP) check-sizes-bad -- $(CI_MAKE) check-sizes-bad
+
+# the pin comparison on a routed top with one west pin moved
+ci-check-pins-bad: ci-top-final
+	@$(CI_STEP) check-pins-bad --needs top-final -- $(CI_MAKE) check-pins-bad
 
 # routed layout: slack and router violations that signoff/pending does not
 # list, then sign-off's placement, macro and supply checks
@@ -234,7 +238,9 @@ SIGNOFF_FLOW_STEPS := synth-lane synth-top \
 	$(foreach revision,$(SIGNOFF_REVISIONS),lane-check-$(revision) top-check-$(revision) \
 	  $(addsuffix -$(revision),$(SIGNOFF_OWN_CHECKS))) \
 	check-equiv-scan-lane-b check-equiv-scan-top-b \
-	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad
+	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad \
+	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-$(revision) check-liberty-$(revision)) \
+	check-liberty-bad check-pins-bad
 SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision))
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
@@ -325,6 +331,19 @@ signoff-step-check-equiv-scan-bad:
 
 signoff-step-check-sizes:
 	@$(SIGNOFF_STEP) check-sizes -- $(SIGNOFF_MAKE) check-sizes
+
+# hand-off views of each revision, and the top's Liberty against its layout
+signoff-step-handoff-%:
+	@$(SIGNOFF_STEP) handoff-$* --needs top-final-$* -- $(SIGNOFF_MAKE) handoff REVISION=$*
+
+signoff-step-check-liberty-%:
+	@$(SIGNOFF_STEP) check-liberty-$* --needs handoff-$* -- $(SIGNOFF_MAKE) check-liberty REVISION=$*
+
+signoff-step-check-liberty-bad:
+	@$(SIGNOFF_STEP) check-liberty-bad --needs handoff-a -- $(SIGNOFF_MAKE) check-liberty-bad REVISION=a
+
+signoff-step-check-pins-bad:
+	@$(SIGNOFF_STEP) check-pins-bad --needs top-final-a -- $(SIGNOFF_MAKE) check-pins-bad REVISION=a
 
 signoff-step-check-sizes-bad:
 	@$(SIGNOFF_STEP) check-sizes-bad -- $(SIGNOFF_MAKE) check-sizes-bad
