@@ -15,15 +15,49 @@ rast_lane-a,timed_endpoints,41392
 rast_lane-a,wire_length_um,274090
 rast_lane-b,bench_cycles,1805
 rast_lane-b,bench_tile_period_pct,100
-rast_lane-b,cell_area_um2,8097.11
+rast_lane-b,cell_area_um2,8072.54
 rast_lane-b,core_area_um2,14094.8
 rast_lane-b,die_area_um2,14617.8
 rast_lane-b,excepted_endpoints,0
 rast_lane-b,exceptions,1
-rast_lane-b,hold_slack_ns,0.008678
+rast_lane-b,hold_slack_ns,0.009072
 rast_lane-b,period_ns,0.7407
-rast_lane-b,power_mw,64.8798
-rast_lane-b,setup_slack_ns,0.018657
+rast_lane-b,power_mw,65.0148
+rast_lane-b,setup_slack_ns,0.014988
 rast_lane-b,synth_cells,49014
 rast_lane-b,timed_endpoints,41392
-rast_lane-b,wire_length_um,267945
+rast_lane-b,wire_length_um,267054
+rast_top-a,bench_cycles,6942
+rast_top-a,bench_steady_end_ns,2921.5
+rast_top-a,bench_steady_start_ns,1406
+rast_top-a,bench_tile_period_pct,100
+rast_top-a,cell_area_um2,5775.81
+rast_top-a,core_area_um2,120525
+rast_top-a,die_area_um2,120525
+rast_top-a,excepted_endpoints,884
+rast_top-a,exceptions,21
+rast_top-a,hold_slack_ns,0.001727
+rast_top-a,max_delays_ns,10.7407
+rast_top-a,period_ns,0.7407
+rast_top-a,power_mw,418.937
+rast_top-a,setup_slack_ns,0.027234
+rast_top-a,synth_cells,21680
+rast_top-a,timed_endpoints,41878
+rast_top-a,wire_length_um,587541
+rast_top-b,bench_cycles,6942
+rast_top-b,bench_steady_end_ns,2921.5
+rast_top-b,bench_steady_start_ns,1406
+rast_top-b,bench_tile_period_pct,100
+rast_top-b,cell_area_um2,5575.93
+rast_top-b,core_area_um2,112052
+rast_top-b,die_area_um2,112052
+rast_top-b,excepted_endpoints,884
+rast_top-b,exceptions,21
+rast_top-b,hold_slack_ns,0.011333
+rast_top-b,max_delays_ns,10.7407
+rast_top-b,period_ns,0.7407
+rast_top-b,power_mw,419.104
+rast_top-b,setup_slack_ns,0.040839
+rast_top-b,synth_cells,21680
+rast_top-b,timed_endpoints,41878
+rast_top-b,wire_length_um,556342
