@@ -279,6 +279,9 @@ $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-top-$(revision),top-final-$(revision))) \
   $(eval $(call signoff_after,signoff-top-$(revision),signoff-lane-b)))
 $(eval $(call signoff_after,signoff-lane-b,signoff-lane-a))
+
+# The flat check reads the lane's netlist and parasitics from the lane's run.
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_after,check-flat-$(revision),signoff-lane-$(revision))))
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
 $(eval $(call signoff_after,signoff-top-b,signoff-top-a))
 endif
