@@ -29,9 +29,15 @@ R11    top A, stock tree, clocks check     routed      n/a        n/a         n/
 R11    top A, port register tree           routed      +27.2      0.0         +1.7      see rec.  0      see record
 R12    lane A, workload power by group     routed      n/a        n/a         n/a       n/a       n/a    n/a
 R12    top, mutants after new tests        RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
+R13    hand-off views, revision A          routed      n/a        n/a         n/a       n/a       n/a    n/a
+R14    lane A, release 1.0                 signed off  +15.8      0.0         +9.9      0         0      see record
+R14    lane B, release 1.0                 signed off  +15.0      0.0         +9.1      0         0      see record
+R14    top A, release 1.0                  signed off  +27.2      0.0         +1.7      see rec.  0      see record
+R14    top B, release 1.0                  signed off  +40.8      0.0         +11.3     see rec.  0      see record
 =====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
-``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``.
+``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
+``r14_release_signoff.rst``.

@@ -10,6 +10,11 @@ ended with ``handoff: revision a COMPLETE``. ``make check-liberty REVISION=a``,
 Revision B was not built, because neither level of revision B was routed.
 The guide to the files is *Chagres-RAST hand-off views*.
 
+These figures come from the layouts of revision A with the stock clock
+tree, before the port registers got a tree of their own (R11). Both
+revisions' hand-off was built again in the full sign-off run of release 1.0,
+whose excerpts are in R14.
+
 What was built
 --------------
 
