@@ -162,27 +162,29 @@ top tree balances each lane's clock pin against the lane's insertion delay,
 which the lane's timing view gives. The tile buffers' clock pins hang on the
 register tree of their lane.
 
-The port registers of the west edge (the trapezoid skid buffers) and of the
-east edge (the merge's output buffers) are balanced as one group on branches
-of their own. The port budgets count from their mean arrival, so their
+The 1,328 port registers of the west edge (the trapezoid skid buffers and
+ready registers, 542) and of the east edge (the merge's output, ready and
+spare registers, 786) hang on one buffer in the middle of the north strip,
+halfway between the two groups, and have a tree of their own, balanced as
+one group with no skew on purpose. The core tree takes that buffer as one of
+its sinks. The port budgets count from their mean arrival, so their
 spread counts against the specification's port skew limit of 5% of the
 period (37.0 ps). The top's Liberty views count every arc from the ``clk``
 pin, so they include the insertion delay below, and you need not add it.
 
-The figures in this table come from the clocks check of the release run,
-the whole sign-off (``make signoff``) of the layouts that are handed off,
-whose record is kept in ``runs/``.
+The figures in this table come from the clocks check of the full sign-off
+run of release 1.0 (run R14), on the layouts that are handed off.
 
 ========  ======  ==================================  ==================================  =========
 Revision  Corner  Insertion delay, ``clk`` pin to     Skew at the port registers,         Limit
                   the port registers (mean)           largest from the mean
 ========  ======  ==================================  ==================================  =========
-A         SS      to be filled from the release run   to be filled from the release run   37.0 ps
-A         TT      to be filled from the release run   to be filled from the release run   37.0 ps
-A         FF      to be filled from the release run   to be filled from the release run   37.0 ps
-B         SS      to be filled from the release run   to be filled from the release run   37.0 ps
-B         TT      to be filled from the release run   to be filled from the release run   37.0 ps
-B         FF      to be filled from the release run   to be filled from the release run   37.0 ps
+A         SS      423.8 ps                            27.9 ps                             37.0 ps
+A         TT      319.3 ps                            21.0 ps                             37.0 ps
+A         FF      260.8 ps                            14.2 ps                             37.0 ps
+B         SS      342.8 ps                            12.5 ps                             37.0 ps
+B         TT      265.8 ps                            9.6 ps                              37.0 ps
+B         FF      224.1 ps                            11.4 ps                             37.0 ps
 ========  ======  ==================================  ==================================  =========
 
 Resets
@@ -263,8 +265,8 @@ share at TT with the workload's activity, with each tile buffer taken as
 ==========  ======  =============  =============  ================================
 Level       Share   Revision A     Revision B     Run
 ==========  ======  =============  =============  ================================
-top         2.4%    2.13%          2.10%          R09 (A second run, B)
-lane        0.6%    0.27%          0.40%          R08
+top         2.4%    2.13%          2.11%          R14
+lane        0.6%    0.27%          0.32%          R14
 ==========  ======  =============  =============  ================================
 
 The top's figure assumes that every bump is present at the position above
@@ -274,7 +276,7 @@ the bumps, the package or the chip's own supply network is outside the 3%,
 and you must budget it at the chip. A missing or moved bump raises the drop
 around it, and the figure then no longer holds. The lane's figure is measured
 in the lane's own run with its M6 pins as ideal sources. The workload's
-power is 418.1 mW for revision A and 417 mW for revision B (R09). All of
+power is 418.9 mW for revision A and 419.1 mW for revision B (R14). All of
 these figures are estimates, as explained below.
 
 Scan
@@ -323,7 +325,10 @@ Hand-off views
 
 ``make handoff REVISION=a`` and ``make handoff REVISION=b`` build the views
 of each revision into ``build/handoff-a/`` and ``build/handoff-b/`` from the
-routed layouts of both levels. Nothing in them is committed.
+routed layouts of both levels. Nothing in them is committed. The guide
+*Chagres-RAST hand-off views* says how each is written and what to allow for
+when you time from them, and ``make check-liberty`` holds the block's
+Liberty views to its routed layout at each corner.
 
 ===============================  ===========  ===================================================
 View                             Level        Contents
@@ -336,15 +341,18 @@ LEF                              block        outline, signal pins with layers a
 Liberty                          block        SS, TT and FF, each written in a session of its
                                               own, with ``scan_en`` free (estimates)
 netlist                          both         routed and scan-inserted, with the lockup latches
-SPEF                             both         one for each corner (SS, TT, FF)
+SPEF                             both         one for each level, which serves every corner,
+                                              since ASAP7 has one set of extraction rules
 SDC                              both         ``func`` and ``shift`` modes
 pin file                         both         name, direction, layer, edge, x and y of each pin
 pin comparison                   block, B     B's routed pins against A's, with a summary line
                                               and a table of any difference
 timing reports                   both, flat   setup at SS and hold at FF in both modes, and the
                                               block timed flat with its lanes
-IR report                        both         worst drop and worst points on each rail
-                                              (estimates)
+IR report                        both         worst drop and worst points on each rail,
+                                              vectorless and so far above the workload's
+                                              power (an upper bound); the drop that is
+                                              signed off is sign-off's, at workload power
 congestion report                both         global routing use and overflow by layer
 ===============================  ===========  ===================================================
 
@@ -361,32 +369,25 @@ levels.
 Known limits
 ------------
 
-The items below are open. Each stands with its figure in
-``signoff/pending`` or in the run record named.
+Both levels of both revisions pass the whole sign-off (run R14), and
+``signoff/pending`` is empty. What you should know of the margins and of
+the estimates:
 
 ==========================  ==============================================  =======
 Item                        Figure and state                                Run
 ==========================  ==============================================  =======
-port skew, revision A       45.4 ps at FF, 44.3 ps at TT and 37.5 ps at     R09
-                            SS against 37.0 ps. That tree did not yet give
-                            the port registers branches of their own, and
-                            its latest port register was ``spare_valid``
-                            of the merge's port 4.
-``levels`` check, A and B   The lane run that the top's check read was      R09
-                            older than the lane's last RTL change
-                            (assertions only). ``make signoff`` signs the
-                            lane off first and supplies that run.
-``record`` check            No whole run of the top is recorded yet.        R09
-flat timing, revision A     -4.4 ps of setup on a merge path in the first   R09
-                            routed top. Not yet repeated on the second.
-scan netlist, revision B    Revision B in R09 was stitched by its own       R09
-                            placement, so its chain order differed from
-                            A's. The hand-off of B is built from a layout
-                            that starts from A's scan netlist.
+hold at FF, top A           +1.7 ps, on ``scan_in[3]`` into the first        R14
+                            register of chain 3, timed from the mean clock
+                            arrival at the port registers. Revision B has
+                            +11.3 ps. Keep the ``scan_in`` minimum input
+                            delay at 0 ps or more.
+port skew, top A            27.9 ps at SS against 37.0 ps, on a merge        R14
+                            spare register
+flat timing                 setup +15.0 ps (A) and +11.4 ps (B) at SS,       R14
+                            hold +7.0 ps and +8.2 ps at FF, the top timed
+                            with the lanes' own netlists
 tile buffer model           Typical only, so the figures listed under       R08,
-                            Estimates are estimates.                        R09
+                            Estimates are estimates.                        R14
+TT corner                   Timed by sign-off only; the flow repairs at SS  R14
+                            and FF.
 ==========================  ==============================================  =======
-
-The last whole runs of the top (R09) passed every other check, with setup
-slack of +14.4 ps (A) and +38.9 ps (B) at SS, hold slack of +9.1 ps (A) and
-+6.8 ps (B) at FF, and DRC and LVS passing in both revisions.
