@@ -122,6 +122,10 @@ above the workload's power, so its 3.25% (VDD) and 3.40% (VSS) are upper
 bounds that judge nothing. The drop that is signed off is sign-off's own, at
 workload power (2.13% in A, 2.11% in B).
 
+The routed tops of this run are pictured in
+``doc/images/rast_top_a_routed.png`` and ``doc/images/rast_top_b_routed.png``
+(``make top-final-image``, reduced to 16 colours).
+
 Not done
 --------
 
