@@ -226,13 +226,26 @@ one that it is to have.
        kept, ``scan_en`` free, registers paired by name), shown failing by
        ``make check-equiv-scan-bad``; ``check-scan-lane`` and
        ``check-scan-top`` on B
-     - fixed, both levels pass on the routed revision B (R10)
+     - fixed, both levels pass on the routed revision B (R10), and in the
+       full sign-off of both revisions (R14)
+   * - IF-2
+     - The top's port registers lie at the west and east edges, about
+       440 um apart. The stock tree balanced them with all other sinks at
+       SS only and delayed the merge's spare registers for their paths. The
+       east edge is reached through more wire, so the port registers
+       drifted apart at FF: 45.4 ps from their mean against 37.0 ps.
+     - high
+     - The port registers get a tree of their own from one buffer in the
+       middle of the north strip, balanced as one group with no skew on
+       purpose and kept through the core tree and the repairs.
+     - sign-off's clocks check at SS, TT and FF on both revisions
+     - fixed, 27.9 ps (A) and 12.5 ps (B) at worst (R11, R14)
 
 Status
 ------
 
 All findings above are fixed in the plan or in the interface specification.
 SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
-given in the section Floorplan of *Chagres-RAST design plan*. IF-1 is fixed
-in the flow of both levels, and a whole sign-off of revision B on the new
-netlist is still to be run. The results of the covering runs are kept with the runs.
+given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
+are fixed in the flow, and both revisions passed the whole sign-off with
+them (R14). The results of the covering runs are kept with the runs.

@@ -436,6 +436,17 @@ views. The clock pins of the tile buffers hang on the register tree of the
 lane, not on a separate tree. ``ring_clk`` clocks only the ring node and
 the configuration registers.
 
+The port registers of ``clk`` (the trapezoid input and ready registers at
+the west edge, the merge's pixel, ready and spare registers at the east
+edge, 1,328 in all) lie about 440 um apart and are held to within 5% of
+the period (37.0 ps) of their mean clock arrival at every corner. They hang
+on one buffer in the middle of the north strip, halfway between the two
+groups, and have a tree of their own, balanced as one group with no skew on
+purpose and kept through the core tree and the repairs. The core tree takes
+that buffer as one sink. A tree balanced with all other sinks at SS alone
+drifted 45 ps apart at FF, because the east edge is reached through more
+wire (run R11).
+
 Both resets are asynchronous at the top pins and are synchronized inside,
 one synchronizer per domain. The core reset is then distributed
 synchronously and registered once more in each lane. All flops except the
