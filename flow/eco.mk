@@ -1,0 +1,78 @@
+# Release 1.1: the functional ECO on the routed lanes of release 1.0
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SOURCES_STAMP ?= $(ECO_SRC)/rtl/rast_blend.sv
+
+.PHONY: eco-synth eco-lane eco-lane-patch eco-lane-route eco-lane-final eco-lane-views eco-lane-handoff
+
+# synthesis of the patched RTL with the frozen script
+eco-synth: $(ECO_DIR)/synth/rast_lane.v
+
+$(ECO_DIR)/synth/rast_lane.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_DIR)/synth/rast_lane.v: $(ECO_SOURCES_STAMP) constraints/rast_lane_func.sdc tools/synth_lane.tcl $(SYNTH_SCRIPTS)
+	$(call synthesize,synth_lane.tcl,$@,$(ECO_DIR)/synth/rast_lane,constraints/rast_lane_func.sdc)
+
+# The lane's ECO runs in a work folder of its own, with the frozen flow's
+# settings, and starts from the final database of the release.
+ECO_LANE_WORK := $(CURDIR)/$(ECO_DIR)/rast_lane-$(REVISION)
+ECO_LANE_RESULTS := $(ECO_LANE_WORK)/results/asap7/rast_lane/base
+ECO_LANE_REPORTS := $(ECO_LANE_WORK)/reports/asap7/rast_lane/base
+ECO_LANE_LOGS := $(ECO_LANE_WORK)/logs/asap7/rast_lane/base
+ECO_LANE_FLOW := $(FLOW_MAKE) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(ECO_LANE_WORK) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_PATCH := $(ECO_LANE_WORK)/eco_patch.json
+
+# start: the release's final database and constraints
+$(ECO_LANE_RESULTS)/5_eco_start.odb: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.odb $@
+	cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_eco_start.sdc
+
+# the patch: the changed registers' new cones, rebuilt from the release's nets
+eco-lane-patch: $(ECO_PATCH)
+$(ECO_PATCH): $(LANE_RESULTS)/6_final.v $(ECO_DIR)/synth/rast_lane.v scripts/eco_patch.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(LANE_RESULTS)/6_final.v --new $(ECO_DIR)/synth/rast_lane.v \
+	  --liberty $(CHECK_LIBERTY) --out $@ --report $(ECO_LANE_WORK)/eco_patch.txt
+
+# Apply the patch, place the new cells with every other cell locked, route
+# the touched nets again and fill.
+eco-lane-route: $(ECO_LANE_RESULTS)/5_route.odb
+$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_eco_start.odb $(ECO_PATCH) flow/eco/lane_eco.tcl
+	rm -f $@
+	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/lane_eco.tcl ECO_PATCH=$(ECO_PATCH) \
+	  RUN_LOG_NAME_STEM=5_eco
+	@test -s $@ || { echo "eco: the ECO run wrote no $@, see $(ECO_LANE_LOGS)/5_eco.log"; exit 1; }
+	@if grep -q "violation type" $(ECO_LANE_REPORTS)/5_route_drc.rpt; then \
+	  echo "eco: the router left $$(grep -c 'violation type' $(ECO_LANE_REPORTS)/5_route_drc.rpt) violations, see $(ECO_LANE_REPORTS)/5_route_drc.rpt"; \
+	  exit 1; \
+	fi
+	cp $(ECO_LANE_RESULTS)/5_eco_start.sdc $(ECO_LANE_RESULTS)/5_route.sdc
+
+# the frozen flow's last stages: extraction, repair, reports, GDS and views
+eco-lane-final: $(ECO_LANE_RESULTS)/6_final.odb
+$(ECO_LANE_RESULTS)/6_final.odb: $(ECO_LANE_RESULTS)/5_route.odb
+	$(ECO_LANE_FLOW) do-finish
+	$(ECO_LANE_FLOW) do-gds
+	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_lane/report_final.tcl RUN_LOG_NAME_STEM=6_report_lane
+
+ECO_LANE_VIEW_RUN = $(ECO_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_lane/views.tcl
+eco-lane-views: $(ECO_LANE_RESULTS)/views/rast_lane_SS.lib
+$(ECO_LANE_RESULTS)/views/rast_lane_SS.lib: $(ECO_LANE_RESULTS)/6_final.odb
+	$(ECO_LANE_VIEW_RUN) VIEW_CORNER=SS RUN_LOG_NAME_STEM=6_views_SS
+	$(ECO_LANE_VIEW_RUN) VIEW_CORNER=TT RUN_LOG_NAME_STEM=6_views_TT
+	$(ECO_LANE_VIEW_RUN) VIEW_CORNER=FF RUN_LOG_NAME_STEM=6_views_FF
+
+# Copy the lane to where sign-off and the top read it, as the frozen flow does.
+ECO_LANE_VIEWS := $(addprefix $(ECO_LANE_RESULTS)/views/,rast_lane.lef rast_lane_SS.lib rast_lane_TT.lib rast_lane_FF.lib)
+eco-lane-handoff: $(ECO_LANE_WORK)/final.def
+$(ECO_LANE_WORK)/final.def: $(ECO_LANE_RESULTS)/views/rast_lane_SS.lib
+	mkdir -p $(ECO_LANE_WORK)/views
+	cp $(ECO_LANE_RESULTS)/6_final.gds $(ECO_LANE_WORK)/final.gds
+	cp $(ECO_LANE_VIEWS) $(ECO_LANE_WORK)/views/
+	cp $(ECO_LANE_RESULTS)/6_final.def $@
+	@echo "eco: routed lane of release 1.1, revision $(REVISION), in $(ECO_LANE_WORK)"
+
+eco-lane: eco-lane-handoff
