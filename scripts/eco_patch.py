@@ -8,6 +8,7 @@ import json
 import re
 import sys
 import time
+from itertools import permutations
 from pathlib import Path
 
 import numpy as np
@@ -908,10 +909,17 @@ def live_registers(design, alone):
 # Patch construction
 
 class Patcher:
-    """Rebuild the new function of each changed point inside the old netlist,
-    reusing old nets whose signature equals that of a new net."""
+    """Rebuild the new function of each changed point inside the old netlist.
 
-    def __init__(self, old, new, old_signature, new_signature, inverter, reserved):
+    Every new net is wanted in a phase (0 for the net, 1 for its complement).
+    A new net is taken from an old net whose signature equals it in that
+    phase, or is rebuilt as one cell over old nets of the old point's cone
+    (parity of two or three nets, or any two-input function), or by copying
+    its driving gate with the inputs in the phases that the gate's own
+    symmetry allows, or by an inverter over the other phase. The cheapest
+    choice wins, counting shared logic once per use."""
+
+    def __init__(self, old, new, old_signature, new_signature, types, inverter, reserved):
         self.old = old
         self.new = new
         self.old_signature = old_signature
@@ -919,17 +927,25 @@ class Patcher:
         self.inverter = inverter
         self.reserved = reserved
         self.plans = {}
+        self.bases = {}
         self.realized = {}
         self.copies = {}
+        self.inverted_old = {}
         self.cells = []
         self.nets = []
         self.cell_count = 0
         self.net_count = 0
         self.point = None
+        self.window = []
+        self.pairs = {}
         self.reused = {}
         self.added = {}
         self.opened = {}
+        self.symmetries = {}
         self.index_old_nets()
+        self.index_gates(types)
+
+    # old nets by signature
 
     def key(self, row):
         return row[:2].tobytes()
@@ -938,14 +954,11 @@ class Patcher:
         """Old nets that a new net may take: driven, not of the clock network,
         and not constant in the simulation."""
         old = self.old
-        clocks = old.clock_nets()
+        self.clocks = old.clock_nets()
         self.table = {}
         self.ties = {0: None, 1: None}
-        rank = {}
-        for number in old.order:
-            rank[number] = old.level[number]
         for net, source in enumerate(old.driver):
-            if source is None or net in clocks or source[0] == "const":
+            if source is None or net in self.clocks or source[0] == "const":
                 continue
             row = self.old_signature[net]
             if isinstance(source[0], int) and old.cells[source[0]].type.kind == "tie":
@@ -955,7 +968,7 @@ class Patcher:
                 continue
             if not row.any() or (row == ALL_ONES).all():
                 continue
-            depth = rank.get(source[0], 0) if isinstance(source[0], int) else 0
+            depth = old.level.get(source[0], 0) if isinstance(source[0], int) else 0
             self.table.setdefault(self.key(row), []).append(((net in old.open_nets, depth), net))
         for entries in self.table.values():
             entries.sort()
@@ -965,6 +978,198 @@ class Patcher:
             if np.array_equal(self.old_signature[net], row):
                 return net
         return None
+
+    # library cells by truth table
+
+    def index_gates(self, types):
+        """Truth tables of the logic cells of up to three inputs, for every
+        order and phase of their inputs. Bit m of a table is the output for
+        the inputs whose bits are set in m, the first input the highest."""
+        suffix = self.inverter.name.rsplit("_", 1)[-1]
+        usage = {}
+        for cell in self.new.cells:
+            usage[cell.master] = usage.get(cell.master, 0) + 1
+        self.variants = {1: [], 2: [], 3: []}
+        self.tie_masters = {}
+        for cell_type in types.values():
+            if cell_type.kind == "tie" and not cell_type.unsupported:
+                value = int(cell_type.evaluate(cell_type.outputs[0], {})) & 1
+                self.tie_masters.setdefault(value, cell_type)
+            if cell_type.kind != "comb" or cell_type.unsupported or not 1 <= len(cell_type.inputs) <= 3:
+                continue
+            rank = (cell_type.name.rsplit("_", 1)[-1] != suffix, -usage.get(cell_type.name, 0), cell_type.name)
+            width = len(cell_type.inputs)
+            for pin in cell_type.outputs:
+                table = self.truth_table(cell_type, pin)
+                for order in permutations(range(width)):
+                    for flips in range(1 << width):
+                        variant = 0
+                        for minterm in range(1 << width):
+                            inputs = 0
+                            for place, source in enumerate(order):
+                                bit = (minterm >> (width - 1 - source)) & 1
+                                bit ^= (flips >> (width - 1 - source)) & 1
+                                inputs |= bit << (width - 1 - place)
+                            variant |= ((table >> inputs) & 1) << minterm
+                        pins = [cell_type.inputs[place] for place in sorted(range(width), key=lambda p: order[p])]
+                        self.variants[width].append((rank, variant, flips, cell_type, pin, pins))
+        for entries in self.variants.values():
+            entries.sort(key=lambda entry: entry[0])
+
+    def truth_table(self, cell_type, pin):
+        width = len(cell_type.inputs)
+        minterms = np.arange(1 << width, dtype=np.uint64)
+        values = {}
+        for place, name in enumerate(cell_type.inputs):
+            bits = (minterms >> np.uint64(width - 1 - place)) & np.uint64(1)
+            values[name] = np.where(bits == 1, ALL_ONES, np.uint64(0)).astype(np.uint64)
+        result = cell_type.evaluate(pin, values)
+        result = np.broadcast_to(result, minterms.shape)
+        return sum(1 << minterm for minterm in range(1 << width) if result[minterm] & np.uint64(1))
+
+    def symmetry(self, cell_type, pin):
+        """Input phases that leave an output equal or complemented: (flips, phase)."""
+        key = (cell_type.name, pin)
+        if key not in self.symmetries:
+            width = len(cell_type.inputs)
+            found = [(0, 0)]
+            if width <= 8:
+                table = self.truth_table(cell_type, pin)
+                size = 1 << width
+                everything = (1 << size) - 1
+                for flips in range(1, size):
+                    moved = sum(((table >> (minterm ^ flips)) & 1) << minterm for minterm in range(size))
+                    if moved == table:
+                        found.append((flips, 0))
+                    elif moved == table ^ everything:
+                        found.append((flips, 1))
+            self.symmetries[key] = found
+        return self.symmetries[key]
+
+    # the old cone of a changed point
+
+    def set_window(self, old_net):
+        """Old nets of the cone of the changed point, for rebuilding new nets
+        as one cell over them."""
+        old = self.old
+        seen = {old_net}
+        pending = [old_net]
+        while pending:
+            net = pending.pop()
+            source = old.driver[net]
+            if isinstance(source[0], int) and old.cells[source[0]].type.kind == "comb":
+                cell = old.cells[source[0]]
+                for pin, input_net in cell.pins.items():
+                    if pin not in cell.type.outputs and input_net not in seen:
+                        seen.add(input_net)
+                        pending.append(input_net)
+        usable = []
+        for net in sorted(seen):
+            row = self.old_signature[net]
+            if net in self.clocks or old.driver[net][0] == "const" or not row.any() or (row == ALL_ONES).all():
+                continue
+            usable.append(net)
+        self.window = usable
+        self.rows = self.old_signature[usable] if usable else np.zeros((0, 1), dtype=np.uint64)
+        first = self.rows[:, 0]
+        self.pairs = {}
+        for one in range(len(usable)):
+            values = first[one] ^ first[one + 1:]
+            for offset, value in enumerate(values.tolist()):
+                self.pairs.setdefault(min(value, value ^ 0xFFFFFFFFFFFFFFFF), []).append((one, one + 1 + offset))
+
+    def needed_table(self, rows, target):
+        """Truth table that TARGET takes over ROWS, as (care, value) bit masks,
+        or None where it is no function of them."""
+        width = len(rows)
+        care = 0
+        value = 0
+        for minterm in range(1 << width):
+            mask = np.full(target.shape, ALL_ONES, dtype=np.uint64)
+            for place, row in enumerate(rows):
+                mask &= row if (minterm >> (width - 1 - place)) & 1 else ~row
+            ones = (target & mask).any()
+            zeros = (~target & mask).any()
+            if ones and zeros:
+                return None
+            if ones or zeros:
+                care |= 1 << minterm
+                value |= int(bool(ones)) << minterm
+        return care, value
+
+    def old_phase_cost(self, net, flip):
+        if not flip:
+            return 0
+        return 0 if self.find(~self.old_signature[net]) is not None else 1
+
+    def best_gate(self, nets, target):
+        """The cheapest single cell over old nets NETS that gives TARGET."""
+        table = self.needed_table([self.old_signature[net] for net in nets], target)
+        if table is None:
+            return None
+        care, value = table
+        width = len(nets)
+        best = None
+        for rank, variant, flips, cell_type, pin, pins in self.variants[width]:
+            if (variant ^ value) & care:
+                continue
+            cost = 1 + sum(self.old_phase_cost(net, (flips >> (width - 1 - place)) & 1)
+                           for place, net in enumerate(nets))
+            if best is None or cost < best[0]:
+                best = (cost, ("gate", cell_type, pin, list(zip(pins, nets, [
+                    (flips >> (width - 1 - place)) & 1 for place in range(width)]))))
+        return best
+
+    def resubstitute(self, target):
+        """One cell over nets of the window that gives TARGET: parity of two or
+        three nets by a table of pairs, else any function of two nets."""
+        if not self.window:
+            return None
+        best = None
+        first = int(target[0])
+        rows = self.rows
+
+        def consider(places):
+            nonlocal best
+            combined = rows[places[0]].copy()
+            for place in places[1:]:
+                combined ^= rows[place]
+            if np.array_equal(combined, target) or np.array_equal(~combined, target):
+                found = self.best_gate([self.window[place] for place in places], target)
+                if found and (best is None or found[0] < best[0]):
+                    best = found
+
+        for pair in self.pairs.get(min(first, first ^ 0xFFFFFFFFFFFFFFFF), [])[:8]:
+            consider(list(pair))
+        firsts = rows[:, 0].tolist()
+        for one, value in enumerate(firsts):
+            rest = value ^ first
+            for pair in self.pairs.get(min(rest, rest ^ 0xFFFFFFFFFFFFFFFF), [])[:8]:
+                if one not in pair:
+                    consider([one, *pair])
+            if best is not None and best[0] == 1:
+                return best
+
+        # any function of two nets, screened on the first word
+        column = rows[:, 0]
+        head = target[0]
+        for one in range(len(self.window)):
+            mixed = np.zeros(len(self.window), dtype=bool)
+            for first_mask in (column[one], ~column[one]):
+                for second_masks in (column, ~column):
+                    mask = first_mask & second_masks
+                    mixed |= ((head & mask) != 0) & ((~head & mask) != 0)
+            for other in np.nonzero(~mixed)[0].tolist()[:16]:
+                if other == one:
+                    continue
+                found = self.best_gate([self.window[one], self.window[other]], target)
+                if found and (best is None or found[0] < best[0]):
+                    best = found
+                    if best[0] == 1:
+                        return best
+        return best
+
+    # planning
 
     def constant(self, net):
         """The value of a new net driven by a tie cell or a literal, else None."""
@@ -982,36 +1187,70 @@ class Patcher:
     def inputs_of(self, cell):
         return [(pin, net) for pin, net in cell.pins.items() if pin not in cell.type.outputs]
 
-    def plan(self, net):
-        """Choose how to rebuild a new net and count the cells that it takes,
-        counting shared logic once per use."""
-        if net in self.plans:
-            return self.plans[net]
-        value = self.constant(net)
+    def plan(self, net, phase):
+        key = (net, phase)
+        if key not in self.plans:
+            best = self.base(net, phase)
+            other = self.base(net, 1 - phase)
+            if other[0] + 1 < best[0]:
+                best = (other[0] + 1, ("invert",))
+            self.plans[key] = best
+        return self.plans[key]
+
+    def base(self, net, phase):
+        """The cheapest way to build a new net in a phase without an inverter on its output."""
+        key = (net, phase)
+        if key in self.bases:
+            return self.bases[key]
+        impossible = (1 << 30, ("none",))
         row = self.new_signature[net]
+        target = ~row if phase else row
         source = self.new.driver[net]
+        value = self.constant(net)
         if value is not None:
-            result = ("tie", 0, self.ties[value]) if self.ties[value] is not None else ("tie", 1, None)
-        elif source[0] == "port":
-            result = ("reuse", 0, self.old.netlist.index[source[1]])
-        elif self.find(row) is not None:
-            result = ("reuse", 0, self.find(row))
-        elif not isinstance(source[0], int) or self.new.cells[source[0]].type.kind in ("reg", "macro"):
-            raise PatchFault(f"new net {self.new.netlist.nets[net]} ({self.new.describe(source)}) "
-                             f"matches no old net")
-        else:
-            cell = self.new.cells[source[0]]
-            if cell.type.kind == "assign":
-                result = ("assign", self.plan(cell.pins["A"])[1], None)
-            else:
-                cells = 1 + sum(self.plan(input_net)[1] for _, input_net in self.inputs_of(cell))
-                opposite = self.find(~row)
-                if cells > 1 and opposite is not None:
-                    result = ("invert", 1, opposite)
-                else:
-                    result = ("copy", cells, None)
-        self.plans[net] = result
-        return result
+            value ^= phase
+            result = (0, ("old", self.ties[value])) if self.ties[value] is not None else (1, ("tie", value))
+            self.bases[key] = result
+            return result
+        match = self.find(target)
+        if source[0] == "port" and phase == 0:
+            match = self.old.netlist.index[source[1]]
+        if match is not None:
+            self.bases[key] = (0, ("old", match))
+            return self.bases[key]
+        if not isinstance(source[0], int) or self.new.cells[source[0]].type.kind in ("reg", "macro"):
+            if phase == 0:
+                raise PatchFault(f"new net {self.new.netlist.nets[net]} ({self.new.describe(source)}) "
+                                 f"matches no old net")
+            self.bases[key] = impossible
+            return impossible
+        cell = self.new.cells[source[0]]
+        if cell.type.kind == "assign":
+            result = self.plan(cell.pins["A"], phase)
+            self.bases[key] = (result[0], ("assign",))
+            return self.bases[key]
+
+        # copy the driver in a phase that its symmetry allows
+        best = impossible
+        self.bases[key] = impossible
+        inputs = cell.type.inputs
+        for flips, output_phase in self.symmetry(cell.type, source[1]):
+            if output_phase != phase:
+                continue
+            cost = 1
+            for place, pin in enumerate(inputs):
+                flip = (flips >> (len(inputs) - 1 - place)) & 1
+                cost += self.plan(cell.pins[pin], flip)[0]
+            if cost < best[0]:
+                best = (cost, ("copy", flips))
+        if best[0] > 1:
+            found = self.resubstitute(target)
+            if found and found[0] < best[0]:
+                best = found
+        self.bases[key] = best
+        return best
+
+    # building
 
     def old_name(self, net):
         """Name of an old net, or of the net that an open output gets."""
@@ -1020,6 +1259,11 @@ class Patcher:
         if net not in self.opened:
             self.opened[net] = self.fresh_net()
         return self.opened[net]
+
+    def use_old(self, net):
+        name = self.old_name(net)
+        self.reused.setdefault(self.point, set()).add(name)
+        return name
 
     def fresh_net(self):
         while True:
@@ -1040,78 +1284,97 @@ class Patcher:
         self.added.setdefault(self.point, []).append(cell)
         return cell
 
-    def realize(self, net):
-        """Name of an old or added net that carries the function of a new net."""
-        if net in self.realized:
-            return self.realized[net]
-        choice, _, old_net = self.plan(net)
-        source = self.new.driver[net]
-        if choice in ("reuse", "tie") and old_net is not None:
-            result = self.old_name(old_net)
-            self.reused.setdefault(self.point, set()).add(result)
-        elif choice == "tie":
-            cell = self.new.cells[source[0]] if isinstance(source[0], int) else None
-            if cell is None or cell.type.kind != "tie":
-                raise PatchFault(f"new net {self.new.netlist.nets[net]} is a constant without a tie cell, "
-                                 f"and the old netlist has no tie cell of its value")
-            result = self.fresh_net()
-            self.add_cell(cell.master, {cell.type.outputs[0]: result}, cell.name)
-        elif choice == "assign":
-            result = self.realize(self.new.cells[source[0]].pins["A"])
-        elif choice == "invert":
-            result = self.fresh_net()
-            self.reused.setdefault(self.point, set()).add(self.old_name(old_net))
-            self.add_cell(self.inverter.name, {self.inverter.inputs[0]: self.old_name(old_net),
-                                               self.inverter.outputs[0]: result}, "inverter")
-        else:
-            result = self.copy(net)
-        self.realized[net] = result
+    def invert(self, name, origin="inverter"):
+        result = self.fresh_net()
+        self.add_cell(self.inverter.name, {self.inverter.inputs[0]: name, self.inverter.outputs[0]: result}, origin)
         return result
 
-    def copy(self, net):
-        """Copy the gate that drives a new net, once for all of its outputs."""
+    def old_in_phase(self, net, flip):
+        """An old net, or its complement: an old net that carries it, else an inverter."""
+        if not flip:
+            return self.use_old(net)
+        opposite = self.find(~self.old_signature[net])
+        if opposite is not None:
+            return self.use_old(opposite)
+        if net not in self.inverted_old:
+            self.inverted_old[net] = self.invert(self.use_old(net))
+        return self.inverted_old[net]
+
+    def realize(self, net, phase=0):
+        """Name of an old or added net that carries a new net in a phase."""
+        key = (net, phase)
+        if key in self.realized:
+            return self.realized[key]
+        _, choice = self.plan(net, phase)
         source = self.new.driver[net]
-        cell = self.new.cells[source[0]]
-        number = source[0]
-        if number not in self.copies:
+        kind = choice[0]
+        if kind == "old":
+            result = self.use_old(choice[1])
+        elif kind == "tie":
+            master = self.tie_masters.get(choice[1])
+            if master is None:
+                raise PatchFault(f"a constant {choice[1]} is needed, and no tie cell gives it")
+            result = self.fresh_net()
+            self.add_cell(master.name, {master.outputs[0]: result}, f"constant {choice[1]}")
+        elif kind == "assign":
+            result = self.realize(self.new.cells[source[0]].pins["A"], phase)
+        elif kind == "invert":
+            result = self.invert(self.realize(net, 1 - phase))
+        elif kind == "gate":
+            _, cell_type, pin, inputs = choice
+            pins = {name: self.old_in_phase(old_net, flip) for name, old_net, flip in inputs}
+            result = self.fresh_net()
+            pins[pin] = result
+            described = ", ".join(self.old_name(old_net) for _, old_net, _ in inputs)
+            self.add_cell(cell_type.name, pins, f"one cell over {described}")
+        elif kind == "copy":
+            result = self.copy(net, choice[1])
+        else:
+            raise PatchFault(f"new net {self.new.netlist.nets[net]} cannot be built")
+        self.realized[key] = result
+        return result
+
+    def copy(self, net, flips):
+        """Copy the gate that drives a new net with its inputs in the given
+        phases, once for all of its outputs."""
+        number, pin = self.new.driver[net]
+        cell = self.new.cells[number]
+        key = (number, flips)
+        if key not in self.copies:
             pins = {}
-            for pin, input_net in self.inputs_of(cell):
-                pins[pin] = self.realize(input_net)
-            for pin in cell.type.inputs:
-                if pin not in pins:
-                    raise PatchFault(f"input {pin} of new cell {cell.name} is unconnected")
-            self.copies[number] = self.add_cell(cell.master, pins, cell.name)
-        copy = self.copies[number]
-        result = copy["pins"].get(source[1])
+            inputs = cell.type.inputs
+            for place, name in enumerate(inputs):
+                if name not in cell.pins:
+                    raise PatchFault(f"input {name} of new cell {cell.name} is unconnected")
+                pins[name] = self.realize(cell.pins[name], (flips >> (len(inputs) - 1 - place)) & 1)
+            origin = cell.name if not flips else f"{cell.name}, inputs inverted"
+            self.copies[key] = self.add_cell(cell.master, pins, origin)
+        copy = self.copies[key]
+        result = copy["pins"].get(pin)
         if result is None:
             result = self.fresh_net()
-            copy["pins"][source[1]] = result
-        self.realized[net] = result
+            copy["pins"][pin] = result
         return result
 
-    def gates(self, types, usage):
-        """Two-input cells by truth table, the flavour of the inverter and the
-        most used ones first. Bit 2a + b of a table is the output for inputs a, b."""
-        first = np.array([0b1100], dtype=np.uint64)
-        second = np.array([0b1010], dtype=np.uint64)
-        suffix = self.inverter.name.rsplit("_", 1)[-1]
-        options = []
-        for cell_type in types.values():
-            if cell_type.kind != "comb" or cell_type.unsupported or len(cell_type.inputs) != 2 \
-                    or len(cell_type.outputs) != 1:
-                continue
-            one, two = cell_type.inputs
-            table = int(cell_type.evaluate(cell_type.outputs[0], {one: first, two: second})[0]) & 0xF
-            swapped = int(cell_type.evaluate(cell_type.outputs[0], {one: second, two: first})[0]) & 0xF
-            rank = (cell_type.name.rsplit("_", 1)[-1] != suffix, -usage.get(cell_type.name, 0), cell_type.name)
-            options.append((rank, table, cell_type, one, two))
-            options.append((rank, swapped, cell_type, two, one))
-        options.sort(key=lambda option: option[0])
-        return options
+    # a changed point
 
-    def resubstitution(self, new_net, old_net, gates):
-        """The cheapest two-input gate of the old net and a net of the new
-        cone that gives the new function, or None."""
+    def patch_point(self, key, new_net, old_net):
+        """Build the new function of a point. The old function is kept when one
+        cell over it and one net of the new cone gives the new function."""
+        self.point = key
+        self.set_window(old_net)
+        cells = self.plan(new_net, 0)[0]
+        best = self.keep_old_function(new_net, old_net)
+        if best is None or best[0] >= cells:
+            return self.realize(new_net, 0)
+        _, net, cell_type, pin, old_pin, new_pin, old_flip, new_flip = best
+        inputs = {old_pin: self.old_in_phase(old_net, old_flip), new_pin: self.realize(net, new_flip)}
+        result = self.fresh_net()
+        inputs[pin] = result
+        self.add_cell(cell_type.name, inputs, f"old function gated by {self.new.netlist.nets[net]}")
+        return result
+
+    def keep_old_function(self, new_net, old_net):
         target = self.new_signature[new_net]
         old_row = self.old_signature[old_net]
         cone = []
@@ -1131,50 +1394,18 @@ class Patcher:
             row = self.new_signature[net]
             if self.constant(net) is not None or not row.any() or (row == ALL_ONES).all():
                 continue
-            needed = {}
-            consistent = True
-            for index in range(4):
-                mask = (old_row if index & 2 else ~old_row) & (row if index & 1 else ~row)
-                ones = (target & mask).any()
-                zeros = (~target & mask).any()
-                if ones and zeros:
-                    consistent = False
-                    break
-                if ones or zeros:
-                    needed[index] = 1 if ones else 0
-            if not consistent:
+            table = self.needed_table([old_row, row], target)
+            if table is None:
                 continue
-            base = self.plan(net)[1]
-            for _, table, cell_type, old_pin, new_pin in gates:
-                for flips in range(4):
-                    if all((table >> (index ^ flips)) & 1 == value for index, value in needed.items()):
-                        cost = 1 + base + bin(flips).count("1")
-                        if best is None or cost < best[0]:
-                            best = (cost, net, cell_type, old_pin, new_pin, flips)
+            care, value = table
+            for rank, variant, flips, cell_type, pin, pins in self.variants[2]:
+                if (variant ^ value) & care:
+                    continue
+                old_flip, new_flip = (flips >> 1) & 1, flips & 1
+                cost = 1 + self.old_phase_cost(old_net, old_flip) + self.plan(net, new_flip)[0]
+                if best is None or cost < best[0]:
+                    best = (cost, net, cell_type, pin, pins[0], pins[1], old_flip, new_flip)
         return best
-
-    def patch_point(self, key, new_net, old_net=None, gates=()):
-        self.point = key
-        cells = self.plan(new_net)[1]
-        best = self.resubstitution(new_net, old_net, gates) if old_net is not None and gates else None
-        if best is None or best[0] >= cells:
-            return self.realize(new_net)
-
-        # keep the old function and gate it with one net of the new cone
-        _, net, cell_type, old_pin, new_pin, flips = best
-        old_name = self.old_name(old_net)
-        self.reused.setdefault(key, set()).add(old_name)
-        inputs = {old_pin: old_name, new_pin: self.realize(net)}
-        for pin, flip in ((old_pin, flips & 2), (new_pin, flips & 1)):
-            if flip:
-                inverted = self.fresh_net()
-                self.add_cell(self.inverter.name, {self.inverter.inputs[0]: inputs[pin],
-                                                   self.inverter.outputs[0]: inverted}, "inverter")
-                inputs[pin] = inverted
-        result = self.fresh_net()
-        inputs[cell_type.outputs[0]] = result
-        self.add_cell(cell_type.name, inputs, f"{cell_type.name} of the old function and {self.new.netlist.nets[net]}")
-        return result
 
 
 def sweep(old, connections, reused):
@@ -1438,11 +1669,7 @@ def run(args):
             raise PatchError("the new netlist has no inverter to copy; name one with --inverter")
         inverter = types[max(sorted(inverters), key=inverters.get)]
     reserved = set(old.netlist.index) | {cell.name for cell in old.cells}
-    patcher = Patcher(old, new, old_signature, new_signature, inverter, reserved)
-    usage = {}
-    for cell in new.cells:
-        usage[cell.master] = usage.get(cell.master, 0) + 1
-    gates = patcher.gates(types, usage)
+    patcher = Patcher(old, new, old_signature, new_signature, types, inverter, reserved)
     connections = []
     points = []
     for key in changed:
@@ -1457,7 +1684,7 @@ def run(args):
             old_cell = old.cells[old.macros()[instance]]
             new_net = new_points[key][1]
             number = old.macros()[instance]
-        net_name = patcher.patch_point(key, new_net, old_cell.pins[pin], gates)
+        net_name = patcher.patch_point(key, new_net, old_cell.pins[pin])
         net = old.netlist.index.get(net_name)
         connections.append((number, pin, net, old_cell.pins[pin]))
         points.append((key, net_name))
