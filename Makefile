@@ -136,6 +136,7 @@ include flow/ci.mk
 include flow/rast_lane/route.mk
 include flow/rast_top/route.mk
 include flow/checks.mk
+include flow/eco_patch.mk
 include flow/flat.mk
 include flow/docs.mk
 include flow/handoff.mk

@@ -29,6 +29,10 @@ def progress(message):
     print(f"eco patch: {message}", flush=True)
 
 
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
 # Boolean functions of the Liberty files
 
 FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_\[\]]*)|([01])\b|([!'*&+|^()]))")
@@ -656,7 +660,7 @@ class Design:
         floating = [netlist.nets[net] for net in range(count)
                     if self.driver[net] is None and (self.loads[net] or net in self.port_nets)]
         if floating:
-            raise PatchError(f"{netlist.path}: {len(floating)} nets have loads but no driver, "
+            raise PatchError(f"{netlist.path}: {plural(len(floating), 'net')} with loads but no driver, "
                              f"for example {', '.join(floating[:3])}")
         self.order = self.levelize()
 
@@ -859,10 +863,11 @@ def match_state(old, new, old_points, new_points):
         if alone:
             live = live_registers(design, alone)
             if live:
-                problems.append(f"{len(live)} registers of the {label} netlist are missing from the other and "
-                                f"feed compare points, for example {', '.join(sorted(live)[:3])}")
+                problems.append(f"{plural(len(live), 'register')} of the {label} netlist missing from the other "
+                                f"and feeding compare points, for example {', '.join(sorted(live)[:3])}")
             else:
-                progress(f"{len(alone)} registers of the {label} netlist are missing from the other and are dead")
+                progress(f"{plural(len(alone), 'register')} of the {label} netlist missing from the other, "
+                         f"and dead")
     old_macros = set(old.macros())
     new_macros = set(new.macros())
     if old_macros != new_macros:
@@ -1262,7 +1267,10 @@ class Patcher:
 
     def use_old(self, net):
         name = self.old_name(net)
-        self.reused.setdefault(self.point, set()).add(name)
+        shown = name
+        if net in self.old.open_nets:
+            shown = "{}/{} (open output, now {})".format(*self.old.open_nets[net], name)
+        self.reused.setdefault(self.point, set()).add(shown)
         return name
 
     def fresh_net(self):
@@ -1508,7 +1516,10 @@ def apply_patch(old, patch, types):
                              f"which does not exist")
         cell.pins[entry["pin"]] = netlist.index[entry["net"]]
     netlist.cells = cells
-    patched = Design(netlist, types, physical=old.physical)
+    try:
+        patched = Design(netlist, types, physical=old.physical)
+    except PatchError as error:
+        raise PatchFault(f"the patched netlist is broken: {error}")
 
     used = set()
     for cell in cells:
@@ -1575,7 +1586,8 @@ def main():
     parser.add_argument("--patch", required=True, help="JSON patch to write")
     parser.add_argument("--report", required=True, help="text report to write")
     parser.add_argument("--test-corrupt", action="store_true",
-                        help="test only: move the first changed pin back before the self-check, which must fail")
+                        help="test only: move the first changed pin to an input of the first added cell, "
+                             "so that the self-check must fail")
     args = parser.parse_args()
 
     try:
@@ -1632,7 +1644,7 @@ def run(args):
     old_points = old.compare_points(args.ignore_output)
     new_points = new.compare_points(args.ignore_output)
     matched = match_state(old, new, old_points, new_points)
-    progress(f"{len(matched)} registers matched by name, {len(new_points)} compare points")
+    progress(f"{plural(len(matched), 'register')} matched by name, {plural(len(new_points), 'compare point')}")
 
     # simulate both netlists
     step = time.time()
@@ -1645,7 +1657,7 @@ def run(args):
     scan_enable_check(new, new_signature)
     changed = compare(old, new, old_signature, new_signature, old_points, new_points)
     timing.append(("simulation", time.time() - step))
-    progress(f"{len(changed)} compare points differ")
+    progress(f"changed compare points: {len(changed)}")
     for key in changed:
         progress(f"  {key}")
     if not changed:
@@ -1689,7 +1701,8 @@ def run(args):
         connections.append((number, pin, net, old_cell.pins[pin]))
         points.append((key, net_name))
         added = len(patcher.added.get(key, []))
-        progress(f"{key}: {added} cells added, {len(patcher.reused.get(key, ()))} old nets reused")
+        progress(f"{key}: {plural(added, 'cell')} added, {plural(len(patcher.reused.get(key, ())), 'old net')} "
+                 f"reused")
 
     # sweep what is dead
     read_by_added = {old.netlist.index[name] for cell in patcher.cells for name in cell["pins"].values()
@@ -1697,7 +1710,7 @@ def run(args):
     read_by_added |= set(patcher.opened)
     removed, dead_nets = sweep(old, connections, read_by_added)
     timing.append(("patch", time.time() - step))
-    progress(f"{len(patcher.cells)} cells added, {len(removed)} cells removed")
+    progress(f"{plural(len(patcher.cells), 'cell')} added, {plural(len(removed), 'cell')} removed")
 
     # write the patch as the routed database names it
     old_names = old.netlist.nets
@@ -1734,8 +1747,10 @@ def run(args):
     # Corrupt the patch on request, to show that the check below catches it.
     if args.test_corrupt:
         first = next(entry for entry in patch["connect"] if entry["previous"] is not None)
-        progress(f"test only: moving {first['inst']}/{first['pin']} back to {first['previous']}")
-        first["net"] = first["previous"]
+        cell = patch["add_cells"][0]
+        wrong = next(net for pin, net in cell["pins"].items() if pin in types[cell["master"]].inputs)
+        progress(f"test only: moving {first['inst']}/{first['pin']} to {wrong}, an input of {cell['name']}")
+        first["net"] = wrong
 
     # check the patch as written on fresh patterns
     step = time.time()
@@ -1751,8 +1766,8 @@ def run(args):
     still = compare(patched, new, patched_signature, new_signature, patched_points, new_points)
     timing.append(("check", time.time() - step))
     if still:
-        raise PatchFault(f"{len(still)} compare points of the patched netlist still differ from the new "
-                         f"netlist: {', '.join(still[:5])}")
+        raise PatchFault(f"compare points of the patched netlist that still differ from the new netlist: "
+                         f"{len(still)}, {', '.join(still[:5])}")
     progress(f"all {len(patched_points)} compare points of the patched netlist equal the new netlist")
 
     Path(args.patch).parent.mkdir(parents=True, exist_ok=True)
@@ -1761,9 +1776,9 @@ def run(args):
     removed_masters = sorted((old.cells[number].name, old.cells[number].master) for number in removed)
     write_report(args.report, patch, points, patcher.reused, patcher.added, removed_masters, timing)
     summary = patch["summary"]
-    progress(f"wrote {args.patch} and {args.report}: {summary['changed_points']} points, "
-             f"{summary['cells_added']} cells added, {summary['cells_removed']} removed, "
-             f"{summary['nets_touched']} nets touched, {time.time() - started:.0f} s")
+    progress(f"wrote {args.patch} and {args.report}: {plural(summary['changed_points'], 'point')}, "
+             f"{plural(summary['cells_added'], 'cell')} added, {summary['cells_removed']} removed, "
+             f"{plural(summary['nets_touched'], 'net')} touched, {time.time() - started:.0f} s")
     progress("PASS")
     return 0
 
