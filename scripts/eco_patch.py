@@ -151,6 +151,7 @@ class CellType:
         self.kind = "comb"
         self.inputs = []
         self.outputs = []
+        self.buses = {}
         self.clocks = set()
         self.functions = {}
         self.state = None
@@ -313,9 +314,7 @@ def read_cell(name, body, bus_types, path):
             return cell
         tree = parse_function(text)
         variables = function_variables(tree)
-        allowed = set(cell.inputs) | set(cell.state or [])
-        if cell.kind == "reg":
-            allowed = set(cell.state)
+        allowed = set(cell.state) if cell.kind == "reg" else set(cell.inputs)
         stray = [name for name in variables if name not in allowed]
         if stray:
             cell.unsupported = f"output {pin} depends on {', '.join(stray)}"
@@ -531,7 +530,7 @@ def read_netlist(path, top):
                     netlist.cells.append(cell)
                 if take() == ";":
                     break
-        elif token == "(*":
+        elif token == "(" and tokens[position + 1] == "*":
             fail("attributes are not read")
         else:
             master = name_token()
@@ -809,7 +808,7 @@ def simulate(design, patterns, words, held):
             if net is None:
                 continue
             variables, function = functions[pin]
-            signature[net] = function(*(signature[pins[name]] if name in pins else 0 for name in variables))
+            signature[net] = function(*(signature[pins[name]] for name in variables))
     return signature
 
 
@@ -823,21 +822,22 @@ def point_value(design, signature, point):
     return value ^ ALL_ONES if cell.type.polarity else value
 
 
-def scan_enable_check(design, signature):
-    """Every register's next state must follow its D pin once scan_en is held."""
+def data_pin_check(design, signature):
+    """Every register must take its D pin once the held inputs are applied, so
+    that a scan flop's select is seen held and moving D moves the function."""
     free = []
-    for cell in design.cells:
+    for number, cell in enumerate(design.cells):
         if cell.type.kind != "reg":
             continue
-        variables = cell.type.next_state[0]
-        for pin in variables:
+        for pin in cell.type.next_state[0]:
             if pin not in cell.pins:
                 raise PatchError(f"{design.netlist.path}: pin {pin} of register {cell.name} is unconnected")
-        if "SE" in variables and signature[cell.pins["SE"]].any():
+        data = signature[cell.pins[cell.type.data_pin]]
+        if not np.array_equal(point_value(design, signature, ("reg", number)), data):
             free.append(cell.name)
     if free:
-        raise PatchFault(f"{design.netlist.path}: the scan enable of {len(free)} registers is not held low "
-                         f"by the held inputs, for example {', '.join(free[:3])}")
+        raise PatchFault(f"{design.netlist.path}: {plural(len(free), 'register')} not taking D with the held "
+                         f"inputs (a scan enable not held low?), for example {', '.join(free[:3])}")
 
 
 def compare(old, new, old_signature, new_signature, old_points, new_points):
@@ -861,7 +861,7 @@ def match_state(old, new, old_points, new_points):
                                       (new, new_registers, old_registers, "new")):
         alone = own - other
         if alone:
-            live = live_registers(design, alone)
+            live = live_registers(design, alone, old_points if design is old else new_points)
             if live:
                 problems.append(f"{plural(len(live), 'register')} of the {label} netlist missing from the other "
                                 f"and feeding compare points, for example {', '.join(sorted(live)[:3])}")
@@ -872,6 +872,12 @@ def match_state(old, new, old_points, new_points):
     new_macros = set(new.macros())
     if old_macros != new_macros:
         problems.append(f"macros differ: {', '.join(sorted(old_macros ^ new_macros))}")
+    old_others = {key for key in old_points if not key.startswith("reg:")}
+    new_others = {key for key in new_points if not key.startswith("reg:")}
+    if old_others != new_others:
+        names = sorted(old_others ^ new_others)
+        problems.append(f"{plural(len(names), 'macro pin or output')} compared in one netlist only, "
+                        f"for example {', '.join(names[:3])}")
     old_ports = set(old.netlist.ports)
     new_ports = set(new.netlist.ports)
     if old_ports != new_ports:
@@ -882,16 +888,17 @@ def match_state(old, new, old_points, new_points):
     return sorted((old_registers & new_registers))
 
 
-def live_registers(design, alone):
-    """Registers of ALONE that reach a compare point through logic or other
-    registers of ALONE."""
+def live_registers(design, alone, points):
+    """Registers of ALONE that reach a compare point through logic or through
+    the D pins of other registers of ALONE."""
     reached = set()
     pending = []
-    for number, cell in enumerate(design.cells):
-        kind = cell.type.kind
-        if kind == "reg" and cell.name not in alone or kind == "macro":
-            pending += [net for pin, net in cell.pins.items() if pin not in cell.type.outputs]
-    pending += [design.netlist.index[bit] for bit in design.outputs]
+    for kind, number in points.values():
+        if kind == "net":
+            pending.append(number)
+        elif design.cells[number].name not in alone:
+            cell = design.cells[number]
+            pending.append(cell.pins[cell.type.data_pin])
     seen = set()
     while pending:
         net = pending.pop()
@@ -905,7 +912,7 @@ def live_registers(design, alone):
         if cell.type.kind == "reg":
             if cell.name in alone and cell.name not in reached:
                 reached.add(cell.name)
-                pending += [net for pin, net in cell.pins.items() if pin not in cell.type.outputs]
+                pending.append(cell.pins[cell.type.data_pin])
         elif cell.type.kind != "macro":
             pending += [net for pin, net in cell.pins.items() if pin not in cell.type.outputs]
     return reached
@@ -1609,6 +1616,10 @@ def run(args):
     if args.patterns <= 0 or args.patterns % 64:
         raise PatchError("--patterns must be a positive multiple of 64")
     words = args.patterns // 64
+
+    # Remove the outputs of an earlier run, so that a failed run leaves no patch behind.
+    for path in (args.patch, args.report):
+        Path(path).unlink(missing_ok=True)
     held = {}
     for entry in args.hold:
         port, _, value = entry.partition("=")
@@ -1653,8 +1664,8 @@ def run(args):
     progress(f"simulating {args.patterns} patterns of {len(keys)} free variables, seed {args.seed}")
     old_signature = simulate(old, patterns, words, held)
     new_signature = simulate(new, patterns, words, held)
-    scan_enable_check(old, old_signature)
-    scan_enable_check(new, new_signature)
+    data_pin_check(old, old_signature)
+    data_pin_check(new, new_signature)
     changed = compare(old, new, old_signature, new_signature, old_points, new_points)
     timing.append(("simulation", time.time() - step))
     progress(f"changed compare points: {len(changed)}")
@@ -1682,6 +1693,7 @@ def run(args):
         inverter = types[max(sorted(inverters), key=inverters.get)]
     reserved = set(old.netlist.index) | {cell.name for cell in old.cells}
     patcher = Patcher(old, new, old_signature, new_signature, types, inverter, reserved)
+    old_macros = old.macros()
     connections = []
     points = []
     for key in changed:
@@ -1693,9 +1705,9 @@ def run(args):
             new_net = new_cell.pins[new_cell.type.data_pin]
         else:
             instance, pin = key[len("macro:"):].rsplit("/", 1)
-            old_cell = old.cells[old.macros()[instance]]
+            number = old_macros[instance]
+            old_cell = old.cells[number]
             new_net = new_points[key][1]
-            number = old.macros()[instance]
         net_name = patcher.patch_point(key, new_net, old_cell.pins[pin])
         net = old.netlist.index.get(net_name)
         connections.append((number, pin, net, old_cell.pins[pin]))
@@ -1721,9 +1733,12 @@ def run(args):
         touched.add(old_names[previous])
     for number in removed:
         touched.update(old_names[net] for net in old.cells[number].pins.values() if net not in old.open_nets)
+    check_seed = args.seed + 1000
     patch = {
         "old": str(args.old),
         "new": str(args.new),
+        "patterns": args.patterns,
+        "seeds": [args.seed, check_seed],
         "changed": [key.split(":", 1)[1] for key in changed],
         "add_nets": list(patcher.nets),
         "add_cells": [{"name": cell["name"], "master": cell["master"], "pins": cell["pins"]}
@@ -1755,7 +1770,6 @@ def run(args):
     # check the patch as written on fresh patterns
     step = time.time()
     patched = apply_patch(old, patch, types)
-    check_seed = args.seed + 1000
     progress(f"checking the patched netlist on {args.patterns} fresh patterns, seed {check_seed}")
     patterns = random_patterns(keys, words, check_seed)
     patched_signature = simulate(patched, patterns, words, held)
