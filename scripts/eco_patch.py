@@ -1480,6 +1480,7 @@ def apply_patch(old, patch, types):
     netlist.nets = list(source.nets)
     netlist.index = dict(source.index)
     netlist.ports = list(source.ports)
+    netlist.buses = dict(source.buses)
     removed = set(patch["remove_cells"])
     names = {cell.name for cell in old.cells}
     missing = removed - names
@@ -1545,6 +1546,81 @@ def apply_patch(old, patch, types):
     return patched
 
 
+# Patched netlist
+
+PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+BUS_BIT = re.compile(r"(.+)\[(\d+)\]")
+
+
+def write_netlist(path, design):
+    """Write a design as a flat Verilog netlist, for a proof of the patch
+    before it is laid out."""
+    netlist = design.netlist
+
+    def name_of(name):
+        return name if PLAIN_NAME.fullmatch(name) else f"\\{name} "
+
+    def net_of(net):
+        name = netlist.nets[net]
+        if name in CONSTANT_NETS:
+            return name
+        match = BUS_BIT.fullmatch(name)
+        if match and match.group(1) in netlist.buses:
+            return f"{name_of(match.group(1))}[{match.group(2)}]"
+        return name_of(name)
+
+    ports = []
+    directions = {}
+    for bit, direction in netlist.ports:
+        match = BUS_BIT.fullmatch(bit)
+        base = match.group(1) if match and match.group(1) in netlist.buses else bit
+        if base not in directions:
+            ports.append(base)
+            directions[base] = direction
+    used = set()
+    for cell in design.cells:
+        used.update(cell.pins.values())
+    wires = set()
+    for net in used:
+        name = netlist.nets[net]
+        match = BUS_BIT.fullmatch(name)
+        base = match.group(1) if match and match.group(1) in netlist.buses else name
+        if base not in directions and name not in CONSTANT_NETS:
+            wires.add(base)
+
+    lines = ["// Patched netlist, written by scripts/eco_patch.py", "",
+             f"module {name_of(netlist.name)} ({', '.join(name_of(port) for port in ports)});"]
+    for port in ports:
+        span = netlist.buses.get(port)
+        width = f" [{span[0]}:{span[1]}]" if span else ""
+        lines.append(f" {directions[port]}{width} {name_of(port)};")
+    for wire in sorted(wires):
+        span = netlist.buses.get(wire)
+        width = f" [{span[0]}:{span[1]}]" if span else ""
+        lines.append(f" wire{width} {name_of(wire)};")
+    lines.append("")
+    for cell in design.cells:
+        if cell.type.kind == "assign":
+            lines.append(f" assign {net_of(cell.pins['Y'])} = {net_of(cell.pins['A'])};")
+            continue
+        connections = []
+        done = set()
+        for pin in cell.type.inputs + cell.type.outputs:
+            bus = next((name for name, bits in cell.type.buses.items() if pin in bits), None)
+            if bus is None and pin in cell.pins:
+                connections.append(f".{pin}({net_of(cell.pins[pin])})")
+            elif bus is not None and bus not in done:
+                done.add(bus)
+                bits = cell.type.buses[bus]
+                if any(bit in cell.pins for bit in bits):
+                    if not all(bit in cell.pins for bit in bits):
+                        raise PatchFault(f"bus {bus} of {cell.name} is partly connected")
+                    connections.append(f".{bus}({{{', '.join(net_of(cell.pins[bit]) for bit in bits)}}})")
+        lines.append(f" {cell.master} {name_of(cell.name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 # Reports
 
 def write_report(path, patch, points, reused, added, removed_masters, timing):
@@ -1590,8 +1666,9 @@ def main():
     parser.add_argument("--ignore-output", action="append", default=["scan_out*"], metavar="PATTERN")
     parser.add_argument("--inverter", help="inverter cell for complemented nets (default: the new "
                                            "netlist's most common one)")
-    parser.add_argument("--patch", required=True, help="JSON patch to write")
+    parser.add_argument("--out", required=True, help="JSON patch to write")
     parser.add_argument("--report", required=True, help="text report to write")
+    parser.add_argument("--netlist", help="patched netlist to write, once the patch has passed its check")
     parser.add_argument("--test-corrupt", action="store_true",
                         help="test only: move the first changed pin to an input of the first added cell, "
                              "so that the self-check must fail")
@@ -1618,8 +1695,9 @@ def run(args):
     words = args.patterns // 64
 
     # Remove the outputs of an earlier run, so that a failed run leaves no patch behind.
-    for path in (args.patch, args.report):
-        Path(path).unlink(missing_ok=True)
+    for path in (args.out, args.report, args.netlist):
+        if path:
+            Path(path).unlink(missing_ok=True)
     held = {}
     for entry in args.hold:
         port, _, value = entry.partition("=")
@@ -1784,13 +1862,16 @@ def run(args):
                          f"{len(still)}, {', '.join(still[:5])}")
     progress(f"all {len(patched_points)} compare points of the patched netlist equal the new netlist")
 
-    Path(args.patch).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.patch).write_text(json.dumps(patch, indent=1) + "\n")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(json.dumps(patch, indent=1) + "\n")
+    if args.netlist:
+        write_netlist(args.netlist, patched)
+        progress(f"wrote the patched netlist {args.netlist}")
     timing.append(("total", time.time() - started))
     removed_masters = sorted((old.cells[number].name, old.cells[number].master) for number in removed)
     write_report(args.report, patch, points, patcher.reused, patcher.added, removed_masters, timing)
     summary = patch["summary"]
-    progress(f"wrote {args.patch} and {args.report}: {plural(summary['changed_points'], 'point')}, "
+    progress(f"wrote {args.out} and {args.report}: {plural(summary['changed_points'], 'point')}, "
              f"{plural(summary['cells_added'], 'cell')} added, {summary['cells_removed']} removed, "
              f"{plural(summary['nets_touched'], 'net')} touched, {time.time() - started:.0f} s")
     progress("PASS")
