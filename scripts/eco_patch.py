@@ -280,8 +280,8 @@ def read_cell(name, body, bus_types, path):
     if cell.unsupported or cell.kind == "macro":
         return cell
 
-    # flip-flop: the state is the captured data, with the polarity that the
-    # next state gives the data pin
+    # Take the captured data as a flip-flop's state, in the polarity that its
+    # next state gives the D pin, so that QN and Q flops compare alike.
     if flop:
         cell.kind = "reg"
         if "clear" in flop or "preset" in flop:
@@ -504,7 +504,7 @@ def read_netlist(path, top):
         take(")")
     take(";")
 
-    # statements up to endmodule
+    # read the statements up to endmodule
     while True:
         token = tokens[position]
         if token is None:
@@ -1162,7 +1162,7 @@ class Patcher:
             if best is not None and best[0] == 1:
                 return best
 
-        # any function of two nets, screened on the first word
+        # try any function of two nets, screened on the first word
         column = rows[:, 0]
         head = target[0]
         for one in range(len(self.window)):
@@ -1688,7 +1688,8 @@ def run(args):
     started = time.time()
     timing = []
 
-    # The walk back through an adder follows its carry chain, one call a bit.
+    # Allow deep recursion, because the walk back through an adder follows its
+    # carry chain one call a bit.
     sys.setrecursionlimit(100000)
     if args.patterns <= 0 or args.patterns % 64:
         raise PatchError("--patterns must be a positive multiple of 64")
