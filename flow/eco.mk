@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SOURCES_STAMP ?= $(ECO_SRC)/rtl/rast_blend.sv
 
-.PHONY: eco-synth eco-lane eco-lane-patch eco-lane-route eco-lane-final eco-lane-views eco-lane-handoff
+.PHONY: eco-synth eco-lane eco-lane-patch eco-lane-patch-route eco-lane-route eco-lane-final eco-lane-views eco-lane-handoff
 
 # synthesis of the patched RTL with the frozen script
 eco-synth: $(ECO_DIR)/synth/rast_lane.v
@@ -39,16 +39,36 @@ $(ECO_PATCH): $(LANE_RESULTS)/6_final.v $(ECO_DIR)/synth/rast_lane.v scripts/eco
 
 # Apply the patch, place the new cells with every other cell locked, route
 # the touched nets again and fill.
-eco-lane-route: $(ECO_LANE_RESULTS)/5_route.odb
-$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_eco_start.odb $(ECO_PATCH) flow/eco/lane_eco.tcl
-	rm -f $@
-	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/lane_eco.tcl ECO_PATCH=$(ECO_PATCH) \
-	  RUN_LOG_NAME_STEM=5_eco
-	@test -s $@ || { echo "eco: the ECO run wrote no $@, see $(ECO_LANE_LOGS)/5_eco.log"; exit 1; }
+ECO_LANE_RUN = $(ECO_LANE_FLOW) run ECO_PATCH=$(ECO_PATCH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_REPAIR_ALLOW="$(ECO_REPAIR_ALLOW)" \
+	ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN)
+ECO_SETUP_MARGIN ?= 25
+ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_SL
+ECO_REPAIR_ALLOW ?= HB1xp67_ASAP7_75t_*
+ECO_SWAP_MARGIN ?= 15
+
+define eco_route_check
+	@test -s $(1) || { echo "eco: the run wrote no $(1), see $(ECO_LANE_LOGS)/$(2).log"; exit 1; }
 	@if grep -q "violation type" $(ECO_LANE_REPORTS)/5_route_drc.rpt; then \
 	  echo "eco: the router left $$(grep -c 'violation type' $(ECO_LANE_REPORTS)/5_route_drc.rpt) violations, see $(ECO_LANE_REPORTS)/5_route_drc.rpt"; \
 	  exit 1; \
 	fi
+endef
+
+eco-lane-patch-route: $(ECO_LANE_RESULTS)/5_eco_3_fill.odb
+$(ECO_LANE_RESULTS)/5_eco_3_fill.odb: $(ECO_LANE_RESULTS)/5_eco_start.odb $(ECO_PATCH) flow/eco/lane_eco.tcl \
+		flow/eco/eco_common.tcl
+	rm -f $@
+	$(ECO_LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco/lane_eco.tcl RUN_LOG_NAME_STEM=5_eco_patch
+	$(call eco_route_check,$@,5_eco_patch)
+
+# Repair the patch's timing on its extracted wires, with every release cell
+# and every net that the patch does not read held, and route again.
+eco-lane-route: $(ECO_LANE_RESULTS)/5_route.odb
+$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_eco_3_fill.odb flow/eco/lane_eco_repair.tcl
+	rm -f $@
+	$(ECO_LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco/lane_eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
+	$(call eco_route_check,$@,5_eco_repair)
 	cp $(ECO_LANE_RESULTS)/5_eco_start.sdc $(ECO_LANE_RESULTS)/5_route.sdc
 
 # the frozen flow's last stages: extraction, repair, reports, GDS and views

@@ -8,19 +8,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
 
-# Look a name up as written and then with its brackets escaped, since the
-# database keeps a bus bit of an escaped Verilog name as name\[N\].
-proc eco_find {kind name} {
-  set block [ord::get_db_block]
-  set object [$block find$kind $name]
-  if {$object eq "NULL"} {
-    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$object eq "NULL"} {
-    error "eco: no [string tolower $kind] named $name"
-  }
-  return $object
-}
+source $::env(PROJECT_ROOT)/flow/eco/eco_common.tcl
 
 # Read the patch as a Tcl dictionary, every name in braces.
 set patch [exec python3 -c {
@@ -38,10 +26,11 @@ puts "eco: changed registers: [join [dict get $patch changed] {, }]"
 
 # Lock every cell of the release where it stands. Only the patch's new cells
 # may move in the legalization below.
-set start_status [dict create]
+set status_file [open $::env(RESULTS_DIR)/eco_start_status.txt w]
 foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  puts $status_file [list [$inst getName] [$inst getPlacementStatus]]
 }
+close $status_file
 remove_fillers
 foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
@@ -105,6 +94,57 @@ foreach name [dict get $patch remove_nets] {
 }
 global_connect
 puts [format "eco: %d cells added, %d removed, %d nets touched" [llength $added] $removed [dict size $touched]]
+
+# Give each release net that the new cells read a buffer of its own beside
+# its driver, and hang the new cells on that buffer. Most of these nets are
+# sums and carries of the blend's adders, driven by single-strength full
+# adders on paths with a few ps of slack, which the new cells' pins and wires
+# would otherwise slow by over 100 ps.
+set new_nets [dict create]
+foreach name [dict get $patch add_nets] {
+  dict set new_nets $name 1
+}
+set readers [dict create]
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || [dict exists $new_nets [$net getName]]} {
+      continue
+    }
+    dict lappend readers [$net getName] $term
+  }
+}
+set isolation_master [$db findMaster $::env(ECO_ISOLATION_BUFFER)]
+set isolated {}
+set index 0
+foreach name [lsort [dict keys $readers]] {
+  set net [$block findNet $name]
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master eco_iso_cell_$index]
+  set output [odb::dbNet_create $block eco_iso_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach term [dict get $readers $name] {
+    $term disconnect
+    $term connect $output
+  }
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set touched eco_iso_net_$index 1
+  lappend isolated $buffer
+  incr index
+}
+global_connect
+puts "eco: [llength $isolated] release nets read through a buffer of their own ($::env(ECO_ISOLATION_BUFFER))"
 
 # Place each new cell at the middle of the cells it connects to, then
 # legalize it beside them.
@@ -170,28 +210,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 orfs_write_db $::env(RESULTS_DIR)/5_eco_1_grt.odb
 
 # detailed routing with the frozen flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$route_args
+eco_detailed_route
 orfs_write_db $::env(RESULTS_DIR)/5_eco_2_route.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Give every start cell its own status back, then fill the gaps again.
-dict for {name status} $start_status {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![string match "FILL*" [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus $status
-  }
-}
+# Fill the gaps again, with the start cells still locked.
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco_3_fill.odb
