@@ -139,3 +139,4 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/docs.mk
 include flow/handoff.mk
+include flow/eco_top.mk
