@@ -39,6 +39,82 @@ piece whose inputs exist. A piece whose inputs are missing is named with the
 files that it needs, and the target then ends with ``INCOMPLETE`` and exit
 status 1.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the lanes alone, by a functional ECO on the routed lanes
+of release 1.0, so its hand-off is written beside that of 1.0. You build it
+with ``make handoff-eco REVISION=a`` (or ``b``) into ``build/handoff-1.1-a``
+(or ``handoff-1.1-b``), while ``make handoff`` still writes release 1.0 to
+``build/handoff-a``. The target runs the same pieces on the ECO tree
+``build/eco``, which is laid out like ``build``: the ECO lane in
+``build/eco/rast_lane-a`` and the top in ``build/eco/rast_top-a``.
+
+The top's database is that of release 1.0. ``make eco-top REVISION=a`` links
+the released top's results, logs, reports and ``final.def`` into the ECO
+tree, copies its lane abstract, and merges the top's GDS again with the ECO
+lane in place of the released lane, by the same stage of the layout flow. The
+merged lanes must match the ECO lane's own GDS, and everything outside them
+must equal the GDS of release 1.0 (``flow/rast_top/eco_gds_check.py``). The
+merge runs again whenever the ECO lane's GDS changes, and ``make
+handoff-eco`` brings it up to date first. The merge writes into
+``build/eco/rast_top-a`` and stops if that folder, or a folder in it, is a
+link, because it would then write into the released top. For the same
+reason, never run the top's layout targets with ``BUILD=build/eco``: the
+files of ``build/eco/rast_top-a/results`` are links into release 1.0, and a
+stage of the flow would write through them.
+
+=========================  =================================================
+Folder                     Release 1.1 against release 1.0
+=========================  =================================================
+``gds``                    both files hold the ECO lane
+``lef``                    the ECO lane's abstract, which keeps the pins and
+                           outline, and the top's abstract of 1.0
+``liberty``                the ECO lane's views, and the top's views written
+                           again with them
+``netlist``, ``spef``      the ECO lane's files, and the top's of 1.0
+``pins``, ``sdc``          unchanged
+``timing``, ``ir``         timed and analysed again with the ECO lane
+``congestion``             the ECO lane's global route, and the top's of 1.0
+=========================  =================================================
+
+The project's checks of release 1.0 run on the ECO layouts with ``make
+eco-checks REVISION=a``, after ``make eco-top``. Each check runs to its end,
+and the target lists the verdicts and fails if any check failed or could not
+run. The top's floorplan check and the comparison of revision B's top pins
+with revision A's read the top of release 1.0, so they pass as they did
+there. The other checks of the top take the ECO lane's netlist inside it.
+
+============================  ==================================================
+Target                        Check
+============================  ==================================================
+``eco-check-scan-lane``       scan shift through the ECO lane's eight chains
+``eco-check-scan-top``        scan shift through the top with six ECO lanes
+``eco-check-reset``           four-state reset on the patched RTL and on both
+                              netlists
+``eco-check-vt``              Vt mix of the ECO lane and of the top
+``eco-check-flat``            flat timing with the ECO lane's netlist and
+                              parasitics, from its sign-off run in
+                              ``build/eco/signoff`` once there is one
+``eco-check-floorplan-lane``  the lane's floorplan targets on the routed ECO
+                              lane (``scripts/eco_floorplan.py``)
+``eco-check-floorplan-top``   the top's floorplan check, on the top of 1.0
+``eco-check-pins``            pin files, revision B's top against revision A's,
+                              and the ECO lane's pins against the released lane
+``eco-check-liberty``         the top's views in ``build/handoff-1.1-a`` and the
+                              ECO lane's views, each against its layout
+============================  ==================================================
+
+The lane's floorplan check cannot measure utilization on a routed layout,
+because repair after placement resizes netlist cells and so moves area out of
+the netlist's count. It therefore takes the utilization of the released lane
+as placed and adds the ECO's change in cell area, fill left out, and holds
+that to the target. The lane's pins are compared with the released lane of
+the same revision, where every pin must keep its place and layer and the
+notch's placement blockage must stay. ``make eco-check-floorplan-bad`` and
+``make eco-gds-check-bad`` show those two ECO checks failing on a lane with
+one cell in eight doubled and on a top with one lane moved by a lane height.
+
 Timing views
 ------------
 
