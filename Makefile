@@ -141,3 +141,4 @@ include flow/flat.mk
 include flow/docs.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_top.mk
