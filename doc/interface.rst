@@ -73,13 +73,50 @@ and ``Ta = Tar + j Tai`` for the absorber, each part a signed 16-bit number
 with 14 fraction bits (``0x4000`` is 1.0). With the coverages ``Cs`` and
 ``Ca`` of a pixel, the blend first scales them to 9 bits, ``cs = Cs + (Cs >>
 7)`` and ``ca = Ca + (Ca >> 7)``, so that 255 becomes 256 (full coverage).
-The pixel is then
+It then forms the exact integer sums
 
-* ``re = sat16(16384 + ((cs * (Tsr - 16384) + ca * (Tar - Tsr) + 128) >>> 8))``
-* ``im = sat16((cs * Tsi + ca * (Tai - Tsi) + 128) >>> 8)``
+* ``xre = cs * (Tsr - 16384) + ca * (Tar - Tsr)``
+* ``xim = cs * Tsi + ca * (Tai - Tsi)``
 
-where ``>>>`` is an arithmetic shift of the exact integer sum and ``sat16``
-clamps to -32768 to 32767. An uncovered pixel is ``re = 16384, im = 0``.
+and the pixel is then
+
+* ``re = sat16(16384 + round(xre))``
+* ``im = sat16(round(xim))``
+
+with ``round(x) = (x + 127 + x[8]) >>> 8``. Here ``>>>`` is an arithmetic
+shift, ``x[8]`` is bit 8 of ``x`` in two's complement (the last bit of
+``floor(x / 256)``), and ``sat16`` clamps to -32768 to 32767. An uncovered
+pixel is ``re = 16384, im = 0``.
+
+``round`` divides by 256 and rounds to the nearest integer. A tie is a sum
+whose low eight bits are 0x80, and it goes to the even one of its two
+neighbours. Rounding every tie up would shift the image by half an output
+step wherever ties occur, and the reference image must carry no bias against
+the sensor image that it is compared with. The 16384 of ``re`` is added after
+rounding and is even, so it never changes which neighbour is chosen.
+Saturation is applied to the rounded value.
+
+=============  =================  ==================  ==================
+``xim``        ``xim / 256``      release 1.0 ``im``  release 1.1 ``im``
+=============  =================  ==================  ==================
+128            0.5                1                   0
+384            1.5                2                   2
+640            2.5                3                   2
+-128           -0.5               0                   0
+-384           -1.5               -1                  -2
+-640           -2.5               -2                  -2
+8,388,224      32,766.5           32,767              32,766
+8,388,480      32,767.5           32,767              32,767
+-8,388,480     -32,767.5          -32,767             -32,768
+-8,388,736     -32,768.5          -32,768             -32,768
+=============  =================  ==================  ==================
+
+The table gives ties of both signs and both parities, and ties next to both
+saturation limits. Release 1.0 (commit e195d9c) computes ``(x + 128) >>> 8``
+in place of ``round(x)`` and so rounds every tie up. Its pixels are one step
+higher than those of release 1.1 wherever the sum is a tie with an even
+``floor(x / 256)``, unless saturation makes them equal, and are the same
+everywhere else.
 
 Pixel stream
 ------------
