@@ -2,45 +2,55 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
 
 --- a/model/gen_lane_cases.py
 +++ b/model/gen_lane_cases.py
-@@ -232,6 +232,114 @@
+@@ -232,6 +232,127 @@
      ]
  
  
 +# Build the rounding tie tiles
 +
-+# Between them these sets give every class of tie in TIE_CLASSES. Ties next
-+# to the saturation limits are rare, and each such class has a single pair of
-+# coverages in one set.
++# Between them these sets give every class of TIE_CLASSES and NEAR_CLASSES.
++# Ties next to the saturation limits are rare, and each such class has a
++# single pair of coverages in one set.
 +TIE_SETS = [
 +    model.Transmission(32640, 128, -32640, -32642),
 +    model.Transmission(-256, 128, 32640, 32767),
 +    model.Transmission(32640, -32640, -32768, 256),
-+    model.Transmission(-32640, -32638, 256, -32768),
++    model.Transmission(-32639, -32638, 256, -32768),
 +]
 +TIE_LIMITS = (32765, 32766, 32767, 32768, -32767, -32768, -32769, -32770)
 +TIE_CLASSES = [(part, sign, parity) for part in ("re", "im") for sign in ("positive", "negative")
 +               for parity in ("even", "odd")]
 +TIE_CLASSES += [(part, "limit", lower) for part in ("re", "im") for lower in TIE_LIMITS]
 +
++# Sums one set bit above a tie, and multiples of 256, that round to an odd
++# value. Each keeps a different bit of the low byte in the tie test, so a
++# tie test that misses that bit gives an even result.
++NEAR_BYTES = tuple((0x80 + (1 << k)) & 0xFF for k in range(8))
++NEAR_CLASSES = [(part, "near", low) for part in ("re", "im") for low in NEAR_BYTES]
++SUM_CLASSES = TIE_CLASSES + NEAR_CLASSES
 +
-+def tie_class(part, total):
-+    if total & 0xFF != 0x80:
-+        return None
++
++def sum_class(part, total):
 +    lower = (model.ONE if part == "re" else 0) + (total >> 8)
-+    if lower in TIE_LIMITS:
++    low = total & 0xFF
++    if low == 0x80 and lower in TIE_LIMITS:
 +        return part, "limit", lower
-+    if -32767 < lower < 32765:
++    if not -32767 < lower < 32765:
++        return None
++    if low == 0x80:
 +        return part, "positive" if total > 0 else "negative", "odd" if lower & 1 else "even"
++    if low in NEAR_BYTES and model.round_even(total) & 1:
++        return part, "near", low
 +    return None
 +
 +
-+def tie_pairs(transmission):
++def sum_pairs(transmission):
 +    pairs = {}
 +    for shifter in range(model.COVERAGE_MAX + 1):
 +        for absorber in range(model.COVERAGE_MAX + 1):
 +            totals = model.blend_sums(shifter, absorber, transmission)
 +            for part, total in zip(("re", "im"), totals):
-+                found = tie_class(part, total)
++                found = sum_class(part, total)
 +                if found:
 +                    pairs.setdefault(found, []).append((shifter, absorber))
 +    return pairs
@@ -59,30 +69,30 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
 +    return records
 +
 +
-+def tie_tile(lane, column, set_index, pairs):
++def tie_tile(lane, column, set_index, classes, pairs):
 +    shifter = []
 +    absorber = []
 +    placed = []
 +
 +    # Give each class its own word, in all four pixels, and spread the words
 +    # over rows and column groups
-+    for k, tie in enumerate(TIE_CLASSES):
-+        candidates = pairs.get(tie)
++    for found in classes:
++        candidates = pairs.get(found)
 +        if not candidates:
 +            continue
-+        word = 9 * k + 2 * set_index + 1
++        word = 6 * SUM_CLASSES.index(found) + set_index + 1
 +        chosen = [candidates[j * len(candidates) // model.PIXELS_PER_WORD]
 +                  for j in range(model.PIXELS_PER_WORD)]
 +        for j, (shifter_coverage, absorber_coverage) in enumerate(chosen):
 +            pixel = model.PIXELS_PER_WORD * word + j
 +            shifter += pixel_records(lane, column, pixel, shifter_coverage)
 +            absorber += pixel_records(lane, column, pixel, absorber_coverage)
-+        placed.append((tie, word, chosen))
++        placed.append((found, word, chosen))
 +
 +    # Check the coverage that the records give
 +    shifter_coverage = model.tile_coverage(shifter)
 +    absorber_coverage = model.tile_coverage(absorber)
-+    for tie, word, chosen in placed:
++    for found, word, chosen in placed:
 +        for j, pair in enumerate(chosen):
 +            pixel = model.PIXELS_PER_WORD * word + j
 +            if (shifter_coverage[pixel], absorber_coverage[pixel]) != pair:
@@ -92,11 +102,12 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
 +
 +def tie_tiles(lane):
 +    tiles = []
-+    missing = set(TIE_CLASSES)
++    missing = set(SUM_CLASSES)
 +    for set_index, transmission in enumerate(TIE_SETS):
-+        tile = tie_tile(lane, 0, set_index, tie_pairs(transmission))
-+        for tie, word, chosen in tile[2]:
-+            missing.discard(tie)
++        # place every tie class that the set gives, and each near class once
++        classes = TIE_CLASSES + [found for found in NEAR_CLASSES if found in missing]
++        tile = tie_tile(lane, 0, set_index, classes, sum_pairs(transmission))
++        missing -= {found for found, _, _ in tile[2]}
 +        tiles.append(tile)
 +    if missing:
 +        raise ValueError("no tie set gives the classes %s" % sorted(missing, key=str))
@@ -108,6 +119,8 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
 +        for (part, kind, detail), word, chosen in placed:
 +            if kind == "limit":
 +                name = "%s tie between %d and %d" % (part, detail, detail + 1)
++            elif kind == "near":
++                name = "%s sum with low byte 0x%02x, odd result" % (part, detail)
 +            else:
 +                name = "%s %s tie, %s below" % (part, kind, detail)
 +            pairs = " ".join("%d/%d" % pair for pair in chosen)
@@ -117,7 +130,7 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
  # Write one case
  
  def with_column(records, column):
-@@ -403,6 +511,18 @@
+@@ -403,6 +524,18 @@
      write_case("replay", shifter, absorber, [apply_now(ROTATED), waiting])
  
  
@@ -136,7 +149,7 @@ Lane bench: directed rounding ties in a case of their own, cases read from the +
  def sparse_case():
      lane = 0
      pairs = sparse_tiles(lane)
-@@ -424,6 +544,7 @@
+@@ -424,6 +557,7 @@
      sparse_case()
      steep_case()
      replay_case()
