@@ -139,4 +139,5 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/docs.mk
 include flow/handoff.mk
+include flow/eco_sources.mk
 include flow/eco.mk
