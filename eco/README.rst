@@ -1,0 +1,66 @@
+ECO sources
+===========
+
+Release 1.1 rounds the blend's ties to even (*Chagres-RAST interface*,
+section Blend). Release 1.0 stays as it is in ``rtl/``, ``model/``, ``tb/``
+and ``tests/cases``, so that it keeps rebuilding unchanged, and the change is
+kept in this folder as patches. Each patch starts with a one-line title and
+a blank line, and they are applied in name order.
+
+===================================  ==============================================
+Patch                                Change
+===================================  ==============================================
+``01_rtl_blend_round_even.patch``    the rounding of ``rast_blend``
+``02_model_round_even.patch``        the reference model's blend
+``03_tb_lane_ties.patch``            the lane's tie case and ``+test=tie``
+``03_tb_top_ties.patch``             the tie tiles in all six lanes of the top
+===================================  ==============================================
+
+Targets
+-------
+
+============================  ==========================================================
+Target                        Result
+============================  ==========================================================
+``make eco-sources``          ``build/eco/src`` holds ``rtl/``, ``model/`` and ``tb/``
+                              with every patch applied (``patch -p1 --fuzz=0``), and
+                              every lane and top case generated from the patched model
+``make eco-bench``            every run of ``designs/rast_lane_eco.json`` and
+                              ``design_eco.json``, and the top's ``+test=tie``, on the
+                              patched RTL
+``make eco-bench-release``    both tie tests on the RTL of release 1.0, which must fail
+                              on mismatched pixels
+============================  ==========================================================
+
+``make eco-sources`` stops at the first hunk that does not apply and then
+leaves no copy. It makes the copy again whenever a patch or a frozen source
+changes, is added or is removed, and it fails if a frozen file was written
+while it ran. The other targets call it first. ``make eco-bench-release``
+prints the pixels that differ, and it fails if a tie test passes or fails
+for any other reason.
+
+Patched benches
+---------------
+
+The patched benches read their cases from the folder that ``+cases`` names
+(``tests/cases`` by default), so every run of the ECO design files gives
+``+cases=build/eco/src/tests/cases``. The cases of release 1.0 must not be
+used with the patched RTL, because their expected pixels round ties up.
+
+The tie case renders one tile under each of four transmission sets. The sets
+were chosen so that between them they give sums of every class below, each
+in all four pixels of its own word, for both ``re`` and ``im``:
+
+* positive and negative ties, with an even and with an odd lower neighbour;
+* ties on either side of both saturation limits, from 32765 to 32768 and
+  from -32770 to -32767 for the lower neighbour;
+* sums whose low byte is 0x81, 0x82, 0x84, 0x88, 0x90, 0xA0, 0xC0 or 0x00
+  and which round to an odd value, so that a tie test that misses one bit of
+  the low byte changes them.
+
+The generator stops if a class is missing. The lane runs the case as
+``+test=tie``. A bench has at most twelve runs, so the lane's ECO design
+file leaves out ``+test=steep`` to make room, because ``+test=steep_rate``
+runs the same case with the rate check added. The top renders the tie tiles
+in all six lanes at the end of its ``+test=workload`` run, after a core
+reset, and also alone as ``+test=tie``.
