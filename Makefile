@@ -140,5 +140,6 @@ include flow/eco_patch.mk
 include flow/flat.mk
 include flow/docs.mk
 include flow/handoff.mk
+include flow/eco_sources.mk
 include flow/eco.mk
 include flow/eco_top.mk
