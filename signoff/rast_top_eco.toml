@@ -93,7 +93,7 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch between each lane and the next on every core scan chain, open while clk is low, holds the bit for half a cycle so that the lanes' clock skew cannot cause a hold failure in shift"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
