@@ -228,6 +228,21 @@ SIGNOFF_REVISIONS := a b
 
 SIGNOFF_OWN_CHECKS := check-scan-lane check-scan-top check-reset check-vt check-equiv-lane check-equiv-top check-flat
 
+# Release 1.1 follows: the patched sources and their benches, the ECO of both
+# lanes on release 1.0's routed databases, its proofs, the tops with the new
+# lanes, the project's checks on the ECO layouts and the hand-off. Each
+# revision's checks wait for its ECO lane's sign-off run, whose netlist and
+# parasitics the flat check reads, so they come last.
+SIGNOFF_ECO_FLOW_STEPS := eco-sources eco-bench eco-bench-release eco-synth \
+	$(foreach revision,$(SIGNOFF_REVISIONS),eco-lane-$(revision) eco-goals-$(revision)) \
+	check-eco-patch check-eco-patch-bad \
+	$(foreach revision,$(SIGNOFF_REVISIONS),eco-top-$(revision) eco-equiv-lane-$(revision)) \
+	eco-equiv-synth eco-equiv-ab eco-equiv-bad eco-gds-check-bad eco-check-floorplan-bad \
+	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-eco-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),eco-checks-$(revision))
+SIGNOFF_ECO_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-eco-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-eco-$(revision))
+
 # Revision B starts from revision A's scan-inserted netlists, and its
 # floorplan check compares its pins with revision A's, so revision A comes
 # first at each level. Both lanes come before the tops, and the checks after
@@ -240,9 +255,11 @@ SIGNOFF_FLOW_STEPS := synth-lane synth-top \
 	check-equiv-scan-lane-b check-equiv-scan-top-b \
 	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-$(revision) check-liberty-$(revision)) \
-	check-liberty-bad check-pins-bad
+	check-liberty-bad check-pins-bad \
+	$(SIGNOFF_ECO_FLOW_STEPS)
 SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision)) \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision))
+	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision)) \
+	$(SIGNOFF_ECO_RUN_STEPS)
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
 # The lanes' runs go one after the other, and so do the tops' by default.
@@ -284,7 +301,19 @@ $(eval $(call signoff_after,signoff-lane-b,signoff-lane-a))
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_after,check-flat-$(revision),signoff-lane-$(revision))))
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
 $(eval $(call signoff_after,signoff-top-b,signoff-top-a))
+$(eval $(call signoff_after,signoff-top-eco-b,signoff-top-eco-a))
 endif
+
+# The ECO's runs follow the release's at each level, and its lanes come before
+# its tops, whose levels check reads the ECO lanes' runs.
+$(eval $(call signoff_after,signoff-lane-eco-a,signoff-lane-b))
+$(eval $(call signoff_after,signoff-lane-eco-b,signoff-lane-eco-a))
+$(foreach revision,$(SIGNOFF_REVISIONS),\
+  $(eval $(call signoff_after,signoff-lane-eco-$(revision),eco-lane-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-eco-$(revision),eco-top-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-eco-$(revision),signoff-lane-eco-b)) \
+  $(eval $(call signoff_after,signoff-top-eco-$(revision),signoff-top-$(revision))) \
+  $(eval $(call signoff_after,eco-checks-$(revision),signoff-lane-eco-$(revision))))
 
 signoff-step-synth-lane:
 	@$(SIGNOFF_STEP) synth-lane -- $(SIGNOFF_MAKE) synth-lane
@@ -364,8 +393,46 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach check,$(SIGNOFF_OWN_CHECKS),\
 # run record.
 signoff-step-signoff-lane-%:
 	@$(SIGNOFF_STEP) signoff-lane-$* --needs lane-handoff-$* --report $(BUILD)/signoff/rast_lane-$* -- \
-	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --record
+	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record
 
 signoff-step-signoff-top-%:
 	@$(SIGNOFF_STEP) signoff-top-$* --needs top-final-$* --report $(BUILD)/signoff/rast_top-$* -- \
-	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --record
+	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record
+
+# release 1.1
+signoff-step-signoff-lane-eco-%:
+	@$(SIGNOFF_STEP) signoff-lane-eco-$* --needs eco-lane-$* --report $(BUILD)/eco/signoff/rast_lane-$* -- \
+	  signoff run signoff/rast_lane_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record \
+	  --out $(BUILD)/eco/signoff/rast_lane-$*
+
+signoff-step-signoff-top-eco-%:
+	@$(SIGNOFF_STEP) signoff-top-eco-$* --needs eco-top-$* --report $(BUILD)/eco/signoff/rast_top-$* -- \
+	  signoff run signoff/rast_top_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record \
+	  --out $(BUILD)/eco/signoff/rast_top-$*
+
+signoff-step-eco-sources signoff-step-eco-bench signoff-step-eco-bench-release signoff-step-eco-synth \
+signoff-step-check-eco-patch signoff-step-check-eco-patch-bad signoff-step-eco-equiv-synth \
+signoff-step-eco-equiv-ab signoff-step-eco-equiv-bad signoff-step-eco-gds-check-bad \
+signoff-step-eco-check-floorplan-bad: signoff-step-%:
+	@$(SIGNOFF_STEP) $* -- $(SIGNOFF_MAKE) $* REVISION=a CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-eco-lane-%:
+	@$(SIGNOFF_STEP) eco-lane-$* --needs eco-synth --needs lane-handoff-$* -- $(SIGNOFF_MAKE) eco-lane REVISION=$*
+
+# The committed bounds of the lane's ECO sign-off equal those of the patch.
+signoff-step-eco-goals-%:
+	@$(SIGNOFF_STEP) eco-goals-$* --needs eco-lane-$* -- python3 scripts/eco_goals.py --revision $* --check
+
+signoff-step-eco-top-%:
+	@$(SIGNOFF_STEP) eco-top-$* --needs eco-lane-$* --needs top-final-$* -- $(SIGNOFF_MAKE) eco-top REVISION=$*
+
+signoff-step-eco-equiv-lane-%:
+	@$(SIGNOFF_STEP) eco-equiv-lane-$* --needs eco-lane-$* -- $(SIGNOFF_MAKE) eco-equiv-lane REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-handoff-eco-%:
+	@$(SIGNOFF_STEP) handoff-eco-$* --needs eco-top-$* -- $(SIGNOFF_MAKE) handoff-eco REVISION=$*
+
+signoff-step-eco-checks-%:
+	@$(SIGNOFF_STEP) eco-checks-$* --needs eco-top-$* -- $(SIGNOFF_MAKE) eco-checks REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS) FLAT_THREADS=$(SIGNOFF_FLOW_THREADS)

@@ -96,3 +96,32 @@ $(ECO_LANE_WORK)/final.def: $(ECO_LANE_RESULTS)/views/rast_lane_SS.lib
 	@echo "eco: routed lane of release 1.1, revision $(REVISION), in $(ECO_LANE_WORK)"
 
 eco-lane: eco-lane-handoff
+
+# proofs
+# The release's own proofs run on the ECO tree with the patched RTL.
+.PHONY: eco-equiv-lane eco-equiv-synth eco-equiv-ab eco-equiv-bad
+ECO_PROOF_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+
+# the routed ECO lane of REVISION against the patched RTL, with scan_en held low
+eco-equiv-lane: $(ECO_SOURCES_STAMP)
+	$(ECO_PROOF_MAKE) check-equiv-lane REVISION=$(REVISION)
+
+# the ECO's synthesized netlist, which its sign-off reads, against the patched RTL
+eco-equiv-synth: $(ECO_DIR)/synth/rast_lane.v
+	$(ECO_PROOF_MAKE) check-equiv-lane CHECKS_DIR=$(ECO_DIR)/checks/synth \
+	  CHECK_LANE_NETLIST=$(ECO_DIR)/synth/rast_lane.v
+
+# revision B's ECO lane against revision A's, with the scan ports kept and
+# scan_en free, so that the chains are proved too
+eco-equiv-ab:
+	$(ECO_PROOF_MAKE) REVISION=a $(ECO_DIR)/checks/rast_lane-a.v
+	$(ECO_PROOF_MAKE) check-equiv-scan-lane REVISION=b SCAN_GOLDEN_LANE=$(ECO_DIR)/checks/rast_lane-a.v
+
+# The release's routed lane rounds ties up, so its proof against the patched
+# RTL must find the changed registers and end with status 1.
+eco-equiv-bad: $(ECO_SOURCES_STAMP)
+	@$(ECO_PROOF_MAKE) check-equiv-lane CHECKS_DIR=$(ECO_DIR)/checks/bad_release \
+	  CHECK_LANE_NETLIST=$(BUILD)/rast_lane-a/results/asap7/rast_lane/base/6_final.v; \
+	status=$$?; \
+	if [ $$status = 1 ]; then echo "eco-equiv-bad: the release's lane differs from the patched RTL, as it must"; \
+	else echo "eco-equiv-bad: the proof ended with status $$status instead of finding the change"; exit 1; fi
