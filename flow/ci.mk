@@ -30,7 +30,9 @@ CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 	early-top top-check gate-top layout-top equiv-top \
 	check-scan-lane check-scan-top check-reset check-vt check-flat check-bad-inputs check-flat-bad \
 	check-floorplan-bad check-gate-bad check-sizes check-sizes-bad check-pins-bad
-CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS)
+CI_ECO_STEPS := eco-sources eco-bench eco-bench-release eco-synth eco-lane eco-goals eco-equiv-lane \
+	check-eco-patch check-eco-patch-bad
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
 
@@ -213,6 +215,35 @@ ci-check-bad-inputs: ci-check-scan-lane
 
 ci-check-flat-bad: ci-check-flat
 	@$(CI_STEP) check-flat-bad --needs lane-final --needs top-final -- $(CI_MAKE) check-flat-bad
+
+# release 1.1: the patched benches on the patched RTL and on the release's,
+# and the ECO of revision A's lane on the lane that CI has just routed
+ci-eco-sources:
+	@$(CI_STEP) eco-sources -- $(CI_MAKE) eco-sources
+
+ci-eco-bench: ci-eco-sources
+	@$(CI_STEP) eco-bench --needs eco-sources -- $(CI_MAKE) eco-bench
+
+ci-eco-bench-release: ci-eco-bench
+	@$(CI_STEP) eco-bench-release --needs eco-sources -- $(CI_MAKE) eco-bench-release
+
+ci-eco-synth: ci-eco-sources ci-synth-top
+	@$(CI_STEP) eco-synth --needs eco-sources -- $(CI_MAKE) eco-synth
+
+ci-eco-lane: ci-eco-synth ci-lane-handoff
+	@$(CI_STEP) eco-lane --needs eco-synth --needs lane-final -- $(CI_MAKE) eco-lane
+
+ci-eco-goals: ci-eco-lane
+	@$(CI_STEP) eco-goals --needs eco-lane -- python3 scripts/eco_goals.py --revision a --check
+
+ci-eco-equiv-lane: ci-eco-lane ci-equiv-lane
+	@$(CI_STEP) eco-equiv-lane --needs eco-lane -- $(CI_MAKE) eco-equiv-lane
+
+ci-check-eco-patch:
+	@$(CI_STEP) check-eco-patch -- $(CI_MAKE) check-eco-patch
+
+ci-check-eco-patch-bad:
+	@$(CI_STEP) check-eco-patch-bad -- $(CI_MAKE) check-eco-patch-bad
 
 # full sign-off, every level and revision
 # Two tracks run side by side: the layouts with the project's checks, one
