@@ -14,6 +14,16 @@ $(ECO_DIR)/synth/rast_lane.v: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_DIR)/synth/rast_lane.v: $(ECO_SOURCES_STAMP) constraints/rast_lane_func.sdc tools/synth_lane.tcl $(SYNTH_SCRIPTS)
 	$(call synthesize,synth_lane.tcl,$@,$(ECO_DIR)/synth/rast_lane,constraints/rast_lane_func.sdc)
 
+# The release's synthesized netlist with the same patch, which the ECO's
+# sign-off compares its routed netlist with. A fresh synthesis of the patched
+# RTL differs from the release's all over the lane, and too much of it stays
+# undecided against the routed netlist.
+eco-synth: $(ECO_DIR)/synth/rast_lane_patched.v
+$(ECO_DIR)/synth/rast_lane_patched.v: $(SYNTH_LANE)/rast_lane.v $(ECO_DIR)/synth/rast_lane.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(SYNTH_LANE)/rast_lane.v --new $(ECO_DIR)/synth/rast_lane.v \
+	  --liberty $(CHECK_LIBERTY) --out $(ECO_DIR)/synth/rast_lane_patch.json \
+	  --report $(ECO_DIR)/synth/rast_lane_patch.txt --netlist $@
+
 # The lane's ECO runs in a work folder of its own, with the frozen flow's
 # settings, and starts from the final database of the release.
 ECO_LANE_WORK := $(CURDIR)/$(ECO_DIR)/rast_lane-$(REVISION)
@@ -106,10 +116,11 @@ ECO_PROOF_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_FILES='$(ECO_
 eco-equiv-lane: $(ECO_SOURCES_STAMP)
 	$(ECO_PROOF_MAKE) check-equiv-lane REVISION=$(REVISION)
 
-# the ECO's synthesized netlist, which its sign-off reads, against the patched RTL
-eco-equiv-synth: $(ECO_DIR)/synth/rast_lane.v
+# the patched synthesized netlist, which the ECO's sign-off reads, against
+# the patched RTL
+eco-equiv-synth: $(ECO_DIR)/synth/rast_lane_patched.v
 	$(ECO_PROOF_MAKE) check-equiv-lane CHECKS_DIR=$(ECO_DIR)/checks/synth \
-	  CHECK_LANE_NETLIST=$(ECO_DIR)/synth/rast_lane.v
+	  CHECK_LANE_NETLIST=$(ECO_DIR)/synth/rast_lane_patched.v
 
 # revision B's ECO lane against revision A's, with the scan ports kept and
 # scan_en free, so that the chains are proved too
@@ -125,3 +136,9 @@ eco-equiv-bad: $(ECO_SOURCES_STAMP)
 	status=$$?; \
 	if [ $$status = 1 ]; then echo "eco-equiv-bad: the release's lane differs from the patched RTL, as it must"; \
 	else echo "eco-equiv-bad: the proof ended with status $$status instead of finding the change"; exit 1; fi
+
+# picture of the ECO lane, its new cells highlighted
+.PHONY: eco-lane-image
+eco-lane-image: $(ECO_LANE_WORK)/final.def
+	$(PYTHON_EXE) scripts/eco_image.py --def $(ECO_LANE_WORK)/final.def --lef $(LANE_LEFS) \
+	  --png $(ECO_LANE_WORK)/rast_lane_$(REVISION)_eco.png
