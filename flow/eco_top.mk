@@ -14,7 +14,8 @@ ECO_HANDOFF_DIR := $(BUILD)/handoff-1.1-$(REVISION)
 
 # top
 # Its database stays as released. Link the release's results, logs and
-# reports into the ECO tree, then merge the top's GDS again with the ECO lane
+# reports into the ECO tree, write its DEF again from its final database,
+# which sign-off compares with the release's DEF, then merge the top's GDS again with the ECO lane
 # in place of the released lane. The merge writes its GDS, its log and its
 # layer files beside the links, so those names are never linked.
 ECO_TOP_WORK := $(CURDIR)/$(ECO_TOP)
@@ -33,7 +34,7 @@ eco-top: $(ECO_TOP)/final.gds
 # placed one lane height off. The merged lanes are checked against the ECO
 # lane's own GDS, and the rest against the released top's GDS.
 $(ECO_TOP)/final.gds: $(ECO_LANE)/final.gds $(TOP_WORK)/final.def $(TOP_WORK)/final.gds $(TOP_COMMON) \
-		flow/rast_top/gds_check.py flow/rast_top/eco_gds_check.py
+		flow/rast_top/gds_check.py flow/rast_top/eco_gds_check.py flow/eco/top_def.tcl
 	@echo "eco-top: revision $(REVISION), released top $(TOP_WORK) with the lane $(ECO_LANE)/final.gds"
 	@for folder in $(ECO_TOP_WORK) $(addprefix $(ECO_TOP_WORK)/,results logs reports objects) \
 	    $(addsuffix /asap7/rast_top/base,$(addprefix $(ECO_TOP_WORK)/,results logs reports objects)); do \
@@ -46,7 +47,10 @@ $(ECO_TOP)/final.gds: $(ECO_LANE)/final.gds $(TOP_WORK)/final.def $(TOP_WORK)/fi
 	    ln -sfr $$file $(ECO_TOP_WORK)/$$stage/asap7/rast_top/base/; \
 	  done; \
 	done
-	ln -sfr $(TOP_WORK)/final.def $(ECO_TOP_WORK)/
+	rm -f $(ECO_TOP_WORK)/final.def
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_def.tcl RUN_LOG_NAME_STEM=6_eco_def \
+	  ECO_TOP_DATABASE=$(TOP_WORK)/results/asap7/rast_top/base/6_final.odb ECO_TOP_DEF=$(ECO_TOP_WORK)/final.def
+	@test -s $(ECO_TOP_WORK)/final.def || { echo "eco-top: no DEF was written"; exit 1; }
 	rm -f $(ECO_TOP_WORK)/rast_lane.lef
 	cp $(TOP_WORK)/rast_lane.lef $(ECO_TOP_WORK)/rast_lane.lef
 	@echo "eco-top: linked $$(find $(ECO_TOP_WORK) -type l | wc -l) files of the released top"
