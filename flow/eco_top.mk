@@ -187,6 +187,10 @@ eco-check-liberty:
 # hand-off of release 1.1
 # The release's hand-off, read from the ECO tree. The merged top is brought
 # up to date first whenever the ECO lane exists, so that a stale merge is
-# never handed off.
+# never handed off. The ECO lane has no global route of its own, since the
+# ECO routes only the nets it touches on the release's routing, so the
+# lane's congestion comes from the release's global route, whose log the
+# report names.
 handoff-eco: $(if $(wildcard $(ECO_LANE)/final.gds),$(ECO_TOP)/final.gds)
-	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  HANDOFF_LANE_LOGS=$(BUILD)/rast_lane-$(REVISION)/logs/asap7/rast_lane/base
