@@ -43,19 +43,20 @@ output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
+# The first entry that matches a port binds, so the scan ports' 3 ns comes before the catch-all.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
