@@ -4,40 +4,45 @@ Runs
 Each row is one run that decided something. Slack is at SS with 5% OCV,
 10% on the tile buffers and 22 ps setup uncertainty, at 740.7 ps. Figures
 before routing are from the placer's timing with estimated wires. Area is
-standard cells and macros, without taps.
+standard cells and macros, without taps. Overflow is the total of the global
+router's congestion table at the end of the first global route, in tracks
+over the adjusted capacity, from the logs of the layout that the run judged.
+Where those logs are no longer kept, the cell says so. R15 explains the
+figure.
 
-=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
-Run    What                                Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC    Area (um2)
-=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
-R01    first synthesis, both levels        synthesis   -133       n/a         n/a       n/a       n/a    7,590.6 lane
-R02    lane A, first placement             placement   -118.2     -80.2       not run   not run   n/a    see record
-R03    lane B, first placement             placement   -141.1     -93.7       not run   not run   n/a    see record
-R04    lane A, IR at 3 mW a macro          placement   n/a        n/a         n/a       n/a       n/a    n/a
-R05    top A and B, placement              placement   0.0        0.0         not run   not run   n/a    see record
-R06    lane throughput                     RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
-R07    lane A, first whole sign-off        routed      +11.1      0.0         +10.5     0         0      8,776.0
-R08    lane A, sign-off PASS               signed off  +15.8      0.0         +9.9      0         0      9,275.2
-R08    lane B, sign-off PASS               signed off  +18.7      0.0         +8.7      0         0      9,220.7
-R09    top A, first whole sign-off         routed      -3.5       -0.003      +10.1     see rec.  0      99,941.2
-R09    top A, second whole sign-off        routed      +14.4      0.0         +9.1      see rec.  0      100,305.4
-R09    top B, whole sign-off               routed      +38.9      0.0         +6.8      see rec.  0      see record
-R10    lane B on A's scan netlist          placement   -64.9      -16.64      not run   not run   n/a    see record
-R10    lane B on A's scan netlist          routed      +15.0      0.0         +9.1      see rec.  0      see record
-R10    top B on A's scan netlist           placement   +35.8      0.0         not run   not run   n/a    see record
-R10    top B on A's scan netlist           routed      +23.6      0.0         +6.8      see rec.  0      see record
-R11    top A, stock tree, clocks check     routed      n/a        n/a         n/a       n/a       0      see record
-R11    top A, port register tree           routed      +27.2      0.0         +1.7      see rec.  0      see record
-R12    lane A, workload power by group     routed      n/a        n/a         n/a       n/a       n/a    n/a
-R12    top, mutants after new tests        RTL bench   n/a        n/a         n/a       n/a       n/a    n/a
-R13    hand-off views, revision A          routed      n/a        n/a         n/a       n/a       n/a    n/a
-R14    lane A, release 1.0                 signed off  +15.8      0.0         +9.9      0         0      see record
-R14    lane B, release 1.0                 signed off  +15.0      0.0         +9.1      0         0      see record
-R14    top A, release 1.0                  signed off  +27.2      0.0         +1.7      see rec.  0      see record
-R14    top B, release 1.0                  signed off  +40.8      0.0         +11.3     see rec.  0      see record
-=====  ==================================  ==========  =========  ==========  ========  ========  =====  =============
+=====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
+Run    What                                Stage         WNS (ps)   TNS (ns)    Hold      Overflow            DRC    Area (um2)
+=====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
+R01    first synthesis, both levels        synthesis     -133       n/a         n/a       n/a                 n/a    7,590.6 lane
+R02    lane A, first placement             placement     -118.2     -80.2       not run   not run             n/a    see record
+R03    lane B, first placement             placement     -141.1     -93.7       not run   not run             n/a    see record
+R04    lane A, IR at 3 mW a macro          placement     n/a        n/a         n/a       n/a                 n/a    n/a
+R05    top A and B, placement              placement     0.0        0.0         not run   not run             n/a    see record
+R06    lane throughput                     RTL bench     n/a        n/a         n/a       n/a                 n/a    n/a
+R07    lane A, first whole sign-off        routed        +11.1      0.0         +10.5     logs gone           0      8,776.0
+R08    lane A, sign-off PASS               signed off    +15.8      0.0         +9.9      logs gone           0      9,275.2
+R08    lane B, sign-off PASS               signed off    +18.7      0.0         +8.7      logs gone           0      9,220.7
+R09    top A, first whole sign-off         routed        -3.5       -0.003      +10.1     logs gone           0      99,941.2
+R09    top A, second whole sign-off        routed        +14.4      0.0         +9.1      logs gone           0      100,305.4
+R09    top B, whole sign-off               routed        +38.9      0.0         +6.8      logs gone           0      see record
+R10    lane B on A's scan netlist          placement     -64.9      -16.64      not run   not run             n/a    see record
+R10    lane B on A's scan netlist          routed        +15.0      0.0         +9.1      49                  0      see record
+R10    top B on A's scan netlist           placement     +35.8      0.0         not run   not run             n/a    see record
+R10    top B on A's scan netlist           routed        +23.6      0.0         +6.8      2,477               0      see record
+R11    top A, stock tree, clocks check     routed        n/a        n/a         n/a       1,840               0      see record
+R11    top A, port register tree           routed        +27.2      0.0         +1.7      1,875               0      see record
+R12    lane A, workload power by group     routed        n/a        n/a         n/a       77                  n/a    n/a
+R12    top, mutants after new tests        RTL bench     n/a        n/a         n/a       n/a                 n/a    n/a
+R13    hand-off views, revision A          routed        n/a        n/a         n/a       lane 77, top 1,840  n/a    n/a
+R14    lane A, release 1.0                 signed off    +15.8      0.0         +9.9      77                  0      see record
+R14    lane B, release 1.0                 signed off    +15.0      0.0         +9.1      49                  0      see record
+R14    top A, release 1.0                  signed off    +27.2      0.0         +1.7      1,875               0      see record
+R14    top B, release 1.0                  signed off    +40.8      0.0         +11.3     2,689               0      see record
+R15    tops A and B, congestion map        global route  n/a        n/a         n/a       1,875 A, 2,689 B    n/a    n/a
+=====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
-``r14_release_signoff.rst``.
+``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``.
