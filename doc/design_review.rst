@@ -8,7 +8,10 @@ to DR-9 come from that review. The corrected plan was then reviewed a second
 time in the same way, which gave the findings SR-1 to SR-6. The fixes are
 part of *Chagres-RAST design plan* and *Chagres-RAST interface*. Faults
 found later in the implementation are numbered from IF-1 on, and their fixes
-are in the layout flow.
+are in the layout flow. The review of the signed-off release 1.0 gave the
+findings R-11 to R-14. The two on the design and its sign-off configuration,
+R-11 and R-13, are listed here. The other two concern how the release run
+was made and named.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -240,12 +243,44 @@ one that it is to have.
        purpose and kept through the core tree and the repairs.
      - sign-off's clocks check at SS, TT and FF on both revisions
      - fixed, 27.9 ps (A) and 12.5 ps (B) at worst (R11, R14)
+   * - R-11
+     - In the shift mode the lane's catch-all port budget of 0.3 ns came
+       before the ``scan_*`` entry of 3 ns, and sign-off binds the first
+       entry that matches a port. ``scan_en``, ``scan_in`` and ``scan_out``
+       were held to 0.3 ns, so shift constraints with less than the plan's
+       3 ns outside the scan ports would still have passed.
+     - low
+     - The ``scan_*`` entry comes first in the lane's sign-off
+       configuration. The constraints already set 3 ns, so no layout
+       changes. The top has no catch-all entry and needs no change.
+     - sign-off's timing group on both lane revisions of release 1.0 with
+       the new order, 8 of 8 checks passing and the scan port slacks as
+       before (``scan_in`` +6813.1 ps setup at SS, +16.3 ps hold at FF in
+       lane A)
+     - fixed
+   * - R-13
+     - Top A's first global route ends 1,875 tracks over capacity, and 93
+       gcell edges had more routes than tracks before four clock nets
+       released their rule. At x 340 um the spine carries 549 routes
+       against 479 to 548 tracks, 146 of them from merge cells placed west
+       of the east strip. Top B ends at 2,689.
+     - medium
+     - None for release 1.0, whose detailed routing ends with no
+       violation. The next top layout holds the merge with its logic in the
+       east strip, recounts the strip tracks at the router's pitches after
+       the supply grid, and judges the placed top by a trial route by
+       region.
+     - global route congestion of both tops by region
+       (``scripts/congestion_map.py``), R15
+     - open for the next top layout
 
 Status
 ------
 
-All findings above are fixed in the plan or in the interface specification.
-SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
+All findings above but R-13 are fixed in the plan, the interface
+specification, the flow or the sign-off configuration. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with
-them (R14). The results of the covering runs are kept with the runs.
+them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays
+open until the top is laid out again. The results of the covering runs are
+kept with the runs.
