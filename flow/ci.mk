@@ -420,25 +420,26 @@ endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach check,$(SIGNOFF_OWN_CHECKS),\
   $(eval $(call own_check_step,$(check),$(revision)))))
 
-# Each run writes its figures to runs/signoff.csv, to be committed with the
-# run record.
+# Every run takes the release bars, which compare its main figures with
+# runs/signoff.csv. A configuration's figures are written there by a run of
+# its own with --record, which the release bars refuse.
 signoff-step-signoff-lane-%:
 	@$(SIGNOFF_STEP) signoff-lane-$* --needs lane-handoff-$* --report $(BUILD)/signoff/rast_lane-$* -- \
-	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record
+	  signoff run signoff/rast_lane.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release
 
 signoff-step-signoff-top-%:
 	@$(SIGNOFF_STEP) signoff-top-$* --needs top-final-$* --report $(BUILD)/signoff/rast_top-$* -- \
-	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record
+	  signoff run signoff/rast_top.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release
 
 # release 1.1
 signoff-step-signoff-lane-eco-%:
 	@$(SIGNOFF_STEP) signoff-lane-eco-$* --needs eco-lane-$* --report $(BUILD)/eco/signoff/rast_lane-$* -- \
-	  signoff run signoff/rast_lane_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record \
+	  signoff run signoff/rast_lane_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release \
 	  --out $(BUILD)/eco/signoff/rast_lane-$*
 
 signoff-step-signoff-top-eco-%:
 	@$(SIGNOFF_STEP) signoff-top-eco-$* --needs eco-top-$* --report $(BUILD)/eco/signoff/rast_top-$* -- \
-	  signoff run signoff/rast_top_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release --record \
+	  signoff run signoff/rast_top_eco.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release \
 	  --out $(BUILD)/eco/signoff/rast_top-$*
 
 signoff-step-eco-sources signoff-step-eco-bench signoff-step-eco-bench-release signoff-step-eco-synth \
