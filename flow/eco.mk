@@ -1,5 +1,7 @@
 # Release 1.1: the functional ECO on the routed lanes of release 1.0
 
+include tools/eco_proofs.mk
+
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
@@ -129,16 +131,16 @@ eco-equiv-ab:
 	$(ECO_PROOF_MAKE) check-equiv-scan-lane REVISION=b SCAN_GOLDEN_LANE=$(ECO_DIR)/checks/rast_lane-a.v
 
 # The release's routed lane rounds ties up, so its proof against the patched
-# RTL must find the changed registers and end with status 1.
-eco-equiv-bad: $(ECO_SOURCES_STAMP)
-	@$(ECO_PROOF_MAKE) check-equiv-lane CHECKS_DIR=$(ECO_DIR)/checks/bad_release \
-	  CHECK_LANE_NETLIST=$(BUILD)/rast_lane-a/results/asap7/rast_lane/base/6_final.v; \
+# RTL must fail, and only in the lowest bit of a 16-bit half of a pixel,
+# which is all that rounding a tie to even can move. The release's own proof
+# against the frozen RTL is check-equiv-lane.
+ECO_ROUNDING_POINTS := pix_data\[(0|16|32|48|64|80|96|112)\]
+eco-equiv-bad: $(ECO_SOURCES_STAMP) $(ECO_DIR)/synth/rast_lane.v
+	@$(EQUIV_RUN) --top rast_lane --netlist $(BUILD)/rast_lane-a/results/asap7/rast_lane/base/6_final.v \
+	  --rtl $(ECO_RTL_FILES) --lib $(CHECK_LIBERTY) --job $(EQUIV_LANE_SETTINGS) \
+	  --hints $(ECO_DIR)/synth/rast_lane/stages --work $(ECO_DIR)/checks/bad_release/equiv_lane; \
 	status=$$?; \
-	if [ $$status = 1 ]; then echo "eco-equiv-bad: the release's lane differs from the patched RTL, as it must"; \
-	else echo "eco-equiv-bad: the proof ended with status $$status instead of finding the change"; exit 1; fi
-
-# picture of the ECO lane, its new cells highlighted
-.PHONY: eco-lane-image
-eco-lane-image: $(ECO_LANE_WORK)/final.def
-	$(PYTHON_EXE) scripts/eco_image.py --def $(ECO_LANE_WORK)/final.def --lef $(LANE_LEFS) \
-	  --png $(ECO_LANE_WORK)/rast_lane_$(REVISION)_eco.png
+	if [ $$status != 1 ]; then echo "eco-equiv-bad: the proof ended with status $$status instead of finding the rounding"; exit 1; fi
+	@$(EQUIV_POINTS) $(ECO_DIR)/checks/bad_release/equiv_lane/report.json --expect '$(ECO_ROUNDING_POINTS)' || \
+	  { echo "eco-equiv-bad: the proof found another fault than the rounding"; exit 1; }
+	@echo "eco-equiv-bad: PASS, the release's lane differs from the patched RTL in its rounding alone"
