@@ -273,6 +273,20 @@ one that it is to have.
      - global route congestion of both tops by region
        (``scripts/congestion_map.py``), R15
      - open for the next top layout
+   * - EC-1
+     - Release 1.1 rounds the blend's ties to even by a functional ECO on
+       the routed lanes. The release never reads the sums' low byte, so the
+       patch rebuilds it: 138 cells, and 204 buffers that keep the adders'
+       nets from the new loads. The lane's utilization budget of 60% (A)
+       and 65% (B), within one point, takes the added cells.
+     - low
+     - The patch is placed with every release cell locked. Utilization
+       rises by 0.24 points (A) and 0.26 points (B), to 60.13% and 65.19%.
+       The SLVT share stays at 23.00%, and no cell or port timing budget
+       changes.
+     - ``eco-check-floorplan-lane`` on both ECO lanes, and the ECO's
+       sign-off of both levels and revisions (R16, R17)
+     - within budget
 
 Status
 ------
@@ -282,5 +296,5 @@ specification, the flow or the sign-off configuration. SR-6 is fixed in the floo
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with
 them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays
-open until the top is laid out again. The results of the covering runs are
-kept with the runs.
+open until the top is laid out again. EC-1 keeps within the lane's budgets.
+The results of the covering runs are kept with the runs.

@@ -330,9 +330,15 @@ $(eval $(call signoff_after,signoff-lane-b,signoff-lane-a))
 
 # The flat check reads the lane's netlist and parasitics from the lane's run.
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_after,check-flat-$(revision),signoff-lane-$(revision))))
+# With two tracks, no more than two runs go at once, since two tops and a
+# third run have run the machine out of memory: top B waits for ECO lane A,
+# which runs beside top A, and ECO lane B follows top A.
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
 $(eval $(call signoff_after,signoff-top-b,signoff-top-a))
 $(eval $(call signoff_after,signoff-top-eco-b,signoff-top-eco-a))
+else
+$(eval $(call signoff_after,signoff-top-b,signoff-lane-eco-a))
+$(eval $(call signoff_after,signoff-lane-eco-b,signoff-top-a))
 endif
 
 # The ECO's runs follow the release's at each level, and its lanes come before

@@ -27,6 +27,34 @@ rast_lane-b,setup_slack_ns,0.014988
 rast_lane-b,synth_cells,49014
 rast_lane-b,timed_endpoints,41392
 rast_lane-b,wire_length_um,267054
+rast_lane_eco-a,bench_cycles,1805
+rast_lane_eco-a,bench_tile_period_pct,100
+rast_lane_eco-a,cell_area_um2,8186.04
+rast_lane_eco-a,core_area_um2,15202.9
+rast_lane_eco-a,die_area_um2,15749.2
+rast_lane_eco-a,excepted_endpoints,0
+rast_lane_eco-a,exceptions,1
+rast_lane_eco-a,hold_slack_ns,0.009707
+rast_lane_eco-a,period_ns,0.7407
+rast_lane_eco-a,power_mw,64.8954
+rast_lane_eco-a,setup_slack_ns,0.018353
+rast_lane_eco-a,synth_cells,49150
+rast_lane_eco-a,timed_endpoints,41392
+rast_lane_eco-a,wire_length_um,277675
+rast_lane_eco-b,bench_cycles,1805
+rast_lane_eco-b,bench_tile_period_pct,100
+rast_lane_eco-b,cell_area_um2,8107.35
+rast_lane_eco-b,core_area_um2,14094.8
+rast_lane_eco-b,die_area_um2,14617.8
+rast_lane_eco-b,excepted_endpoints,0
+rast_lane_eco-b,exceptions,1
+rast_lane_eco-b,hold_slack_ns,0.008929
+rast_lane_eco-b,period_ns,0.7407
+rast_lane_eco-b,power_mw,65.0682
+rast_lane_eco-b,setup_slack_ns,0.015139
+rast_lane_eco-b,synth_cells,49150
+rast_lane_eco-b,timed_endpoints,41392
+rast_lane_eco-b,wire_length_um,270666
 rast_top-a,bench_cycles,6942
 rast_top-a,bench_steady_end_ns,2921.5
 rast_top-a,bench_steady_start_ns,1406
@@ -61,3 +89,20 @@ rast_top-b,setup_slack_ns,0.040839
 rast_top-b,synth_cells,21680
 rast_top-b,timed_endpoints,41878
 rast_top-b,wire_length_um,556342
+rast_top_eco-b,bench_cycles,14294
+rast_top_eco-b,bench_steady_end_ns,2921.5
+rast_top_eco-b,bench_steady_start_ns,1406
+rast_top_eco-b,bench_tile_period_pct,100
+rast_top_eco-b,cell_area_um2,5575.93
+rast_top_eco-b,core_area_um2,112052
+rast_top_eco-b,die_area_um2,112052
+rast_top_eco-b,excepted_endpoints,884
+rast_top_eco-b,exceptions,21
+rast_top_eco-b,hold_slack_ns,0.011333
+rast_top_eco-b,max_delays_ns,10.7407
+rast_top_eco-b,period_ns,0.7407
+rast_top_eco-b,power_mw,419.424
+rast_top_eco-b,setup_slack_ns,0.040839
+rast_top_eco-b,synth_cells,21680
+rast_top_eco-b,timed_endpoints,41878
+rast_top_eco-b,wire_length_um,556342
