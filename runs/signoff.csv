@@ -89,6 +89,23 @@ rast_top-b,setup_slack_ns,0.040839
 rast_top-b,synth_cells,21680
 rast_top-b,timed_endpoints,41878
 rast_top-b,wire_length_um,556342
+rast_top_eco-a,bench_cycles,14294
+rast_top_eco-a,bench_steady_end_ns,2921.5
+rast_top_eco-a,bench_steady_start_ns,1406
+rast_top_eco-a,bench_tile_period_pct,100
+rast_top_eco-a,cell_area_um2,5775.81
+rast_top_eco-a,core_area_um2,120525
+rast_top_eco-a,die_area_um2,120525
+rast_top_eco-a,excepted_endpoints,884
+rast_top_eco-a,exceptions,21
+rast_top_eco-a,hold_slack_ns,0.001727
+rast_top_eco-a,max_delays_ns,10.7407
+rast_top_eco-a,period_ns,0.7407
+rast_top_eco-a,power_mw,419.124
+rast_top_eco-a,setup_slack_ns,0.027234
+rast_top_eco-a,synth_cells,21680
+rast_top_eco-a,timed_endpoints,41878
+rast_top_eco-a,wire_length_um,587541
 rast_top_eco-b,bench_cycles,14294
 rast_top_eco-b,bench_steady_end_ns,2921.5
 rast_top_eco-b,bench_steady_start_ns,1406
