@@ -15,8 +15,10 @@ block with the same pins. You choose one when the growth of the blur block
 is decided. The ports, the record and pixel formats, the ring registers and
 the input contract are specified in *Chagres-RAST interface*.
 
-The block is not signed off yet. What stays open is listed under Known
-limits at the end of these notes.
+Two releases are signed off in both revisions (run R17). Release 1.1 rounds
+the blend's ties to even and differs from release 1.0 inside the lanes
+alone; see Release 1.1 below. What you should know of the margins is listed
+under Known limits at the end of these notes.
 
 Outline
 -------
@@ -366,11 +368,35 @@ an estimate: the Liberty views of both levels, the timing of paths into and
 out of the tile buffers, the power of the block, and the IR drop at both
 levels.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the blend's rounding of ties (*Chagres-RAST interface*,
+section Blend) by a functional ECO on the routed lanes. For integration:
+
+* Ports, pins, outline, LEF abstracts, cycle counts, throughput, the ring
+  and the clocks are those of release 1.0. The top's netlist, placement and
+  routing are unchanged; only the lanes' contents differ.
+* Each lane gains 342 cells and loses 2 (run R17). Cells at all levels:
+  315,519, against 314,703.
+* Pixels differ from release 1.0 only where a blend sum is an exact tie
+  whose lower neighbour is even: the result is then one lower, in the lowest
+  bit of a pixel half, unless saturation makes the two equal.
+* The views of release 1.1 are built by ``make handoff-eco`` into
+  ``build/handoff-1.1-a`` and ``-b`` (*Chagres-RAST hand-off views*,
+  section Release 1.1). Take the lane's and the top's Liberty views of the
+  same release: the top's views of 1.1 are written again with the ECO
+  lanes.
+* Timing of 1.1 (run R17): flat setup +17.2 ps (A) and +11.7 ps (B) at SS,
+  hold +7.0 ps and +8.3 ps at FF; the top's own figures are those of 1.0.
+
 Known limits
 ------------
 
-Both levels of both revisions pass the whole sign-off (run R14), and
-``signoff/pending`` is empty. What you should know of the margins and of
+Both levels of both revisions of both releases pass the whole sign-off
+with the release bars (run R17), and ``signoff/pending`` is empty. The
+figures below are release 1.0's; release 1.1's differ only in the flat
+timing given above. What you should know of the margins and of
 the estimates:
 
 ==========================  ==============================================  =======

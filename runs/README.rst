@@ -8,7 +8,11 @@ standard cells and macros, without taps. Overflow is the total of the global
 router's congestion table at the end of the first global route, in tracks
 over the adjusted capacity, from the logs of the layout that the run judged.
 Where those logs are no longer kept, the cell says so. R15 explains the
-figure.
+figure. An ECO lane's figures are the overflow that the incremental global route
+left on the nets that the patch touches, and then on those that its repair
+touches, before the router cleared each by rerouting nets around it (from
+the ECO's logs of run R17; R16 gives the same 66 for lane A); an ECO top keeps release
+1.0's routing.
 
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 Run    What                                Stage         WNS (ps)   TNS (ns)    Hold      Overflow            DRC    Area (um2)
@@ -39,10 +43,22 @@ R14    lane B, release 1.0                 signed off    +15.0      0.0         
 R14    top A, release 1.0                  signed off    +27.2      0.0         +1.7      1,875               0      see record
 R14    top B, release 1.0                  signed off    +40.8      0.0         +11.3     2,689               0      see record
 R15    tops A and B, congestion map        global route  n/a        n/a         n/a       1,875 A, 2,689 B    n/a    n/a
+R16    lane A, bare ECO patch              routed        -145.9     -10.51      not run   not kept            n/a    see record
+R16    lane A, ECO with buffers and swaps  routed        +10.2      0.0         +8.9      66, 125 (ECO)       0      see record
+R16    lane B, ECO with buffers and swaps  routed        +1.2       0.0         +9.0      78, 108 (ECO)       0      see record
+R17    lane A, release 1.0                 signed off    +15.8      0.0         +9.9      77                  0      see record
+R17    lane B, release 1.0                 signed off    +15.0      0.0         +9.1      49                  0      see record
+R17    top A, release 1.0                  signed off    +27.2      0.0         +1.7      1,875               0      see record
+R17    top B, release 1.0                  signed off    +40.8      0.0         +11.3     2,689               0      see record
+R17    lane A, release 1.1 (ECO)           signed off    +18.4      0.0         +9.7      66, 125 (ECO)       0      see record
+R17    lane B, release 1.1 (ECO)           signed off    +15.1      0.0         +8.9      78, 108 (ECO)       0      see record
+R17    top A, release 1.1 (ECO)            signed off    +27.2      0.0         +1.7      1,875, top of 1.0   0      see record
+R17    top B, release 1.1 (ECO)            signed off    +40.8      0.0         +11.3     2,689, top of 1.0   0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
 R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
-``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``.
+``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
+``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``.
