@@ -192,5 +192,5 @@ eco-check-liberty:
 # lane's congestion comes from the release's global route, whose log the
 # report names.
 handoff-eco: $(if $(wildcard $(ECO_LANE)/final.gds),$(ECO_TOP)/final.gds)
-	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE_1_1=0 \
 	  HANDOFF_LANE_LOGS=$(BUILD)/rast_lane-$(REVISION)/logs/asap7/rast_lane/base

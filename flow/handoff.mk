@@ -37,7 +37,10 @@ HANDOFF_PIECES := handoff-gds handoff-views handoff-netlists handoff-spef handof
 .PHONY: handoff $(HANDOFF_PIECES) check-liberty check-liberty-lane check-liberty-bad check-pins-bad
 
 # Build every piece that its inputs allow, then list what was built and
-# fail if any piece could not be.
+# fail if any piece could not be. Once the revision's ECO lane is built, the
+# hand-off of release 1.1 follows, beside that of release 1.0; its own call
+# of this target, on the ECO tree, sets HANDOFF_RELEASE_1_1 to 0.
+HANDOFF_RELEASE_1_1 ?= 1
 handoff:
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "handoff: revision $(REVISION) into $(HANDOFF_DIR)"
@@ -49,6 +52,14 @@ handoff:
 	sed -n 's/^handoff: \(.* needs .*\)/handoff: not built: \1/p' $(HANDOFF_DIR)/handoff.log; \
 	if [ $$status -ne 0 ]; then echo "handoff: revision $(REVISION) INCOMPLETE"; exit 1; fi; \
 	echo "handoff: revision $(REVISION) COMPLETE"
+ifeq ($(HANDOFF_RELEASE_1_1),1)
+	@if [ -e $(ECO_LANE)/final.gds ]; then \
+	  echo "handoff: release 1.1 of revision $(REVISION) into $(ECO_HANDOFF_DIR), beside release 1.0"; \
+	  $(MAKE) --no-print-directory handoff-eco; \
+	else \
+	  echo "handoff: release 1.1 not built, since $(ECO_LANE)/final.gds is not there: run make eco-lane REVISION=$(REVISION) first"; \
+	fi
+endif
 
 # GDS: the top's own already holds the lanes, which is checked
 handoff-gds:
