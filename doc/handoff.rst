@@ -43,10 +43,12 @@ Release 1.1
 -----------
 
 Release 1.1 changes the lanes alone, by a functional ECO on the routed lanes
-of release 1.0, so its hand-off is written beside that of 1.0. You build it
-with ``make handoff-eco REVISION=a`` (or ``b``) into ``build/handoff-1.1-a``
-(or ``handoff-1.1-b``), while ``make handoff`` still writes release 1.0 to
-``build/handoff-a``. The target runs the same pieces on the ECO tree
+of release 1.0, so its hand-off is written beside that of 1.0. ``make
+handoff REVISION=a`` (or ``b``) writes release 1.0 to ``build/handoff-a`` and
+then, once the revision's ECO lane is built (``make eco-lane``), release 1.1
+to ``build/handoff-1.1-a`` (or ``handoff-1.1-b``); without the ECO lane it
+says that 1.1 was not built. ``make handoff-eco REVISION=a`` builds 1.1
+alone. The target runs the same pieces on the ECO tree
 ``build/eco``, which is laid out like ``build``: the ECO lane in
 ``build/eco/rast_lane-a`` and the top in ``build/eco/rast_top-a``.
 

@@ -160,8 +160,9 @@ for example::
 
 ``eco-gds-check-bad``, ``eco-check-floorplan-bad`` and
 ``check-eco-patch-bad`` failed on their bad inputs as they must.
-``make handoff-eco`` built 100 files for revision A into
-``build/handoff-1.1-a`` and 101 for B into ``build/handoff-1.1-b``.
+``make handoff-eco`` built 62 files for revision A into
+``build/handoff-1.1-a`` and 63 for B into ``build/handoff-1.1-b``, as many as
+release 1.0's hand-off in the same run.
 
 CI
 --
@@ -171,6 +172,13 @@ CI
 ended with ``47 passed, 0 failed`` in 11 minutes 32 seconds, the ECO of
 revision A's lane (``eco-lane``, through detailed routing, fill and the
 final stages, 1 minute 44 seconds), its bounds and its proof among them.
+
+After the run, ``make handoff`` was made to build release 1.1's hand-off
+beside release 1.0's once the revision's ECO lane is built (it had built
+1.0's alone, and ``make handoff-eco`` 1.1's). It was tried once on this
+run's build, with ``make handoff REVISION=b``: both hand-offs ended
+``COMPLETE``, with 69 and 75 files listed, since the Liberty checks of the
+run had added their reports to both folders.
 
 Not done
 --------
