@@ -54,6 +54,7 @@ R17    lane A, release 1.1 (ECO)           signed off    +18.4      0.0         
 R17    lane B, release 1.1 (ECO)           signed off    +15.1      0.0         +8.9      78, 108 (ECO)       0      see record
 R17    top A, release 1.1 (ECO)            signed off    +27.2      0.0         +1.7      1,875, top of 1.0   0      see record
 R17    top B, release 1.1 (ECO)            signed off    +40.8      0.0         +11.3     2,689, top of 1.0   0      see record
+R18    all eight runs, both releases       signed off    as R17     as R17      as R17    as R17              0      as R17
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -61,4 +62,5 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r07_lane_signoff_a.rst``, ``r08_lane_signoff_ab.rst``, ``r09_top_signoff_a.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
-``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``.
+``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
+``r18_unbroken_signoff.rst``.

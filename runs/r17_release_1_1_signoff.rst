@@ -184,6 +184,7 @@ Not done
 --------
 
 The run is not one unbroken ``make signoff``: the two ECO tops' release
-runs were made after it, as told above, on its layouts. No step was
+runs were made after it, as told above, on its layouts. Run R18 repeated the
+whole chain unbroken on a clean checkout of ``2012fca``. No step was
 repeated after a failure. The TT corner is timed by sign-off alone. Top A's
 hold margin at FF (+1.7 ps) is release 1.0's, untouched by the ECO.
