@@ -143,3 +143,4 @@ include flow/handoff.mk
 include flow/eco_sources.mk
 include flow/eco.mk
 include flow/eco_top.mk
+include flow/spare.mk

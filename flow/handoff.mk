@@ -38,8 +38,9 @@ HANDOFF_PIECES := handoff-gds handoff-views handoff-netlists handoff-spef handof
 
 # Build every piece that its inputs allow, then list what was built and
 # fail if any piece could not be. Once the revision's ECO lane is built, the
-# hand-off of release 1.1 follows, beside that of release 1.0; its own call
-# of this target, on the ECO tree, sets HANDOFF_RELEASE_1_1 to 0.
+# hand-off of release 1.1 follows, beside that of release 1.0, and once its
+# top with spares is built, that of release 1.2. Their own calls of this
+# target, on their trees, set HANDOFF_RELEASE_1_1 to 0.
 HANDOFF_RELEASE_1_1 ?= 1
 handoff:
 	@mkdir -p $(HANDOFF_DIR)
@@ -58,6 +59,12 @@ ifeq ($(HANDOFF_RELEASE_1_1),1)
 	  $(MAKE) --no-print-directory handoff-eco; \
 	else \
 	  echo "handoff: release 1.1 not built, since $(ECO_LANE)/final.gds is not there: run make eco-lane REVISION=$(REVISION) first"; \
+	fi
+	@if [ -e $(SPARE_TOP_WORK)/final.gds ]; then \
+	  echo "handoff: release 1.2 of revision $(REVISION) into $(SPARE_HANDOFF_DIR), beside releases 1.0 and 1.1"; \
+	  $(MAKE) --no-print-directory handoff-spare; \
+	else \
+	  echo "handoff: release 1.2 not built, since $(SPARE_TOP_WORK)/final.gds is not there: run make spare-top REVISION=$(REVISION) first"; \
 	fi
 endif
 

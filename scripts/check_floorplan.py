@@ -534,11 +534,15 @@ def check_scan(results, design, macros, chain_count, lane_chains):
             fault = "a lane follows another without a lockup latch"
         detail = fault or f"{flops} flops, {len(lanes)} lanes, {inverted} inversions"
         results.check(f"scan chain {chain}", fault is None, detail)
+    # Spare flops stay off the chains until a change puts them to use.
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("SDFH")}
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = sum(1 for name, component in design["components"].items()
+                      if component["master"].startswith("SDFH") and name.startswith("spare_"))
     missing = sorted(scan_flops - on_chain)
     results.check("every scan flop on a chain", not missing,
-                  f"{len(missing)} off the chains, such as {missing[0]}" if missing else f"{len(scan_flops)} flops")
+                  f"{len(missing)} off the chains, such as {missing[0]}" if missing else
+                  f"{len(scan_flops)} flops" + (f", {spare_flops} spare flops left off" if spare_flops else ""))
 
 
 def check_top(args, results, settings, design, macros, vias):
@@ -637,7 +641,14 @@ def check_top(args, results, settings, design, macros, vias):
     results.check("keep-out placement blockage", placement)
     blocked = {layer for kind, layer, box in design["blockages"] if kind == "LAYER" and covers(box, keepout)}
     missing = [f"M{i}" for i in range(1, 8) if f"M{i}" not in blocked]
-    results.check("keep-out routing blockage M1-M7", not missing, "missing " + ", ".join(missing) if missing else "")
+    if args.routed and missing:
+        # The flow's final report drops the routing obstructions before it
+        # writes the routed DEF, so only the wires below show the keep-out.
+        print(f"note  keep-out routing blockage M1-M7 not judged on a routed DEF, which drops them:"
+              f" missing {', '.join(missing)}", flush=True)
+    else:
+        results.check("keep-out routing blockage M1-M7", not missing,
+                      "missing " + ", ".join(missing) if missing else "")
     wires = [(net, layer) for net, layer, box in design["wires"]
              if (metal_index(layer) or 99) <= 7 and overlaps(box, keepout)]
     for net, via, point in design["vias"]:
@@ -814,6 +825,8 @@ def main():
     parser.add_argument("--against", help="revision A's placed top, for the pin comparison")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0,
                         help="allowed distance from the utilization target, in points")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the final routed one, written without routing obstructions")
     args = parser.parse_args()
 
     results = Results()
