@@ -32,7 +32,8 @@ CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 	check-floorplan-bad check-gate-bad check-sizes check-sizes-bad check-pins-bad
 CI_ECO_STEPS := eco-sources eco-bench eco-bench-release eco-synth eco-lane eco-goals eco-equiv-lane \
 	check-eco-patch check-eco-patch-bad
-CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS)
+CI_SPARE_STEPS := spare-lane spare-goals spare-equiv-lane
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
 
@@ -245,6 +246,19 @@ ci-check-eco-patch:
 ci-check-eco-patch-bad:
 	@$(CI_STEP) check-eco-patch-bad -- $(CI_MAKE) check-eco-patch-bad
 
+# release 1.2: the spares of revision A's lane through detailed routing on
+# the lane of release 1.1 that CI has just built, the committed bounds of its
+# sign-off against this build's, and the proof of the routed netlist
+ci-spare-lane: ci-eco-lane
+	@$(CI_STEP) spare-lane --needs eco-lane -- $(CI_MAKE) spare-lane-place
+
+ci-spare-goals: ci-spare-lane
+	@$(CI_STEP) spare-goals --needs spare-lane -- $(CI_MAKE) spare-goals
+
+ci-spare-equiv-lane: ci-spare-lane ci-eco-equiv-lane
+	@$(CI_STEP) spare-equiv-lane --needs spare-lane -- $(CI_MAKE) spare-equiv-lane \
+	  SPARE_PROOF_LANE_DB=$(BUILD)/spare/rast_lane-a/results/asap7/rast_lane/base/5_route.odb
+
 # full sign-off, every level and revision
 # Two tracks run side by side: the layouts with the project's checks, one
 # step at a time, and the sign-off runs, each starting once its layout is
@@ -274,6 +288,19 @@ SIGNOFF_ECO_FLOW_STEPS := eco-sources eco-bench eco-bench-release eco-synth \
 SIGNOFF_ECO_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-eco-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-eco-$(revision))
 
+# Release 1.2 follows: the spares of both lanes and both tops on release
+# 1.1's final databases, the bounds of their sign-off, the proofs, the spare
+# report and its bad input, the hand-off, and the project's checks, which
+# wait for their lane's sign-off run as in release 1.1.
+SIGNOFF_SPARE_FLOW_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),spare-lane-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),spare-top-$(revision) spare-goals-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),spare-equiv-lane-$(revision) spare-equiv-top-$(revision)) \
+	spare-equiv-ab spare-report-bad \
+	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-spare-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),spare-checks-$(revision))
+SIGNOFF_SPARE_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-spare-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-spare-$(revision))
+
 # Revision B starts from revision A's scan-inserted netlists, and its
 # floorplan check compares its pins with revision A's, so revision A comes
 # first at each level. Both lanes come before the tops, and the checks after
@@ -287,10 +314,10 @@ SIGNOFF_FLOW_STEPS := synth-lane synth-top \
 	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-$(revision) check-liberty-$(revision)) \
 	check-liberty-bad check-pins-bad \
-	$(SIGNOFF_ECO_FLOW_STEPS)
+	$(SIGNOFF_ECO_FLOW_STEPS) $(SIGNOFF_SPARE_FLOW_STEPS)
 SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision)) \
-	$(SIGNOFF_ECO_RUN_STEPS)
+	$(SIGNOFF_ECO_RUN_STEPS) $(SIGNOFF_SPARE_RUN_STEPS)
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
 # The lanes' runs go one after the other, and so do the tops' by default.
@@ -336,6 +363,7 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_after,check-flat-$
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
 $(eval $(call signoff_after,signoff-top-b,signoff-top-a))
 $(eval $(call signoff_after,signoff-top-eco-b,signoff-top-eco-a))
+$(eval $(call signoff_after,signoff-top-spare-b,signoff-top-spare-a))
 else
 $(eval $(call signoff_after,signoff-top-b,signoff-lane-eco-a))
 $(eval $(call signoff_after,signoff-lane-eco-b,signoff-top-a))
@@ -351,6 +379,17 @@ $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-top-eco-$(revision),signoff-lane-eco-b)) \
   $(eval $(call signoff_after,signoff-top-eco-$(revision),signoff-top-$(revision))) \
   $(eval $(call signoff_after,eco-checks-$(revision),signoff-lane-eco-$(revision))))
+
+# Release 1.2's lanes follow top A's ECO run, beside top B's, and its tops
+# follow both, so that two runs at most go at once here too.
+$(eval $(call signoff_after,signoff-lane-spare-a,signoff-top-eco-a))
+$(eval $(call signoff_after,signoff-lane-spare-b,signoff-lane-spare-a))
+$(foreach revision,$(SIGNOFF_REVISIONS),\
+  $(eval $(call signoff_after,signoff-lane-spare-$(revision),spare-lane-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-spare-$(revision),spare-top-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-spare-$(revision),signoff-lane-spare-b)) \
+  $(eval $(call signoff_after,signoff-top-spare-$(revision),signoff-top-eco-b)) \
+  $(eval $(call signoff_after,spare-checks-$(revision),signoff-lane-spare-$(revision))))
 
 signoff-step-synth-lane:
 	@$(SIGNOFF_STEP) synth-lane -- $(SIGNOFF_MAKE) synth-lane
@@ -473,4 +512,47 @@ signoff-step-handoff-eco-%:
 
 signoff-step-eco-checks-%:
 	@$(SIGNOFF_STEP) eco-checks-$* --needs eco-top-$* -- $(SIGNOFF_MAKE) eco-checks REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS) FLAT_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+# release 1.2
+signoff-step-signoff-lane-spare-%:
+	@$(SIGNOFF_STEP) signoff-lane-spare-$* --needs spare-lane-$* --report $(BUILD)/spare/signoff/rast_lane-$* -- \
+	  signoff run signoff/rast_lane_spare.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release \
+	  --out $(BUILD)/spare/signoff/rast_lane-$*
+
+signoff-step-signoff-top-spare-%:
+	@$(SIGNOFF_STEP) signoff-top-spare-$* --needs spare-top-$* --report $(BUILD)/spare/signoff/rast_top-$* -- \
+	  signoff run signoff/rast_top_spare.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release \
+	  --out $(BUILD)/spare/signoff/rast_top-$*
+
+signoff-step-spare-lane-%:
+	@$(SIGNOFF_STEP) spare-lane-$* --needs eco-lane-$* -- $(SIGNOFF_MAKE) spare-lane REVISION=$*
+
+signoff-step-spare-top-%:
+	@$(SIGNOFF_STEP) spare-top-$* --needs spare-lane-$* --needs top-final-$* -- $(SIGNOFF_MAKE) spare-top REVISION=$*
+
+# The committed bounds of release 1.2's sign-off equal those of this build.
+signoff-step-spare-goals-%:
+	@$(SIGNOFF_STEP) spare-goals-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) spare-goals REVISION=$*
+
+signoff-step-spare-equiv-lane-%:
+	@$(SIGNOFF_STEP) spare-equiv-lane-$* --needs spare-lane-$* -- $(SIGNOFF_MAKE) spare-equiv-lane REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-spare-equiv-top-%:
+	@$(SIGNOFF_STEP) spare-equiv-top-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) spare-equiv-top REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-spare-equiv-ab:
+	@$(SIGNOFF_STEP) spare-equiv-ab --needs spare-top-a --needs spare-top-b -- $(SIGNOFF_MAKE) spare-equiv-ab \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-spare-report-bad:
+	@$(SIGNOFF_STEP) spare-report-bad --needs spare-top-a -- $(SIGNOFF_MAKE) spare-report-bad REVISION=a
+
+signoff-step-handoff-spare-%:
+	@$(SIGNOFF_STEP) handoff-spare-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) handoff-spare REVISION=$*
+
+signoff-step-spare-checks-%:
+	@$(SIGNOFF_STEP) spare-checks-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) spare-checks REVISION=$* \
 	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS) FLAT_THREADS=$(SIGNOFF_FLOW_THREADS)
