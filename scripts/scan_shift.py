@@ -364,7 +364,11 @@ def trace_level(module, blocks, scan_in, scan_out, expected_chains, block_chains
     for chain in chains:
         for name in chain.flops:
             on_chains[name] = on_chains.get(name, 0) + 1
-    all_flops = scan_flops(module)
+    # Spare flops stay off the chains until a change puts them to use.
+    all_flops = [name for name in scan_flops(module) if not name.startswith("spare_")]
+    spares = len(scan_flops(module)) - len(all_flops)
+    if spares:
+        print(f"scan shift: {spares} spare flops of {module.name} left off the chains", flush=True)
     missing = [name for name in all_flops if name not in on_chains]
     twice = [name for name, count in on_chains.items() if count > 1]
     if missing:

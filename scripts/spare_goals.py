@@ -45,7 +45,7 @@ def main():
         return 2
 
     cells = len(spares["cells"])
-    tie_nets = len(spares["nets"])
+    tie_nets = len(spares["tie_nets"])
     allowance = sum(passes)
     command = f"python3 scripts/spare_goals.py --level {args.level} --revision {args.revision}"
     lines = [

@@ -17,19 +17,26 @@ def spare_list(plan, level):
     """Every spare of the level: the same names, cells and ties in both revisions."""
     groups = plan["levels"][level]["groups"]
     tie_kind = next(kind for kind in plan["kinds"] if kind["kind"] == "tielo")
+    one_kind = next(kind for kind in plan["kinds"] if kind["kind"] == "tiehi")
     cells = []
     nets = []
+    tie_nets = []
     for group in range(groups):
         prefix = f"spare_g{group:02d}"
         tie_net = f"{prefix}_tie"
-        nets.append(tie_net)
+        tie_nets.append(tie_net)
+        nets += [tie_net, f"{prefix}_one"]
         for kind in plan["kinds"]:
             pins = {pin: tie_net for pin in kind["inputs"]}
             if kind is tie_kind:
                 pins[kind["output"]] = tie_net
+
+            # The constant one drives a net with no load, which a fix extends.
+            if kind is one_kind:
+                pins[kind["output"]] = f"{prefix}_one"
             cells.append({"name": f"{prefix}_{kind['kind']}", "group": group, "kind": kind["kind"],
                           "master": kind["master"], "pins": pins})
-    return {"level": level, "groups": groups, "cells": cells, "nets": nets}
+    return {"level": level, "groups": groups, "cells": cells, "nets": nets, "tie_nets": tie_nets}
 
 
 def logic_points(design, macros, exclude):

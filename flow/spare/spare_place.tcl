@@ -126,7 +126,7 @@ foreach name [lsort [dict keys $routed_wires]] {
   if {[dict exists $start_wires $name] && [dict get $start_wires $name] eq [dict get $routed_wires $name]} {
     continue
   }
-  if {[lsearch -exact [dict get $spares nets] $name] >= 0} {
+  if {[lsearch -exact [dict get $spares tie_nets] $name] >= 0} {
     incr tie_count
     puts $rerouted "tie $name"
   } else {
