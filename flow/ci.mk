@@ -249,13 +249,15 @@ ci-check-eco-patch-bad:
 # release 1.2: the spares of revision A's lane through detailed routing on
 # the lane of release 1.1 that CI has just built, the committed bounds of its
 # sign-off against this build's, and the proof of the routed netlist
-ci-spare-lane: ci-eco-lane
+# The stage follows the ECO lane's proof, since two make calls that start at
+# once can both rewrite the ECO sources' fingerprint.
+ci-spare-lane: ci-eco-lane ci-eco-equiv-lane
 	@$(CI_STEP) spare-lane --needs eco-lane -- $(CI_MAKE) spare-lane-place
 
 ci-spare-goals: ci-spare-lane
 	@$(CI_STEP) spare-goals --needs spare-lane -- $(CI_MAKE) spare-goals
 
-ci-spare-equiv-lane: ci-spare-lane ci-eco-equiv-lane
+ci-spare-equiv-lane: ci-spare-lane
 	@$(CI_STEP) spare-equiv-lane --needs spare-lane -- $(CI_MAKE) spare-equiv-lane \
 	  SPARE_PROOF_LANE_DB=$(BUILD)/spare/rast_lane-a/results/asap7/rast_lane/base/5_route.odb
 
