@@ -11,7 +11,8 @@ found later in the implementation are numbered from IF-1 on, and their fixes
 are in the layout flow. The review of the signed-off release 1.0 gave the
 findings R-11 to R-14. The two on the design and its sign-off configuration,
 R-11 and R-13, are listed here. The other two concern how the release run
-was made and named.
+was made and named. The review of release 1.1 gave R-15 and R-16, and the
+spare cells of release 1.2 are entered as SP-1.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -287,6 +288,49 @@ one that it is to have.
      - ``eco-check-floorplan-lane`` on both ECO lanes, and the ECO's
        sign-off of both levels and revisions (R16, R17)
      - within budget
+   * - R-15
+     - The bounds of release 1.1's lane ECO are looser than a count of
+       what the ECO does. ``cells_resized`` (354 and 637) has no bound, and
+       ``nets_rerouted`` is three times the nets that the patch touches, so
+       a stage that moved far more wires than needed would still pass.
+     - low
+     - Release 1.1's bounds stay as released. Every figure of release
+       1.2's ``[frozen]`` tables is counted: cells added equal the spare
+       list exactly, none removed, moved or resized, and nets rerouted are
+       the tie nets plus one net for each violation that the router's log
+       reports on its passes. ``scripts/spare_goals.py`` writes them from
+       the spare list and the log, and ``make spare-goals`` checks the
+       committed tables against each build.
+     - ``spare-goals`` in CI (lane A) and in ``make signoff`` (both
+       levels and revisions), the frozen check of release 1.2 (R19)
+     - fixed for release 1.2
+   * - R-16
+     - The flow's final report and sign-off disagree on the lane's setup
+       slack by 3 to 14 ps (lane B of release 1.1: +1.2 ps in the flow,
+       +15.1 ps at sign-off).
+     - low
+     - The two report different paths. On the flow's worst path sign-off
+       reads 19.4 ps more slack, of which 10.4 ps comes from the router's
+       extraction (about 10% more wire capacitance than sign-off's, from the
+       same rules) and 8.7 ps from the router's timer charging a gate whose
+       two inputs share one net. Corners, derates, constraints and clock
+       latency are set alike in both. The flow is pessimistic, not wrong,
+       and nothing is changed.
+     - one worst path of lane B timed in both, one setting changed at a
+       time (R19)
+     - explained, no change
+   * - SP-1
+     - The top's spine holds about 8,000 logic cells between the lane rows,
+       and the plan keeps spares out of it because of its global-route
+       overflow (R15). A spine cell midway along a lane is then about 80 um
+       from the nearest group, beyond the reach of a metal-only fix at
+       740.7 ps unless its path has about 200 ps of slack.
+     - medium
+     - The spine's cells are held to a bound of their own (90 um) and
+       listed apart in the spare report. A fix in the spine's logic needs
+       either a path with that slack or new base layers.
+     - the spare report on both tops (R19)
+     - open, as planned
 
 Status
 ------
@@ -297,4 +341,7 @@ given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with
 them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays
 open until the top is laid out again. EC-1 keeps within the lane's budgets.
+R-15 is fixed for release 1.2, R-16 is explained with no change, and SP-1
+stays open until the top is laid out again with room for spares beside the
+spine.
 The results of the covering runs are kept with the runs.

@@ -425,6 +425,116 @@ absorber pairs are moved apart and the read data of the far pair is
 registered once more. That stage takes the spare cycle of the read-to-output
 budget.
 
+Spare cells
+-----------
+
+Each level carries spare cells, so that a small logic fix found after the
+base layers are released can be made in the metal layers alone. They stand in groups of 11
+cells in one row (4.644 um, 1.254 um2), and a fix uses the nearest group.
+
+=========  ==========================  =====  =============================================
+Kind       Cell                        Vt     Typical use
+=========  ==========================  =====  =============================================
+state      ``SDFHx1_ASAP7_75t_R``      RVT    a new state bit, a signal held or delayed
+inversion  ``INVx2_ASAP7_75t_SL``      SLVT   a wrong polarity, the select of the mux
+two-input  ``NAND2x1_ASAP7_75t_SL``,   SLVT   a missed enable or qualifier, a zero detect,
+           ``NOR2x1_ASAP7_75t_SL``            a half-adder carry
+and-or     ``AO21x1_ASAP7_75t_SL``     SLVT   a term added to a set or an enable
+or-and     ``OA21x2_ASAP7_75t_SL``     SLVT   a term added to a hold or a clear
+mux        ``AO22x1_ASAP7_75t_SL``     SLVT   a choice of two values
+xor        ``XOR2x1_ASAP7_75t_SL``     SLVT   the sum of an arithmetic bit, a compare bit
+buffer     ``BUFx2_ASAP7_75t_SL``      SLVT   a net repowered or shielded from a new load
+ties       ``TIEHIx1_ASAP7_75t_R``,    RVT    the group's constant one and zero
+           ``TIELOx1_ASAP7_75t_R``
+=========  ==========================  =====  =============================================
+
+Release 1.1's rounding of ties to even needed, at each point, low sum bits
+as exclusive-ors, a half-adder carry, a zero detect and a gate on bit 8 (run
+R16), and the usual control fixes add the rest. The library has no 2:1 mux,
+so the mux is an AO22 with the group's inverter on the select. The flop is
+the design's own scan flop. The gates are SLVT, because release 1.1's bare
+patch missed setup by 145.9 ps and closed only with SLVT buffers and swaps,
+which a metal fix cannot make. A change of release 1.1's size (56
+exclusive-ors in the blend, against 50 in a lane) stays a full ECO.
+
+A metal fix breaks a net and runs it out to a spare and back, so a spare at a
+distance d adds about 2d of wire. On the flow's signal wire (32.3 ohm/um,
+0.173 fF/um) at SS with the 5% late derate, the detour through the costliest
+spare (the NAND, 0.99 fF at its input) takes about 3 ps per um of d from the
+lane's common drivers (the scan flop, ``INVx1`` and ``AO32x1`` in RVT) and
+about 2 ps per um from the top's ``BUFx2`` and ``BUFx3`` repeaters. The spare
+itself adds 15 to 33 ps. The sign-off margins (+15.1 ps in lane B, +27.2 ps
+in top A) would pay for only 5 and 16 um of detour and nothing of the spare,
+so a metal fix goes on a path with slack of its own, as a control fix usually
+has. The detour may take a tenth of the period, 74 ps, beyond the spare's
+delay.
+
+=================================  ====================  =================================
+Figure                             lane (A / B)          top (A / B)
+=================================  ====================  =================================
+logic cells of release 1.1         55,526 / 54,972       43,537 / 41,241
+groups, spare cells                50, 550 (0.99 /       38, 418 (0.96 / 1.01%)
+                                   1.00%)
+SLVT share (limit 25%)             23.0 to 23.5%         12.8 to 13.3% / 12.1 to 12.7%
+farthest cell, even spacing        16 um (11 um          30 um (24 um straight)
+                                   straight)
+reach of a fix in 74 ps            25 to 30 um           37 to 43 um, 25 from a flop
+bound on the largest distance      20 um                 40 um, 90 um in the spine
+largest distance, final layout     16.8 / 15.4 um        37.7 / 39.0 um, 83.5 / 78.0 um
+                                                         in the spine
+=================================  ====================  =================================
+
+Even spacing puts a lane group on each 262 um2 of its outline less the notch
+and the halos of the tile buffers, and a top group every 47 um along the
+1,790 um of top A's strips, spine excluded. Reach and spacing are wire
+lengths, while the bounds are straight-line distances, which a wire to a cell
+at 45 degrees exceeds by up to 41%. The lane's bound lies within the reach.
+The top's bound suits its repeaters, and a fix on a flop or inverter output
+more than 25 um from its group needs about 120 ps of slack. The spares add 0.43
+points of utilization to lane A (60.13 to 60.56%) and 0.47 to lane B (65.19
+to 65.66%), 1.2% and 1.5% of the area that the placed lane leaves free. The
+top's 47.7 um2 go where cells fill about 24% of the area outside the lanes.
+
+The groups are placed by k-means over the positions of the level's logic
+cells, seeded from a regular grid, so that they follow the logic's density,
+and each is legalized into free sites with every other cell locked. In the
+lane they spread over the blend, the accumulators, the span walkers and the
+control, and none lands in the notch, under a tile buffer or in its halo. At
+the top they stand beside the dispatcher, the merge, the ring node and
+configuration, and the slice registers. The spine holds none, because its
+horizontal tracks over the third lane column are over capacity (run R15) and
+a group would add its tie net and a later fix's wires to them. Its cells are
+left out of the clustering and are served from the strips and channels
+beside it, and the spine is blocked while the spares are legalized. The
+spine holds 8,069 of top A's logic cells, and one midway along a lane lies
+about 80 um from the nearest group, so these cells are held to a bound of
+their own (90 um). A fix there is beyond a metal-only change unless its
+path has about 200 ps of slack. Run R19 gives the figures of each kind and
+region.
+
+The frozen flow's last stage swaps SLVT cells with slack to LVT until the
+lane is back at 23%. It would take the untimed spares first, so in this
+release it acts only above the specification's 25%, and the lane ends at
+23.5% SLVT with every cell in the flavour that it had.
+
+Every input of a group, the flop's ``D``, ``SE``, ``SI`` and ``CLK``
+included, is tied to one net driven by the group's ``TIELO``, and the outputs
+are left open. You free an input by cutting its branch of that net and
+joining the new net to it, both in metal, while the unused inputs stay at 0.
+The tie cell keeps each cut inside the group and off the supply rails. The
+``TIEHI`` serves a fix that needs a constant one. Its output drives a net of
+its own with no load (``spare_gNN_one``), which a fix extends in metal.
+
+The flop's clock is tied low, not hung on the frozen tree, where 50 more
+sinks would move the latency of neighbouring registers and draw clock power
+for flops that may never be used. A fix that uses the flop joins ``CLK`` to
+the nearest leaf net in metal and times that leaf again. The scan flop has no
+asynchronous reset and the design's resets are synchronous, so a fix builds a
+reset in front of ``D`` from the group's gates. The spare flops are on no
+scan chain, because the chains do not change in this release. With ``SE``
+and ``SI`` low, a used spare is a plain flop until a later change stitches it
+into a chain in metal.
+
 Clocks, resets and scan
 -----------------------
 
