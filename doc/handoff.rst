@@ -117,6 +117,45 @@ notch's placement blockage must stay. ``make eco-check-floorplan-bad`` and
 ``make eco-gds-check-bad`` show those two ECO checks failing on a lane with
 one cell in eight doubled and on a top with one lane moved by a lane height.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels by a base-layer ECO on the final
+databases of release 1.1, so its hand-off is written beside the other two.
+``make handoff REVISION=a`` writes release 1.2 to ``build/handoff-1.2-a``
+once that revision's top with spares exists (``make spare-top``), and says
+otherwise that 1.2 was not built. ``make handoff-spare REVISION=a`` builds
+1.2 alone. The pieces run on the tree ``build/spare``, laid out like
+``build``, where the lane and the top are each a database of their own:
+``make spare-lane`` and ``make spare-top`` copy release 1.1's final
+databases, place the spares, route their tie nets and run the frozen flow's
+last stages, the top's GDS merge with the lanes of 1.2 included.
+
+=========================  =================================================
+Folder                     Release 1.2 against release 1.1
+=========================  =================================================
+``gds``                    both files hold the spares
+``lef``                    the abstracts keep the pins and outline
+``liberty``                written again from the layouts of 1.2
+``netlist``, ``spef``      with the spares and their tie nets
+``pins``, ``sdc``          unchanged
+``timing``, ``ir``         timed and analysed again
+``congestion``             release 1.0's global routes, since the spare stage
+                           routes only the tie nets incrementally
+=========================  =================================================
+
+The project's checks of release 1.1 run on the layouts of 1.2 with ``make
+spare-checks REVISION=a``, after ``make spare-top`` and the hand-off. The
+targets are those of release 1.1 with ``spare-`` in place of ``eco-``, and
+two differ. The top's floorplan check reads the routed top of 1.2, whose
+DEF no longer holds the keep-out's routing blockage, so that item is noted
+and the keep-out's wires are checked instead. The spare report
+(``spare-report-lane`` and ``spare-report-top``, ``scripts/spare_report.py``)
+lists the spares by kind, group and region, checks their sites and ties, and
+holds the largest distance from a logic cell to the nearest spare of each
+kind to the plan's bounds. ``make spare-report-bad`` shows it failing on a
+copy with a group moved into the notch or the spine and one spare dropped.
+
 Timing views
 ------------
 

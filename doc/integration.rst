@@ -390,6 +390,25 @@ section Blend) by a functional ECO on the routed lanes. For integration:
 * Timing of 1.1 (run R17): flat setup +17.2 ps (A) and +11.7 ps (B) at SS,
   hold +7.0 ps and +8.3 ps at FF; the top's own figures are those of 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells for a later change in the metal layers alone.
+For integration:
+
+* Ports, pins, outline, abstracts, function and timing budgets are those of
+  release 1.1. No cell of 1.1 moved, and its netlist and clock tree are
+  unchanged. Each lane holds 550 spare cells in 50 groups, and the top 418
+  in 38, named ``spare_gNN_KIND`` (section Spare cells of *Chagres-RAST
+  design plan*). Their inputs are tied low through each group's ``TIELO``
+  and their outputs are open, so the netlists of 1.2 are proved equal to
+  those of 1.1's RTL.
+* A later metal change uses the spares of the level that it changes. The
+  top's spine holds no spare, and its cells lie up to 84 um from a group.
+* The views of release 1.2 are built by ``make handoff-spare`` into
+  ``build/handoff-1.2-a`` and ``-b`` (*Chagres-RAST hand-off views*,
+  section Release 1.2).
+
 Known limits
 ------------
 
