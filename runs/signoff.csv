@@ -55,6 +55,34 @@ rast_lane_eco-b,setup_slack_ns,0.015139
 rast_lane_eco-b,synth_cells,49150
 rast_lane_eco-b,timed_endpoints,41392
 rast_lane_eco-b,wire_length_um,270666
+rast_lane_spare-a,bench_cycles,1805
+rast_lane_spare-a,bench_tile_period_pct,100
+rast_lane_spare-a,cell_area_um2,8248.74
+rast_lane_spare-a,core_area_um2,15202.9
+rast_lane_spare-a,die_area_um2,15749.2
+rast_lane_spare-a,excepted_endpoints,0
+rast_lane_spare-a,exceptions,1
+rast_lane_spare-a,hold_slack_ns,0.009701
+rast_lane_spare-a,period_ns,0.7407
+rast_lane_spare-a,power_mw,64.9008
+rast_lane_spare-a,setup_slack_ns,0.018356
+rast_lane_spare-a,synth_cells,49150
+rast_lane_spare-a,timed_endpoints,41392
+rast_lane_spare-a,wire_length_um,278003
+rast_lane_spare-b,bench_cycles,1805
+rast_lane_spare-b,bench_tile_period_pct,100
+rast_lane_spare-b,cell_area_um2,8170.05
+rast_lane_spare-b,core_area_um2,14094.8
+rast_lane_spare-b,die_area_um2,14617.8
+rast_lane_spare-b,excepted_endpoints,0
+rast_lane_spare-b,exceptions,1
+rast_lane_spare-b,hold_slack_ns,0.008929
+rast_lane_spare-b,period_ns,0.7407
+rast_lane_spare-b,power_mw,65.0738
+rast_lane_spare-b,setup_slack_ns,0.015137
+rast_lane_spare-b,synth_cells,49150
+rast_lane_spare-b,timed_endpoints,41392
+rast_lane_spare-b,wire_length_um,271019
 rast_top-a,bench_cycles,6942
 rast_top-a,bench_steady_end_ns,2921.5
 rast_top-a,bench_steady_start_ns,1406
@@ -123,3 +151,37 @@ rast_top_eco-b,setup_slack_ns,0.040839
 rast_top_eco-b,synth_cells,21680
 rast_top_eco-b,timed_endpoints,41878
 rast_top_eco-b,wire_length_um,556342
+rast_top_spare-a,bench_cycles,14294
+rast_top_spare-a,bench_steady_end_ns,2921.5
+rast_top_spare-a,bench_steady_start_ns,1406
+rast_top_spare-a,bench_tile_period_pct,100
+rast_top_spare-a,cell_area_um2,5823.46
+rast_top_spare-a,core_area_um2,120525
+rast_top_spare-a,die_area_um2,120525
+rast_top_spare-a,excepted_endpoints,884
+rast_top_spare-a,exceptions,21
+rast_top_spare-a,hold_slack_ns,0.001729
+rast_top_spare-a,max_delays_ns,10.7407
+rast_top_spare-a,period_ns,0.7407
+rast_top_spare-a,power_mw,419.161
+rast_top_spare-a,setup_slack_ns,0.027234
+rast_top_spare-a,synth_cells,21680
+rast_top_spare-a,timed_endpoints,41878
+rast_top_spare-a,wire_length_um,587815
+rast_top_spare-b,bench_cycles,14294
+rast_top_spare-b,bench_steady_end_ns,2921.5
+rast_top_spare-b,bench_steady_start_ns,1406
+rast_top_spare-b,bench_tile_period_pct,100
+rast_top_spare-b,cell_area_um2,5623.58
+rast_top_spare-b,core_area_um2,112052
+rast_top_spare-b,die_area_um2,112052
+rast_top_spare-b,excepted_endpoints,884
+rast_top_spare-b,exceptions,21
+rast_top_spare-b,hold_slack_ns,0.011334
+rast_top_spare-b,max_delays_ns,10.7407
+rast_top_spare-b,period_ns,0.7407
+rast_top_spare-b,power_mw,419.462
+rast_top_spare-b,setup_slack_ns,0.040194
+rast_top_spare-b,synth_cells,21680
+rast_top_spare-b,timed_endpoints,41878
+rast_top_spare-b,wire_length_um,556556
