@@ -12,7 +12,8 @@ figure. An ECO lane's figures are the overflow that the incremental global route
 left on the nets that the patch touches, and then on those that its repair
 touches, before the router cleared each by rerouting nets around it (from
 the ECO's logs of run R17; R16 gives the same 66 for lane A); an ECO top keeps release
-1.0's routing.
+1.0's routing. A layout with spares shows the overflow of the incremental
+global route of its tie nets alone, over release 1.1's routing.
 
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 Run    What                                Stage         WNS (ps)   TNS (ns)    Hold      Overflow            DRC    Area (um2)
@@ -55,6 +56,10 @@ R17    lane B, release 1.1 (ECO)           signed off    +15.1      0.0         
 R17    top A, release 1.1 (ECO)            signed off    +27.2      0.0         +1.7      1,875, top of 1.0   0      see record
 R17    top B, release 1.1 (ECO)            signed off    +40.8      0.0         +11.3     2,689, top of 1.0   0      see record
 R18    all eight runs, both releases       signed off    as R17     as R17      as R17    as R17              0      as R17
+R19    lane A, release 1.2 (spares)        signed off    +18.4      0.0         +9.7      0 (spares)          0      see record
+R19    lane B, release 1.2 (spares)        signed off    +15.1      0.0         +8.9      0 (spares)          0      see record
+R19    top A, release 1.2 (spares)         signed off    +27.2      0.0         +1.7      0 (spares)          0      see record
+R19    top B, release 1.2 (spares)         signed off    +40.2      0.0         +11.3     0 (spares)          0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -63,4 +68,4 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
-``r18_unbroken_signoff.rst``.
+``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``.
