@@ -60,6 +60,8 @@ R19    lane A, release 1.2 (spares)        signed off    +18.4      0.0         
 R19    lane B, release 1.2 (spares)        signed off    +15.1      0.0         +8.9      0 (spares)          0      see record
 R19    top A, release 1.2 (spares)         signed off    +27.2      0.0         +1.7      0 (spares)          0      see record
 R19    top B, release 1.2 (spares)         signed off    +40.2      0.0         +11.3     0 (spares)          0      see record
+R20    all twelve runs, three releases     signed off    as R17,    as R17,     as R17,   as R17, R19         0      as R17, R19
+                                                         R19        R19         R19
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -68,4 +70,4 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
-``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``.
+``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``.
