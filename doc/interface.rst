@@ -232,6 +232,22 @@ committed set and marks it valid. The committed set crosses into the core
 domain in one request/acknowledge handshake, so a set never crosses half
 written. A newer commit replaces a set that has not crossed yet.
 
+From release 1.3 the node tells you when a set may have been replaced. A
+commit that finds ``STATUS`` bit 1 set sets the sticky commit overrun flag
+(``STATUS`` bit 4). The flag stays set until a ``CONTROL`` write with bit 1
+set clears it, or a ring reset. In one write with both bits set the clear
+acts first, so a write of 0x0003 that finds bit 1 set leaves the flag set. A
+write with bit 1 alone commits nothing. A commit that finds bit 1 clear
+leaves the flag as it is. Releases 1.0 to 1.2 have no flag and read bit 4 as
+0.
+
+Bit 1 stays set while a transfer is under way, and a set whose transfer has
+begun still reaches the core, so the flag can be set when no set was lost.
+A set that has crossed waits in the core until every lane has applied the
+previous one, and a later set that crosses in that time replaces it without
+setting the flag. To be sure that a set is used, commit the next one only
+after the tile columns that must use it have been rendered.
+
 In the core domain, the top sends a set to the lanes only when every lane has
 applied the previous one. It tags the set with the first tile column of which
 no record has yet been dispatched to any lane, and dispatches no record of
@@ -280,11 +296,14 @@ Any other hop count is forwarded decremented by one.
 Address  Name     Type  Reset   Function
 =======  =======  ====  ======  ==========================================
 0x00     ID       ro    0x5241  block identifier
-0x01     CONTROL  wo    0       bit 0: commit the staged set (reads as 0)
+0x01     CONTROL  wo    0       bit 0: commit the staged set;
+                                bit 1: clear the commit overrun flag
+                                (release 1.3; reads as 0)
 0x02     STATUS   ro    0       bit 0: committed set valid
                                 bit 1: committed set not yet crossed
                                 bit 2: core error flag
                                 bit 3: core holds a set
+                                bit 4: commit overrun (release 1.3)
 0x04     TS_RE    rw    0       staged shifter transmission, real
 0x05     TS_IM    rw    0       staged shifter transmission, imaginary
 0x06     TA_RE    rw    0       staged absorber transmission, real
@@ -311,16 +330,17 @@ Event                Effect
                      (every written flag cleared), merge and output buffers
                      are cleared. Both ready and all six pixel valid outputs
                      are low. The core discards its set and requests a
-                     reload. The ring keeps its registers and keeps
-                     forwarding packets.
+                     reload. The ring keeps its registers, the commit
+                     overrun flag among them, and keeps forwarding packets.
 ``rst_n`` high       After the synchronizer (three ``clk`` edges), the core
                      requests the committed set. Ready stays low until the
                      set has been sent to the lanes and rises one cycle
                      later. If no set has been committed since the last
                      ring reset, the core waits for a commit. A commit made
                      while the core is in reset is the set that it gets.
-``ring_rst_n`` low   The ring registers return to their reset values and the
-                     committed set becomes invalid. ``ring_out_valid`` is
+``ring_rst_n`` low   The ring registers return to their reset values, the
+                     commit overrun flag is cleared and the committed set
+                     becomes invalid. ``ring_out_valid`` is
                      low and ring bytes are ignored. The core keeps
                      rendering with the set that it holds.
 ``ring_rst_n`` high  After the synchronizer, the node takes bytes from the
