@@ -64,3 +64,30 @@ file leaves out ``+test=steep`` to make room, because ``+test=steep_rate``
 runs the same case with the rate check added. The top renders the tie tiles
 in all six lanes at the end of its ``+test=workload`` run, after a core
 reset, and also alone as ``+test=tie``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the commit overrun flag of the ring node (*Chagres-RAST
+interface*, sections Transmission sets and Configuration ring). Its patches
+stand in ``eco/1.3`` and apply in name order on release 1.1's patched
+sources, so that releases 1.1 and 1.2 keep their own copy unchanged.
+
+===================================  ==============================================
+Patch                                Change
+===================================  ==============================================
+``01_rtl_ring_overrun.patch``        ``STATUS`` bit 4 and its clear by ``CONTROL``
+                                     bit 1 in ``rast_ring_node``
+``03_tb_top_overrun.patch``          the top bench's ``+test=overrun``, run also
+                                     at the end of ``+test=ring``, and the ring
+                                     shadow's prediction of the flag
+===================================  ==============================================
+
+The reference model computes pixels only and has no ring registers, so it
+does not change. ``make metal-sources`` writes ``build/metal/src``, ``make
+metal-bench`` runs every run of ``design_metal.json`` and ``+test=overrun``
+on it, and ``make metal-bench-release`` runs each case of the flag that sets
+it (``+overrun_case=`` quick, clear, both, clear_only and resets) on the RTL
+of release 1.2, where each must fail on ``STATUS bit 4``. The case crossed,
+in which a commit after the set has crossed leaves the flag clear, passes on
+both.
