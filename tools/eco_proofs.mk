@@ -5,3 +5,4 @@ EQUIV_POINTS = python3 tools/eqcheck_points.py
 
 # release 1.3's tops
 EQUIV_TOP_METAL_SETTINGS := tools/eqcheck_top_metal.yml
+EQUIV_SCAN_TOP_METAL_SETTINGS := tools/eqcheck_scan_top_metal.yml
