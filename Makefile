@@ -144,3 +144,4 @@ include flow/eco_sources.mk
 include flow/eco.mk
 include flow/eco_top.mk
 include flow/spare.mk
+include flow/metal.mk

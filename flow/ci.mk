@@ -33,7 +33,9 @@ CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 CI_ECO_STEPS := eco-sources eco-bench eco-bench-release eco-synth eco-lane eco-goals eco-equiv-lane \
 	check-eco-patch check-eco-patch-bad
 CI_SPARE_STEPS := spare-lane spare-goals spare-equiv-lane
-CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS)
+CI_METAL_STEPS := spare-top metal-sources metal-bench metal-bench-release metal-top metal-goals metal-refuse-bad
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS) \
+	$(CI_METAL_STEPS)
 
 .PHONY: ci ci-tools $(addprefix ci-,$(CI_STEPS))
 
@@ -261,6 +263,32 @@ ci-spare-equiv-lane: ci-spare-lane
 	@$(CI_STEP) spare-equiv-lane --needs spare-lane -- $(CI_MAKE) spare-equiv-lane \
 	  SPARE_PROOF_LANE_DB=$(BUILD)/spare/rast_lane-a/results/asap7/rast_lane/base/5_route.odb
 
+# release 1.3: its benches and the flag's tests on release 1.2's RTL, then
+# the metal stage through detailed routing on top A of release 1.2, which
+# CI builds for it with the spare lane's last stages, the bounds of its
+# sign-off and its refusal of a change that adds a cell. The last stages
+# of the metal top, its proofs and checks are left to make signoff.
+ci-spare-top: ci-spare-lane ci-top-final
+	@$(CI_STEP) spare-top --needs spare-lane --needs top-final -- $(CI_MAKE) spare-top
+
+ci-metal-sources: ci-eco-sources
+	@$(CI_STEP) metal-sources --needs eco-sources -- $(CI_MAKE) metal-sources
+
+ci-metal-bench: ci-metal-sources
+	@$(CI_STEP) metal-bench --needs metal-sources -- $(CI_MAKE) metal-bench
+
+ci-metal-bench-release: ci-metal-bench
+	@$(CI_STEP) metal-bench-release --needs metal-sources -- $(CI_MAKE) metal-bench-release
+
+ci-metal-top: ci-spare-top
+	@$(CI_STEP) metal-top --needs spare-top -- $(CI_MAKE) metal-top-place
+
+ci-metal-goals: ci-metal-top
+	@$(CI_STEP) metal-goals --needs metal-top -- $(CI_MAKE) metal-goals
+
+ci-metal-refuse-bad: ci-metal-top
+	@$(CI_STEP) metal-refuse-bad --needs metal-top -- $(CI_MAKE) metal-refuse-bad
+
 # full sign-off, every level and revision
 # Two tracks run side by side: the layouts with the project's checks, one
 # step at a time, and the sign-off runs, each starting once its layout is
@@ -303,6 +331,19 @@ SIGNOFF_SPARE_FLOW_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),spare-lane-$
 SIGNOFF_SPARE_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-spare-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-spare-$(revision))
 
+# Release 1.3 follows: its sources and benches, the tests of the flag on
+# release 1.2's RTL, the synthesis of its RTL, the metal stage on both tops
+# of release 1.2 and the stage's refusal of a change that adds a cell, the
+# bounds of its sign-off, the proofs, the hand-off and the project's checks.
+SIGNOFF_METAL_FLOW_STEPS := metal-sources metal-bench metal-bench-release metal-synth \
+	$(foreach revision,$(SIGNOFF_REVISIONS),metal-top-$(revision) metal-goals-$(revision) metal-paths-$(revision)) \
+	metal-refuse-bad \
+	$(foreach revision,$(SIGNOFF_REVISIONS),metal-equiv-top-$(revision)) metal-equiv-ab metal-equiv-ab-bad \
+	metal-equiv-release \
+	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-metal-$(revision)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),metal-checks-$(revision))
+SIGNOFF_METAL_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-metal-$(revision))
+
 # Revision B starts from revision A's scan-inserted netlists, and its
 # floorplan check compares its pins with revision A's, so revision A comes
 # first at each level. Both lanes come before the tops, and the checks after
@@ -316,10 +357,10 @@ SIGNOFF_FLOW_STEPS := synth-lane synth-top \
 	check-floorplan-bad check-bad-inputs check-flat-bad check-equiv-scan-bad check-sizes check-sizes-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-$(revision) check-liberty-$(revision)) \
 	check-liberty-bad check-pins-bad \
-	$(SIGNOFF_ECO_FLOW_STEPS) $(SIGNOFF_SPARE_FLOW_STEPS)
+	$(SIGNOFF_ECO_FLOW_STEPS) $(SIGNOFF_SPARE_FLOW_STEPS) $(SIGNOFF_METAL_FLOW_STEPS)
 SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-top-$(revision)) \
-	$(SIGNOFF_ECO_RUN_STEPS) $(SIGNOFF_SPARE_RUN_STEPS)
+	$(SIGNOFF_ECO_RUN_STEPS) $(SIGNOFF_SPARE_RUN_STEPS) $(SIGNOFF_METAL_RUN_STEPS)
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
 # The lanes' runs go one after the other, and so do the tops' by default.
@@ -392,6 +433,18 @@ $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-top-spare-$(revision),signoff-lane-spare-b)) \
   $(eval $(call signoff_after,signoff-top-spare-$(revision),signoff-top-eco-b)) \
   $(eval $(call signoff_after,spare-checks-$(revision),signoff-lane-spare-$(revision))))
+
+# Release 1.3's tops follow both tops of release 1.2, and so the lanes'
+# runs that their levels check reads, so that two runs at most go at once
+# here too. The flat check of each top reads its own run's parasitics.
+$(foreach revision,$(SIGNOFF_REVISIONS),\
+  $(eval $(call signoff_after,signoff-top-metal-$(revision),metal-top-$(revision))) \
+  $(eval $(call signoff_after,signoff-top-metal-$(revision),signoff-top-spare-a)) \
+  $(eval $(call signoff_after,signoff-top-metal-$(revision),signoff-top-spare-b)) \
+  $(eval $(call signoff_after,metal-checks-$(revision),signoff-top-metal-$(revision))))
+ifeq ($(SIGNOFF_RUN_TRACKS),1)
+$(eval $(call signoff_after,signoff-top-metal-b,signoff-top-metal-a))
+endif
 
 signoff-step-synth-lane:
 	@$(SIGNOFF_STEP) synth-lane -- $(SIGNOFF_MAKE) synth-lane
@@ -557,4 +610,50 @@ signoff-step-handoff-spare-%:
 
 signoff-step-spare-checks-%:
 	@$(SIGNOFF_STEP) spare-checks-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) spare-checks REVISION=$* \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS) FLAT_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+# release 1.3
+signoff-step-signoff-top-metal-%:
+	@$(SIGNOFF_STEP) signoff-top-metal-$* --needs metal-top-$* --report $(BUILD)/metal/signoff/rast_top-$* -- \
+	  signoff run signoff/rast_top_metal.toml -D revision=$* -j $(SIGNOFF_RUN_THREADS) --release \
+	  --out $(BUILD)/metal/signoff/rast_top-$*
+
+signoff-step-metal-sources signoff-step-metal-bench signoff-step-metal-bench-release signoff-step-metal-synth: \
+signoff-step-%:
+	@$(SIGNOFF_STEP) $* -- $(SIGNOFF_MAKE) $* CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-metal-top-%:
+	@$(SIGNOFF_STEP) metal-top-$* --needs spare-top-$* -- $(SIGNOFF_MAKE) metal-top REVISION=$*
+
+# The committed bounds of release 1.3's sign-off equal those of this build.
+signoff-step-metal-goals-%:
+	@$(SIGNOFF_STEP) metal-goals-$* --needs metal-top-$* -- $(SIGNOFF_MAKE) metal-goals REVISION=$*
+
+signoff-step-metal-paths-%:
+	@$(SIGNOFF_STEP) metal-paths-$* --needs metal-top-$* -- $(SIGNOFF_MAKE) metal-paths REVISION=$*
+
+signoff-step-metal-refuse-bad:
+	@$(SIGNOFF_STEP) metal-refuse-bad --needs metal-top-a -- $(SIGNOFF_MAKE) metal-refuse-bad REVISION=a
+
+signoff-step-metal-equiv-top-%:
+	@$(SIGNOFF_STEP) metal-equiv-top-$* --needs metal-top-$* --needs metal-synth -- \
+	  $(SIGNOFF_MAKE) metal-equiv-top REVISION=$* CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-metal-equiv-ab:
+	@$(SIGNOFF_STEP) metal-equiv-ab --needs metal-top-a --needs metal-top-b -- $(SIGNOFF_MAKE) metal-equiv-ab \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-metal-equiv-ab-bad:
+	@$(SIGNOFF_STEP) metal-equiv-ab-bad --needs metal-equiv-ab -- $(SIGNOFF_MAKE) metal-equiv-ab-bad \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-metal-equiv-release:
+	@$(SIGNOFF_STEP) metal-equiv-release --needs metal-synth -- $(SIGNOFF_MAKE) metal-equiv-release REVISION=a \
+	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS)
+
+signoff-step-handoff-metal-%:
+	@$(SIGNOFF_STEP) handoff-metal-$* --needs metal-top-$* -- $(SIGNOFF_MAKE) handoff-metal REVISION=$*
+
+signoff-step-metal-checks-%:
+	@$(SIGNOFF_STEP) metal-checks-$* --needs metal-top-$* -- $(SIGNOFF_MAKE) metal-checks REVISION=$* \
 	  CHECK_THREADS=$(SIGNOFF_FLOW_THREADS) FLAT_THREADS=$(SIGNOFF_FLOW_THREADS)

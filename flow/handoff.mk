@@ -39,7 +39,8 @@ HANDOFF_PIECES := handoff-gds handoff-views handoff-netlists handoff-spef handof
 # Build every piece that its inputs allow, then list what was built and
 # fail if any piece could not be. Once the revision's ECO lane is built, the
 # hand-off of release 1.1 follows, beside that of release 1.0, and once its
-# top with spares is built, that of release 1.2. Their own calls of this
+# top with spares is built, that of release 1.2, and once its top with the
+# metal change is built, that of release 1.3. Their own calls of this
 # target, on their trees, set HANDOFF_RELEASE_1_1 to 0.
 HANDOFF_RELEASE_1_1 ?= 1
 handoff:
@@ -65,6 +66,12 @@ ifeq ($(HANDOFF_RELEASE_1_1),1)
 	  $(MAKE) --no-print-directory handoff-spare; \
 	else \
 	  echo "handoff: release 1.2 not built, since $(SPARE_TOP_WORK)/final.gds is not there: run make spare-top REVISION=$(REVISION) first"; \
+	fi
+	@if [ -e $(METAL_TOP_WORK)/final.gds ]; then \
+	  echo "handoff: release 1.3 of revision $(REVISION) into $(METAL_HANDOFF_DIR), beside releases 1.0 to 1.2"; \
+	  $(MAKE) --no-print-directory handoff-metal; \
+	else \
+	  echo "handoff: release 1.3 not built, since $(METAL_TOP_WORK)/final.gds is not there: run make metal-top REVISION=$(REVISION) first"; \
 	fi
 endif
 

@@ -279,7 +279,24 @@ def check_areas(report, spares, areas):
                      else f"{len(placed)} of {len(spares)} spares placed and checked")
 
 
-def check_connections(report, design, spares, kinds):
+def read_used(path):
+    """Spare pins that a metal change file joins to nets, by spare."""
+    used = defaultdict(set)
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] == "net":
+                continue
+            if words[0] != "connect" or len(words) != 3 or "/" not in words[1]:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            name, pin = words[1].rsplit("/", 1)
+            if name.startswith("spare_"):
+                used[name].add(pin)
+    return used
+
+
+def check_connections(report, design, spares, kinds, used=None):
+    used = used or {}
     term_net = design["term_net"]
     net_terms = design["net_terms"]
     tielo = {spare["group"]: name for name, spare in spares.items() if spare["kind"] == "tielo"}
@@ -293,10 +310,12 @@ def check_connections(report, design, spares, kinds):
     for name, spare in sorted(spares.items()):
         tie = f"spare_g{spare['group']:02d}_tie"
         for pin in kinds.get(spare["kind"], {}).get("inputs", []):
+            if pin in used.get(name, ()):
+                continue
             net = term_net.get((name, pin))
             if net != tie:
                 loose.append(f"{name}/{pin} on {net or 'no net'}")
-    pins = sum(len(entries) for entries in group_inputs.values())
+    pins = sum(len(entries) for entries in group_inputs.values()) - sum(len(entries) for entries in used.values())
     report.check("spare inputs on their tie net", bool(spares) and not loose,
                  f"{len(loose)} of {pins} pins: " + ", ".join(loose[:5]) if loose else f"{pins} pins")
 
@@ -311,7 +330,8 @@ def check_connections(report, design, spares, kinds):
         driver = tielo.get(group)
         if driver is None or (driver, "L") not in terms:
             faults.append(f"{tie} not driven by a tielo of g{group:02d}")
-        extra = terms - group_inputs[group] - {(driver, "L")}
+        cut = {(name, pin) for name, pins in used.items() for pin in pins}
+        extra = terms - (group_inputs[group] - cut) - {(driver, "L")}
         if extra:
             owner, pin = sorted(extra)[0]
             faults.append(f"{tie} reaches {len(extra)} other pins, such as {owner}/{pin}")
@@ -321,7 +341,7 @@ def check_connections(report, design, spares, kinds):
     # A net that holds the output alone counts as unconnected.
     driven = []
     for name, spare in sorted(spares.items()):
-        if spare["kind"] == "tielo":
+        if spare["kind"] == "tielo" or name in used:
             continue
         pin = kinds.get(spare["kind"], {}).get("output")
         net = term_net.get((name, pin))
@@ -329,6 +349,24 @@ def check_connections(report, design, spares, kinds):
             driven.append(f"{name}/{pin} on {net}")
     report.check("spare outputs unconnected", bool(spares) and not driven,
                  f"{len(driven)} outputs: " + ", ".join(driven[:5]) if driven else "")
+
+
+def check_used(report, design, spares, used):
+    term_net = design["term_net"]
+    faults = []
+    for name, pins in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name} is no placed spare")
+            continue
+        for pin in sorted(pins):
+            net = term_net.get((name, pin))
+            if net is None or net == f"spare_g{spares[name]['group']:02d}_tie":
+                faults.append(f"{name}/{pin} on {net or 'no net'}")
+    report.check("used spares joined as the change file says", bool(used) and not faults,
+                 "; ".join(faults[:5]) if faults else f"{len(used)} spares, {sum(map(len, used.values()))} pins")
+    table("Used spares", ("spare", "kind", "group", "pins joined"),
+          [(name, spares[name]["kind"] if name in spares else "-", f"g{spares[name]['group']:02d}"
+            if name in spares else "-", " ".join(sorted(pins))) for name, pins in sorted(used.items())])
 
 
 def check_distances(report, logic, spares, kinds, limit, where=""):
@@ -393,7 +431,10 @@ def read_inputs(args):
         spine = (die[0], row_y[0] + float(settings["RAST_LANE_HEIGHT"]), die[2], row_y[1])
         keepout = tuple(float(value) for value in settings["RAST_KEEPOUT"].split())
         areas = {"spine": spine, "keep-out": keepout}
-    return {"started": started, "kinds": kinds, "groups": groups, "limit": limit, "spine_limit": spine_limit,
+    used = read_used(args.used) if args.used else {}
+    if args.used:
+        print(f"{len(used)} spares used by {args.used}", flush=True)
+    return {"started": started, "used": used, "kinds": kinds, "groups": groups, "limit": limit, "spine_limit": spine_limit,
             "macros": macros,
             "design": design, "rows": rows, "halo": halo, "areas": areas}
 
@@ -538,7 +579,10 @@ def report_design(args, report, inputs):
                                      ("spares clear of the lanes", lane_boxes)])
 
     print("checking connections", flush=True)
-    check_connections(report, design, spares, kinds)
+    used = inputs["used"]
+    check_connections(report, design, spares, kinds, used)
+    if used:
+        check_used(report, design, spares, used)
 
     # The top's spine takes no spare, so its cells are held to a bound of their own.
     measured = [("", logic, inputs["limit"])]
@@ -557,9 +601,29 @@ def report_design(args, report, inputs):
         table(f"Largest distance to a spare ({where} cells)", ("kind", "um", "cell", "nearest spare"),
               [(kind, f"{figure['distance_um']:.2f}", figure["cell"], figure["spare"]) if figure
                else (kind, "-", "-", "-") for kind, figure in kind_figures.items()])
-    return {"spares": len(spares), "logic_cells": len(logic), "registers": len(registers), "kinds": kind_summary,
+
+    # The bounds above hold the placement. What a later change can still
+    # reach is measured to the spares that are left free, as a figure.
+    free_figures = {}
+    if used:
+        free = {name: spare for name, spare in spares.items() if name not in used}
+        cells = measured[0][1]
+        for kind in kinds:
+            targets = [(*centre(spare["box"]), name) for name, spare in free.items()
+                       if spare["kind"] == kind and spare["box"] is not None]
+            if not targets:
+                free_figures[kind] = None
+                continue
+            distance, cell, target = farthest_cell(cells, targets, max(2.0, inputs["limit"] / 4))
+            free_figures[kind] = {"distance_um": round(distance, 3), "cell": cell[2], "spare": target[2]}
+        table("Largest distance to a free spare (logic cells), beside the plan's bound", ("kind", "um", "cell",
+              "nearest free spare"), [(kind, f"{figure['distance_um']:.2f}", figure["cell"], figure["spare"])
+                                      if figure else (kind, "-", "-", "-") for kind, figure in free_figures.items()])
+    return {"spares": len(spares), "used": {name: sorted(pins) for name, pins in sorted(used.items())},
+            "logic_cells": len(logic), "registers": len(registers), "kinds": kind_summary,
             "groups": group_summary, "by_" + ("unit" if args.level == "rast_lane" else "region"): unit_summary,
-            "distances": figures["logic"], **({"spine_distances": figures["from the spine"]}
+            "distances": figures["logic"], **({"free_distances": free_figures} if used else {}),
+            **({"spine_distances": figures["from the spine"]}
                                                if "from the spine" in figures else {})}
 
 
@@ -571,6 +635,7 @@ def main():
     parser.add_argument("--plan", required=True, help="spare plan (JSON)")
     parser.add_argument("--settings", nargs="+", required=True, help="floorplan and flow make files")
     parser.add_argument("--json", help="summary to write")
+    parser.add_argument("--used", help="metal change file whose spares are reported apart")
     args = parser.parse_args()
 
     report = Report()
