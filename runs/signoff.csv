@@ -151,6 +151,40 @@ rast_top_eco-b,setup_slack_ns,0.040839
 rast_top_eco-b,synth_cells,21680
 rast_top_eco-b,timed_endpoints,41878
 rast_top_eco-b,wire_length_um,556342
+rast_top_metal-a,bench_cycles,14294
+rast_top_metal-a,bench_steady_end_ns,2921.5
+rast_top_metal-a,bench_steady_start_ns,1406
+rast_top_metal-a,bench_tile_period_pct,100
+rast_top_metal-a,cell_area_um2,5823.46
+rast_top_metal-a,core_area_um2,120525
+rast_top_metal-a,die_area_um2,120525
+rast_top_metal-a,excepted_endpoints,884
+rast_top_metal-a,exceptions,21
+rast_top_metal-a,hold_slack_ns,0.001729
+rast_top_metal-a,max_delays_ns,10.7407
+rast_top_metal-a,period_ns,0.7407
+rast_top_metal-a,power_mw,419.162
+rast_top_metal-a,setup_slack_ns,0.027234
+rast_top_metal-a,synth_cells,21686
+rast_top_metal-a,timed_endpoints,41880
+rast_top_metal-a,wire_length_um,588196
+rast_top_metal-b,bench_cycles,14294
+rast_top_metal-b,bench_steady_end_ns,2921.5
+rast_top_metal-b,bench_steady_start_ns,1406
+rast_top_metal-b,bench_tile_period_pct,100
+rast_top_metal-b,cell_area_um2,5623.58
+rast_top_metal-b,core_area_um2,112052
+rast_top_metal-b,die_area_um2,112052
+rast_top_metal-b,excepted_endpoints,884
+rast_top_metal-b,exceptions,21
+rast_top_metal-b,hold_slack_ns,0.011334
+rast_top_metal-b,max_delays_ns,10.7407
+rast_top_metal-b,period_ns,0.7407
+rast_top_metal-b,power_mw,419.462
+rast_top_metal-b,setup_slack_ns,0.04078
+rast_top_metal-b,synth_cells,21686
+rast_top_metal-b,timed_endpoints,41880
+rast_top_metal-b,wire_length_um,556794
 rast_top_spare-a,bench_cycles,14294
 rast_top_spare-a,bench_steady_end_ns,2921.5
 rast_top_spare-a,bench_steady_start_ns,1406
