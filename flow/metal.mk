@@ -330,3 +330,10 @@ metal-paths:
 	$(METAL_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/metal_paths.tcl RUN_LOG_NAME_STEM=6_metal_paths \
 	  METAL_CHANGE=$(CURDIR)/$(METAL_CHANGE)
 	@grep -A0 "^metal paths: net" $(METAL_TOP_LOGS)/6_metal_paths.log
+
+# the same report on release 1.2's top, for the slack of each clock before
+# the change
+.PHONY: metal-paths-release
+metal-paths-release:
+	$(SPARE_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/metal_paths.tcl RUN_LOG_NAME_STEM=6_metal_paths \
+	  METAL_CHANGE=$(CURDIR)/$(METAL_CHANGE)

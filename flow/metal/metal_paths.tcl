@@ -35,6 +35,10 @@ puts "metal paths: [llength $spares] used spares, [llength $new_nets] new nets"
 # the fast one through each new net's driver.
 foreach name $new_nets {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "metal paths: no net $name in this layout"
+    continue
+  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,7 +57,19 @@ foreach name $new_nets {
 
 # the flag flop's clock leaf, timed again
 set flop [lsearch -inline $spares *_flop]
-puts "metal paths: clock of $flop"
-report_checks -to [get_pins $flop/D] -path_delay max -corner slow -digits 1 -format full_clock_expanded
-report_checks -to [get_pins $flop/D] -path_delay min -corner fast -digits 1 -format full_clock_expanded
+if {[$block findInst $flop] ne "NULL" && [[[$block findInst $flop] findITerm CLK] getNet] ne "NULL"
+    && [[[[$block findInst $flop] findITerm CLK] getNet] getName] ne "[string range $flop 0 end-5]_tie"} {
+  puts "metal paths: clock of $flop"
+  report_checks -to [get_pins $flop/D] -path_delay max -corner slow -digits 1 -format full_clock_expanded
+  report_checks -to [get_pins $flop/D] -path_delay min -corner fast -digits 1 -format full_clock_expanded
+}
 report_clock_skew -clock ring_clk -digits 1
+
+# worst setup at the slow corner and hold at the fast one for each clock
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  foreach {corner delay} {slow max fast min} {
+    puts "metal paths: worst $delay path of $name at $corner"
+    report_checks -path_group $name -path_delay $delay -corner $corner -digits 1 -format end
+  }
+}
