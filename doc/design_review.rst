@@ -12,7 +12,9 @@ are in the layout flow. The review of the signed-off release 1.0 gave the
 findings R-11 to R-14. The two on the design and its sign-off configuration,
 R-11 and R-13, are listed here. The other two concern how the release run
 was made and named. The review of release 1.1 gave R-15 and R-16, and the
-spare cells of release 1.2 are entered as SP-1.
+spare cells of release 1.2 are entered as SP-1. The review of release 1.2
+gave R-17, and the metal-only change of release 1.3 is entered as MC-1 to
+MC-5.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -331,11 +333,77 @@ one that it is to have.
        either a path with that slack or new base layers.
      - the spare report on both tops (R19)
      - open, as planned
+   * - R-17
+     - In run R20, the release run of 1.2, every sign-off run had ``lock``
+       not applicable, because its clone had no lock beside it, so the
+       locked files were compared only on the working checkout.
+     - low
+     - The release run of 1.3 is made from a clone in a folder whose parent
+       holds the lock, as the project's own checkout is, so that ``lock``
+       compares the locked files in every run.
+     - every run of the release run of 1.3 (R22)
+     - fixed for 1.3
+   * - MC-1
+     - The flag is set by a commit that finds ``STATUS`` bit 1 set. Bit 1
+       also covers a set whose transfer has begun, and that set still
+       reaches the core, so two commits in one core reset set the flag
+       though both sets render (``+test=core_reset``).
+     - low
+     - The rule is kept as specified, and *Chagres-RAST interface* says that
+       the flag can be set when no set was lost.
+     - ``+test=overrun`` and ``+test=core_reset`` on the RTL and the final
+       netlists (R21)
+     - documented
+   * - MC-2
+     - A set that has crossed waits in the core until every lane has
+       applied the previous one. With the outputs stalled, a second set
+       that crosses in that time replaces it, and the flag stays clear
+       (sets 1, 2 and 3 committed, each after bit 1 cleared: set 2 never
+       rendered).
+     - medium
+     - The behaviour dates from release 1.0, and a fix needs the core's
+       acknowledge held while a set waits, a change beyond the spares near
+       the ring node and the crossing. The interface says that the flag does
+       not cover it and how to commit so that every set is used.
+     - a directed run made while the tests were written; not kept as a test,
+       because it passes on every release
+     - open
+   * - MC-3
+     - Release 1.3 uses seven spares of top A's ring node group and four of
+       the group 42 um south of it. The largest distance from a logic cell
+       to a free spare of each used kind grows from 37.7 to 58.5 um, beyond
+       the plan's 40 um.
+     - medium
+     - The spare report gives the free spares' distances beside the bound,
+       which still holds the placement. A later fix at the ring node of top
+       A reaches the groups at 42 to 59 um, which suits ``ring_clk`` paths
+       and no core path.
+     - the spare report on both tops of 1.3 (R21)
+     - open
+   * - MC-4
+     - The change differs from release 1.2 on 13 masks (M1 to M7, V1 to V6),
+       because the router reroutes every touched net whole on the flow's
+       layers, and eight tapped nets moved up to M5 to M7.
+     - medium
+     - A top layer of M4 for the router failed on the lanes' pins above it
+       (DRT-0073). Holding the other nets as special wires and splicing
+       the new wiring into the database could save M5 to M7. Not tried.
+     - the layer comparison of both revisions' GDS (R21)
+     - open
+   * - MC-5
+     - The flag's flop is on no scan chain, so the flag and its 10 gates are
+       not covered by scan tests.
+     - low
+     - Stitching it would change a ring-domain chain's length and order and
+       every pattern of release 1.2. The flag is tested through the ring
+       port by ``+test=overrun``, on the RTL and the final netlists.
+     - the scan shift check on both tops of 1.3, chains unchanged (R21)
+     - open, by choice
 
 Status
 ------
 
-All findings above but R-13 are fixed in the plan, the interface
+All findings above but R-13, SP-1 and MC-2 to MC-5 are fixed in the plan, the interface
 specification, the flow or the sign-off configuration. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with
@@ -343,5 +411,6 @@ them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays
 open until the top is laid out again. EC-1 keeps within the lane's budgets.
 R-15 is fixed for release 1.2, R-16 is explained with no change, and SP-1
 stays open until the top is laid out again with room for spares beside the
-spine.
+spine. R-17 is fixed for release 1.3, MC-1 is documented in the interface,
+and MC-2 to MC-5 stay open, as their rows say.
 The results of the covering runs are kept with the runs.

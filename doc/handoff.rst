@@ -156,6 +156,41 @@ holds the largest distance from a logic cell to the nearest spare of each
 kind to the plan's bounds. ``make spare-report-bad`` shows it failing on a
 copy with a group moved into the notch or the spine and one spare dropped.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the tops of release 1.2 in metal alone, so its hand-off
+is written beside the other three. ``make handoff REVISION=a`` writes
+release 1.3 to ``build/handoff-1.3-a`` once that revision's top exists
+(``make metal-top``), and ``make handoff-metal REVISION=a`` builds it alone.
+The pieces run on the tree ``build/metal``, where the lanes are release
+1.2's, linked in.
+
+=========================  =================================================
+Folder                     Release 1.3 against release 1.2
+=========================  =================================================
+``gds``                    the top differs on M1 to M7 and V1 to V6, the lane
+                           not at all
+``lef``, ``pins``          unchanged
+``liberty``                the top's, written again from its layout of 1.3
+``netlist``, ``spef``      the top's, with the used spares joined
+``sdc``                    unchanged
+``timing``, ``ir``         timed and analysed again
+``congestion``             release 1.0's global routes, since the metal stage
+                           routes only the touched nets incrementally
+=========================  =================================================
+
+``make metal-checks REVISION=a`` runs the project's checks of release 1.2 on
+the top of 1.3 with the lanes of 1.2, after the top's sign-off run and the
+hand-off: scan shift, four-state reset, Vt mix, flat timing, the top's
+floorplan targets, the pins (B's top against A's, and each top against
+release 1.2's), Liberty against layout, the spare report with the used
+spares listed apart (``--used``) and the free spares' reach as a figure,
+and the layer comparison with release 1.2's GDS (``metal-layers``,
+``scripts/gds_layers.py``), which fails if a layer outside M1 to M7 and V0 to
+V6 differs or if any cell is placed otherwise. ``make metal-paths`` reports
+the worst setup path at SS and hold path at FF through each new net.
+
 Timing views
 ------------
 

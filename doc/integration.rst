@@ -409,6 +409,33 @@ For integration:
   ``build/handoff-1.2-a`` and ``-b`` (*Chagres-RAST hand-off views*,
   section Release 1.2).
 
+Release 1.3
+-----------
+
+Release 1.3 adds the commit overrun flag to the top in metal alone, on the
+base layers of release 1.2. For integration:
+
+* Register map: ``STATUS`` bit 4 is the sticky commit overrun flag, and a
+  ``CONTROL`` write with bit 1 set clears it (*Chagres-RAST interface*,
+  sections Transmission sets and Configuration ring). Bit 1 of a
+  ``CONTROL`` write, which releases 1.0 to 1.2 ignore, now clears the flag.
+  A core reset leaves the flag, a ring reset clears it. The flag does not report
+  a set that has crossed and is replaced before the lanes apply it.
+* Pins, pin order, outline, the LEF abstract, the lanes and their views are
+  those of release 1.2, and B's pins still match A's off the east edge.
+* Timing views: the top's Liberty is written again from its layout of 1.3.
+  Its ``clk`` arcs are those of 1.2 within 0.6 ps. The ``ring_*`` paths
+  inside lost up to 83.5 ps of their 4 ns of slack, and the port budgets
+  of 5 ns are unchanged.
+* Mask set: the top's GDS differs from release 1.2's on M1 to M7 and V1 to
+  V6, and on no base layer, M8 or M9. A metal respin of the top orders
+  these 13 masks. The lane's GDS is unchanged.
+* Scan: the flag's flop is on no chain, so the chains, their lengths and
+  their patterns are those of release 1.2.
+* The views of release 1.3 are built by ``make handoff-metal`` into
+  ``build/handoff-1.3-a`` and ``-b`` (*Chagres-RAST hand-off views*,
+  section Release 1.3).
+
 Known limits
 ------------
 

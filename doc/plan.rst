@@ -535,6 +535,97 @@ scan chain, because the chains do not change in this release. With ``SE``
 and ``SI`` low, a used spare is a plain flop until a later change stitches it
 into a chain in metal.
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 adds the commit overrun flag (``STATUS`` bit 4) of *Chagres-RAST
+interface* to the routed tops of release 1.2 in metal alone. The base layers
+of release 1.2 stay as released, the lanes do not change, and no cell is
+added, removed, moved or resized. The change lives in the ring node, in the
+north strip, so it is made from the two groups nearest to it.
+
+The flag is a new register ``ov`` on ``ring_clk`` with the node's
+synchronous ring reset. With ``ws`` the node's write strobe, ``A1`` the
+decode of address 0x01, ``lb0`` and ``lb1`` the low data bits and ``nc``
+the crossing's ``pending | request`` (``STATUS`` bit 1), the next state and
+the read data are as follows.
+
+* ``ov' = rst_n & (ov & ~(ws & A1 & lb1) | ws & A1 & lb0 & nc)``
+* ``read_value[4]' = old term | (capture & address == 0x02 & ov)``
+
+The design already has most terms as nets, so the change taps them and adds
+only the missing gates. The commit strobe exists only with the reset ORed in
+(``commit | reset`` at ``_24375_/Y``), so the set term masks it with
+``rst_n`` again. The clear needs the decode of address 0x01 without data
+bit 0, which the design lacks, and that takes four gates.
+
+==================  ===================================  ======================================
+Spare (role)        Function                             Inputs tapped or new
+==================  ===================================  ======================================
+decode ``nand``     ``a2 | a3``                          ``address[2]``, ``address[3]`` (QN)
+decode ``nor``      ``~(a2 | a3) & lb1``                 the nand, ``low_byte[1]`` (QN)
+decode ``orand``    ``ws & A``, both A inputs on ``ws``  ``_24374_/Y``, ``_24369_/Y``
+decode ``andor``    ``clear | reset``                    the two above, the reset at
+                                                         ``_24276_/A``
+ring ``nor``        ``ov & ~(clear | reset)``            flop ``QN``, the decode's output
+ring ``orand``      ``(pending | request) & rst_n``      ``_36080_/Y``, ``_35941_/Y``,
+                                                         ``_23604_/Y``
+ring ``andor``      next state                           ``_24375_/Y`` (commit or reset)
+ring ``flop``       ``ov``, held as ``QN = ~ov``         ``CLK`` on the leaf of
+                                                         ``read_value[4]``
+ring ``inv``        status address select                ``_23948_/Y``
+ring ``nand``       ``~(status & capture)``              the inverter, ``_24275_/C2``
+ring ``mux``        ``B & (~ov | ~(status & capture))``  ``_24275_/Y`` on both A1 and B1
+==================  ===================================  ======================================
+
+The read register's D gate ``_24276_`` (a NOR of the reset and ``B``) has its
+``B`` input broken from ``_24275_/Y`` and joined to the mux's output, so a
+capture of the status address with the flag set drives ``read_value[4]`` to
+1. Both AO gates without an OR term keep that input on their group's tie net.
+The change file (``flow/metal/change_a.txt`` and ``change_b.txt``) names each
+tap by the pin whose net it joins, so both revisions share its lines and
+differ only in the group numbers.
+
+==========================  ==========================  ==========================
+Figure                      top A                       top B
+==========================  ==========================  ==========================
+ring group, decode group    g28, g30                    g34, g26
+ring group to its taps      3.0 to 12.1 um              8.1 to 14.1 um
+decode group to its taps    32.3 to 46.7 um             8.1 to 28.6 um
+longest new net             ``overrun_clear``, 47.4 um  ``overrun_clear``, 36.9 um
+new nets, new wire          11, 79.6 um                 11, 63.0 um
+nets touched, other nets    27, 32                      27, 4
+moved by the router
+==========================  ==========================  ==========================
+
+The groups are the same kinds in both revisions. Their numbers differ
+because each revision's groups were placed by its own clustering, and top
+A's ring node sits 3 um from group 28, while its next group lies 42 um south
+in the channel between the lanes. In top B two groups lie within 16 um of
+the node. The decode group of top A is therefore up to 46.7 um from its
+taps, beyond the 37 to 43 um that section Spare cells gives as the reach in
+74 ps. That reach is a figure of the core clock. These paths are on
+``ring_clk`` at 10 ns, whose worst new path has 4,325 ps of setup slack at SS
+and 49.1 ps of hold slack at FF (run R21), so the detour costs nothing that
+matters.
+
+The router reroutes each touched net whole, on the flow's layers. The
+change thus differs from release 1.2 on M1 to M7 and V1 to V6 (13 masks),
+with M1 only in the pads of new V1 vias. The base layers (well, fin, gate,
+active, select, LIG, LISD, V0 and the threshold layers) and M8 and M9 are
+unchanged. A limit of M4 on the router, to save M5 to M7, failed, because the
+lanes' pins lie above it (DRT-0073).
+
+The flop's ``CLK`` joins the leaf net that clocks ``read_value[4]``, which
+gains one sink. The reset is built in front of ``D`` from the ring reset, as
+for every register of the node. The flop stays off the scan chains, with
+``SE`` and ``SI`` on its group's tie net, because a stitched chain would
+change the length and order of a ring-domain chain from those of release 1.2
+and every test pattern with them. The 11 gates and the flag are then seen
+only through the functional ring port. Sign-off's ``frozen`` check keeps
+base layers, pins, pin order, outline and clock tree, with the flag's flop
+alone listed under ``except`` for its new place on the tree.
+
 Clocks, resets and scan
 -----------------------
 
