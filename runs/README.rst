@@ -13,7 +13,8 @@ left on the nets that the patch touches, and then on those that its repair
 touches, before the router cleared each by rerouting nets around it (from
 the ECO's logs of run R17; R16 gives the same 66 for lane A); an ECO top keeps release
 1.0's routing. A layout with spares shows the overflow of the incremental
-global route of its tie nets alone, over release 1.1's routing.
+global route of its tie nets alone, over release 1.1's routing, and a layout
+of the metal change that of its touched nets, over release 1.2's.
 
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 Run    What                                Stage         WNS (ps)   TNS (ns)    Hold      Overflow            DRC    Area (um2)
@@ -62,6 +63,8 @@ R19    top A, release 1.2 (spares)         signed off    +27.2      0.0         
 R19    top B, release 1.2 (spares)         signed off    +40.2      0.0         +11.3     0 (spares)          0      see record
 R20    all twelve runs, three releases     signed off    as R17,    as R17,     as R17,   as R17, R19         0      as R17, R19
                                                          R19        R19         R19
+R21    top A, release 1.3 (metal change)   signed off    +27.2      0.0         +1.7      0 (metal)           0      see record
+R21    top B, release 1.3 (metal change)   signed off    +40.8      0.0         +11.3     0 (metal)           0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -70,4 +73,5 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r10_revision_b_scan.rst``, ``r11_top_clock_tree.rst``, ``r12_power_and_mutants.rst``, ``r13_handoff.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
-``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``.
+``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
+``r21_metal_change.rst``.
