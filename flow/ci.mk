@@ -33,7 +33,8 @@ CI_CHECK_STEPS := early-lane lane-check gate-lane layout-lane equiv-lane \
 CI_ECO_STEPS := eco-sources eco-bench eco-bench-release eco-synth eco-lane eco-goals eco-equiv-lane \
 	check-eco-patch check-eco-patch-bad
 CI_SPARE_STEPS := spare-lane spare-goals spare-equiv-lane
-CI_METAL_STEPS := spare-top metal-sources metal-bench metal-bench-release metal-top metal-goals metal-refuse-bad
+CI_METAL_STEPS := spare-top metal-sources metal-bench metal-bench-release metal-top metal-goals metal-goals-bad \
+	metal-refuse-bad
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LANE_STEPS) $(CI_TOP_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS) \
 	$(CI_METAL_STEPS)
 
@@ -286,6 +287,9 @@ ci-metal-top: ci-spare-top
 ci-metal-goals: ci-metal-top
 	@$(CI_STEP) metal-goals --needs metal-top -- $(CI_MAKE) metal-goals
 
+ci-metal-goals-bad: ci-metal-top
+	@$(CI_STEP) metal-goals-bad --needs metal-top -- $(CI_MAKE) metal-goals-bad
+
 ci-metal-refuse-bad: ci-metal-top
 	@$(CI_STEP) metal-refuse-bad --needs metal-top -- $(CI_MAKE) metal-refuse-bad
 
@@ -337,7 +341,7 @@ SIGNOFF_SPARE_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-
 # bounds of its sign-off, the proofs, the hand-off and the project's checks.
 SIGNOFF_METAL_FLOW_STEPS := metal-sources metal-bench metal-bench-release metal-synth \
 	$(foreach revision,$(SIGNOFF_REVISIONS),metal-top-$(revision) metal-goals-$(revision) metal-paths-$(revision)) \
-	metal-refuse-bad \
+	metal-refuse-bad metal-goals-bad metal-layers-bad metal-report-bad \
 	$(foreach revision,$(SIGNOFF_REVISIONS),metal-equiv-top-$(revision)) metal-equiv-ab metal-equiv-ab-bad \
 	metal-equiv-release \
 	$(foreach revision,$(SIGNOFF_REVISIONS),handoff-metal-$(revision)) \
@@ -631,6 +635,9 @@ signoff-step-metal-goals-%:
 
 signoff-step-metal-paths-%:
 	@$(SIGNOFF_STEP) metal-paths-$* --needs metal-top-$* -- $(SIGNOFF_MAKE) metal-paths REVISION=$*
+
+signoff-step-metal-goals-bad signoff-step-metal-layers-bad signoff-step-metal-report-bad: signoff-step-%:
+	@$(SIGNOFF_STEP) $* --needs metal-top-a -- $(SIGNOFF_MAKE) $* REVISION=a
 
 signoff-step-metal-refuse-bad:
 	@$(SIGNOFF_STEP) metal-refuse-bad --needs metal-top-a -- $(SIGNOFF_MAKE) metal-refuse-bad REVISION=a

@@ -266,6 +266,21 @@ metal-check-pins:
 metal-check-liberty:
 	$(METAL_MAKE) check-liberty HANDOFF_DIR=$(METAL_HANDOFF_DIR)
 
+# The report must fail on top A of release 1.3 read with revision B's change
+# file, whose spares are still tied while A's used ones are not.
+.PHONY: metal-report-bad
+metal-report-bad:
+	@mkdir -p $(METAL_DIR)/report/bad
+	@$(SPARE_REPORT) --level rast_top --def $(METAL_DIR)/rast_top-a/final.def --lef $(SPARE_LEFS) \
+	  $(METAL_DIR)/rast_top-a/rast_lane.lef --settings $(SPARE_TOP_SETTINGS) --used flow/metal/change_b.txt \
+	  > $(METAL_DIR)/report/bad/report.log; \
+	status=$$?; \
+	grep '^FAIL' $(METAL_DIR)/report/bad/report.log | sed 's/^/metal-report-bad: /'; \
+	if [ $$status = 1 ] && grep -q "^FAIL  used spares joined" $(METAL_DIR)/report/bad/report.log \
+	   && grep -q "^FAIL  spare inputs on their tie net" $(METAL_DIR)/report/bad/report.log; then \
+	  echo "metal-report-bad: the report found both faults, as it must"; \
+	else echo "metal-report-bad: FAIL, the report ended with status $$status without both faults"; exit 1; fi
+
 # mask layers that differ from release 1.2's GDS: only metals and vias above
 # the cells may
 METAL_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
@@ -275,6 +290,36 @@ metal-layers:
 	@mkdir -p $(METAL_DIR)/report
 	$(METAL_LAYERS) --old $(SPARE_TOP_WORK)/final.gds --new $(METAL_TOP_WORK)/final.gds \
 	  --json $(METAL_DIR)/report/layers-$(REVISION).json --expect $(METAL_MASKS)
+
+# The comparison must fail on a copy of the top's GDS with a gate shape and
+# an M8 shape added, and name both layers.
+.PHONY: metal-layers-bad
+metal-layers-bad:
+	@mkdir -p $(METAL_DIR)/report/bad
+	$(PYTHON_EXE) $(METAL_BAD)/add_shape.py $(METAL_TOP_WORK)/final.gds $(METAL_DIR)/report/bad/added_shape.gds
+	@$(METAL_LAYERS) --old $(METAL_TOP_WORK)/final.gds --new $(METAL_DIR)/report/bad/added_shape.gds \
+	  --expect $(METAL_MASKS) > $(METAL_DIR)/report/bad/layers.log; \
+	status=$$?; \
+	grep "^gds layers" $(METAL_DIR)/report/bad/layers.log | sed 's/^/metal-layers-bad: /'; \
+	if [ $$status = 1 ] && grep -q "differ: .*Gate" $(METAL_DIR)/report/bad/layers.log \
+	   && grep -q "FAIL, layers outside .* differ: Gate M8" $(METAL_DIR)/report/bad/layers.log; then \
+	  echo "metal-layers-bad: the comparison found the gate and M8 shapes, as it must"; \
+	else echo "metal-layers-bad: FAIL, the comparison ended with status $$status without naming both layers"; exit 1; fi
+
+# The bounds' check must fail on a copy of the committed table with the
+# bound on nets rerouted lowered by one.
+.PHONY: metal-goals-bad
+metal-goals-bad:
+	@mkdir -p $(METAL_DIR)/bad
+	@sed 's/^max = \([0-9]*\)$$/&/' signoff/rast_top_metal_$(REVISION).toml | \
+	  awk '/figure = "nets_rerouted"/ { rerouted = 1 } rerouted && /^max = / { $$3 = $$3 - 1; rerouted = 0 } { print }' \
+	  > $(METAL_DIR)/bad/rast_top_metal_$(REVISION).toml
+	@python3 scripts/metal_goals.py --revision $(REVISION) --run $(METAL_GOALS_RUN) \
+	  --connections $(METAL_TOP_REPORTS)/metal_connections.txt --route-log $(METAL_TOP_LOGS)/5_metal.log \
+	  --out $(METAL_DIR)/bad/rast_top_metal_$(REVISION).toml --check; \
+	status=$$?; \
+	if [ $$status = 1 ]; then echo "metal-goals-bad: the lowered bound failed the check, as it must"; \
+	else echo "metal-goals-bad: the lowered bound ended with status $$status instead of 1"; exit 1; fi
 
 # hand-off of release 1.3
 # The tops have no global route of their own, so the congestion comes from
