@@ -605,9 +605,9 @@ in the channel between the lanes. In top B two groups lie within 16 um of
 the node. The decode group of top A is therefore up to 46.7 um from its
 taps, beyond the 37 to 43 um that section Spare cells gives as the reach in
 74 ps. That reach is a figure of the core clock. These paths are on
-``ring_clk`` at 10 ns, whose worst new path has 4,325 ps of setup slack at SS
-and 49.1 ps of hold slack at FF (run R21), so the detour costs nothing that
-matters.
+``ring_clk`` at 10 ns. In top A the least slack of a new path is 4,289 ps of
+setup at SS and 49.1 ps of hold at FF, and in top B 4,322 and 41.9 ps (run
+R21), so the detour costs nothing that matters.
 
 The router reroutes each touched net whole, on the flow's layers. The
 change thus differs from release 1.2 on M1 to M7 and V1 to V6 (13 masks),
