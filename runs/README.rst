@@ -65,6 +65,8 @@ R20    all twelve runs, three releases     signed off    as R17,    as R17,     
                                                          R19        R19         R19
 R21    top A, release 1.3 (metal change)   signed off    +27.2      0.0         +1.7      0 (metal)           0      see record
 R21    top B, release 1.3 (metal change)   signed off    +40.8      0.0         +11.3     0 (metal)           0      see record
+R22    all fourteen runs, four releases    signed off    as R17,    as R17,     as R17,   as R17, R19, R21    0      as R17, R19,
+                                                         R19, R21   R19, R21    R19, R21                             R21
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -74,4 +76,4 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
-``r21_metal_change.rst``.
+``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``.
