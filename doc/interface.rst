@@ -242,11 +242,30 @@ leaves the flag as it is. Releases 1.0 to 1.2 have no flag and read bit 4 as
 0.
 
 Bit 1 stays set while a transfer is under way, and a set whose transfer has
-begun still reaches the core, so the flag can be set when no set was lost.
-A set that has crossed waits in the core until every lane has applied the
-previous one, and a later set that crosses in that time replaces it without
-setting the flag. To be sure that a set is used, commit the next one only
-after the tile columns that must use it have been rendered.
+begun still reaches the core, except that from release 2.0 a core reset
+discards it. The flag can therefore be set when no set was lost.
+
+The core holds at most one set that waits for the lanes. From release 2.0
+the node starts a transfer only while the core has room for a set, and the
+core takes a set from the crossing only while none waits there and
+acknowledges it at once. A set that has crossed is therefore never
+replaced. A set committed while another waits in the core stays in the node
+with bit 1 set, and a newer commit replaces it there and sets the flag. The
+core makes room when it sends its waiting set to the lanes, which it does
+once every lane has applied the previous set, that is once every lane's
+drain has started the tile column with which the previous set was tagged.
+So while one set waits for the lanes and another has been committed, bit 1
+stays set until you send that tile column and the lanes render it. A host
+that waits for bit 1 before sending the column waits forever. The node sees
+the core's room through a synchronizer, and the core has room again only
+once the request of the set that it took has dropped. Bit 1 therefore clears
+at the sixth to eighth rising edge of ``ring_clk`` after the core has sent
+its set to the lanes, the eighth when that set's transfer was still closing.
+
+In releases 1.0 to 1.3 a set that has crossed waits in the core until every
+lane has applied the previous one, and a later set that crosses in that time
+replaces it without setting the flag. With those releases, commit the next
+set only after the tile columns that must use it have been rendered.
 
 In the core domain, the top sends a set to the lanes only when every lane has
 applied the previous one. It tags the set with the first tile column of which
@@ -329,15 +348,22 @@ Event                Effect
 ``rst_n`` low        The dispatcher, credits, error flag, lanes, tile buffers
                      (every written flag cleared), merge and output buffers
                      are cleared. Both ready and all six pixel valid outputs
-                     are low. The core discards its set and requests a
-                     reload. The ring keeps its registers, the commit
-                     overrun flag among them, and keeps forwarding packets.
+                     are low. The core discards its set and the set that
+                     waits for the lanes, and requests a reload. The ring
+                     keeps its registers, the commit overrun flag and a set
+                     that waits in the node among them, and keeps
+                     forwarding packets.
 ``rst_n`` high       After the synchronizer (three ``clk`` edges), the core
                      requests the committed set. Ready stays low until the
                      set has been sent to the lanes and rises one cycle
                      later. If no set has been committed since the last
-                     ring reset, the core waits for a commit. A commit made
+                     ring reset, the core waits for a commit. From release
+                     2.0 the core answers a transfer that began before
+                     ``rst_n`` rose without taking its set, and the node
+                     then sends the set committed last, so a commit made
                      while the core is in reset is the set that it gets.
+                     Bit 1 can clear before that set has crossed, so use
+                     bit 3 to see that the core holds it.
 ``ring_rst_n`` low   The ring registers return to their reset values, the
                      commit overrun flag is cleared and the committed set
                      becomes invalid. ``ring_out_valid`` is
