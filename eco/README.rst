@@ -91,3 +91,34 @@ it (``+overrun_case=`` quick, clear, both, clear_only and resets) on the RTL
 of release 1.2, where each must fail on ``STATUS bit 4``. The case crossed,
 in which a commit after the set has crossed leaves the flag clear, passes on
 both.
+
+Release 2.0
+-----------
+
+Release 2.0 changes the configuration crossing so that a set that has
+crossed is never replaced (*Chagres-RAST interface*, sections Transmission
+sets and Resets). Its patches stand in ``eco/2.0`` and apply in name order on
+release 1.3's patched sources, so that releases 1.1 to 1.3 keep their own
+copies unchanged.
+
+===================================  ==============================================
+Patch                                Change
+===================================  ==============================================
+``01_rtl_crossing_room.patch``       ``rast_cfg_cross``: the core takes a set only
+                                     while none waits for the lanes, a
+                                     synchronized room level holds back the start
+                                     of a transfer, and a transfer under way
+                                     across a core reset is answered without a
+                                     capture
+``03_tb_top_crossing.patch``         the top bench's ``+test=crossing`` (MC-2's
+                                     three commits over stalled outputs, a fourth
+                                     commit that sets the flag, and a host that
+                                     waits on bit 1 while the lanes hold a set),
+                                     each reset alone with sets waiting, and the
+                                     earlier cases that the new rule changes
+===================================  ==============================================
+
+The reference model computes pixels only and does not model the crossing, so
+it does not change. ``make respin-sources`` writes ``build/respin/src``, with
+every case generated again from the patched tree, and ``make respin-synth``
+synthesizes the patched top with the frozen script.
