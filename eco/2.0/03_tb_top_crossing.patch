@@ -1,4 +1,4 @@
-Top bench: release 2.0's crossing as +test=crossing (three commits over stalled outputs, a fourth that sets the flag, a host that waits for bit 1), each reset alone with sets waiting in the lanes, the core and the node, and the earlier cases that the rule changes
+Top bench: release 2.0's crossing as +test=crossing, also run at the end of +test=ring (three commits over stalled outputs, a fourth that sets the flag, a host that waits for bit 1), each reset alone with sets waiting in the lanes, the core and the node, and the earlier cases that the rule changes
 
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
@@ -56,7 +56,15 @@ Top bench: release 2.0's crossing as +test=crossing (three commits over stalled 
      finish_run();
    endtask
  
-@@ -1440,11 +1449,21 @@
+@@ -1371,6 +1380,7 @@
+     wait_sources(3000);
+     wait_tiles(3000);
+     overrun_cases();
++    crossing_cases();
+     finish_run();
+   endtask
+ 
+@@ -1440,11 +1450,21 @@
    endtask
  
    task automatic overrun_crossed();
@@ -78,7 +86,7 @@ Top bench: release 2.0's crossing as +test=crossing (three commits over stalled 
      wait_status(STATUS_PENDING, 1'b0, 40);
      check_overrun(1'b0, "once the second set has crossed");
    endtask
-@@ -1614,11 +1633,278 @@
+@@ -1614,11 +1634,282 @@
      finish_run();
    endtask
  
@@ -316,13 +324,9 @@ Top bench: release 2.0's crossing as +test=crossing (three commits over stalled 
 +  endtask
 +
 +  // Run every case in order, or the one that +crossing_case names
-+  task automatic test_crossing();
++  task automatic crossing_cases();
 +    int ran;
-+    load_case("basic", "");
-+    watchdog_cycles = 60000;
-+    start_up();
-+    program_set(0);
-+    wait_set_taken();
++    watchdog_cycles = cycle + 60000;
 +    ran = 0;
 +    for (int index = 0; index < 3; index++) begin
 +      string name;
@@ -345,6 +349,14 @@ Top bench: release 2.0's crossing as +test=crossing (three commits over stalled 
 +    end
 +    if (ran == 0)
 +      fail({"unknown crossing case ", crossing_case});
++  endtask
++
++  task automatic test_crossing();
++    load_case("basic", "");
++    start_up();
++    program_set(0);
++    wait_set_taken();
++    crossing_cases();
 +    finish_run();
 +  endtask
 +
@@ -357,7 +369,7 @@ Top bench: release 2.0's crossing as +test=crossing (three commits over stalled 
      $display("test %s, seed %0d, clk period %0.4f ns, ring_clk period %0.1f ns, cases in %s", test_name,
               seed, period_ns, RING_PERIOD_NS, case_root);
      case (test_name)
-@@ -1635,6 +1921,7 @@
+@@ -1635,6 +1926,7 @@
        "stress": test_stress();
        "tie": test_tie();
        "overrun": test_overrun();
