@@ -145,3 +145,4 @@ include flow/eco.mk
 include flow/eco_top.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/respin.mk
