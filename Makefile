@@ -146,3 +146,4 @@ include flow/eco_top.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/respin.mk
+include flow/respin_checks.mk

@@ -388,6 +388,57 @@ def check_distances(report, logic, spares, kinds, limit, where=""):
     return figures
 
 
+def check_ring_reach(report, logic, spares, kinds, used, prefix, limit, wanted, listed):
+    """Whole free groups within reach of the ring node.
+
+    A group is within reach when every one of its cells lies within the bound
+    of the centroid of the cells whose names start with the prefix."""
+    node = [cell for cell in logic if cell[2].startswith(prefix)]
+    if not node:
+        report.check("whole groups within reach of the ring node", False, f"no placed cell named {prefix}*")
+        return None
+    middle = (sum(cell[0] for cell in node) / len(node), sum(cell[1] for cell in node) / len(node))
+    spread = max(math.hypot(cell[0] - middle[0], cell[1] - middle[1]) for cell in node)
+
+    members = defaultdict(list)
+    for name, spare in spares.items():
+        members[spare["group"]].append((name, spare))
+    groups = []
+    for group, cells in sorted(members.items()):
+        placed = [(name, centre(spare["box"])) for name, spare in cells if spare["box"] is not None]
+        if not placed:
+            continue
+        whole = (len(placed) == len(cells) and sorted(spare["kind"] for _, spare in cells) == sorted(kinds)
+                 and not any(name in used for name, _ in cells))
+        distances = [math.hypot(point[0] - middle[0], point[1] - middle[1]) for _, point in placed]
+        farthest = max(math.hypot(point[0] - cell[0], point[1] - cell[1]) for _, point in placed for cell in node)
+        groups.append({"group": f"g{group:02d}", "whole": whole, "reach_um": round(max(distances), 3),
+                       "cells_within": sum(1 for value in distances if value <= limit), "cells": len(cells),
+                       "farthest_node_cell_um": round(farthest, 3), "listed": group in listed})
+    within = sorted((entry for entry in groups if entry["whole"] and entry["reach_um"] <= limit),
+                    key=lambda entry: entry["reach_um"])
+    listed_text = ", ".join(f"{entry['group']} {entry['reach_um']:.1f} um" for entry in groups if entry["listed"])
+    report.check("whole groups within reach of the ring node", len(within) >= wanted,
+                 f"{len(within)} whole free groups within {limit:g} um of the centroid of {len(node)} cells named"
+                 f" {prefix}* at ({middle[0]:.2f}, {middle[1]:.2f}), wants {wanted}"
+                 + (": " + ", ".join(f"{entry['group']} {entry['reach_um']:.1f} um" for entry in within)
+                    if within else "")
+                 + (f"; listed beside the node: {listed_text}" if listed_text else ""))
+    near = sorted((entry for entry in groups if entry["cells_within"] or entry["listed"]),
+                  key=lambda entry: (-entry["cells_within"], entry["reach_um"]))
+    table(f"Groups about the ring node ({len(node)} cells, centroid ({middle[0]:.2f}, {middle[1]:.2f}),"
+          f" spread {spread:.2f} um)",
+          ("group", "cells within reach", "whole and free", "farthest cell from the centroid um",
+           "farthest from a node cell um", "listed beside the node"),
+          [(entry["group"], f"{entry['cells_within']} of {entry['cells']}", "yes" if entry["whole"] else "no",
+            f"{entry['reach_um']:.2f}",
+            f"{entry['farthest_node_cell_um']:.2f}", "yes" if entry["listed"] else "")
+           for entry in near])
+    return {"prefix": prefix, "cells": len(node), "centroid": [round(middle[0], 3), round(middle[1], 3)],
+            "spread_um": round(spread, 3), "wanted": wanted, "within": [entry["group"] for entry in within],
+            "groups": near}
+
+
 # report
 
 def read_inputs(args):
@@ -401,8 +452,19 @@ def read_inputs(args):
         plan = json.load(stream)
     kinds = {entry["kind"]: entry for entry in plan["kinds"]}
     level = plan["levels"][args.level]
-    groups, limit = int(level["groups"]), float(level["max_distance_um"])
-    spine_limit = float(level["spine_max_distance_um"]) if args.level == "rast_top" else None
+    limit = float(level["max_distance_um"])
+    listed = []
+    if args.list:
+        with open(args.list) as stream:
+            spare_list = json.load(stream)
+        groups = int(spare_list["groups"])
+        listed = [int(group) for group in spare_list.get("ring_groups", [])]
+        print(f"list: {groups} groups in {args.list}", flush=True)
+    else:
+        groups = int(level["groups"])
+    spine_limit = (float(level["spine_max_distance_um"])
+                   if args.level == "rast_top" and not args.spine_spares else None)
+    ring_groups = int(level["ring_groups"]) if args.ring_node else None
     print(f"plan: {len(kinds)} kinds, {groups} groups, at most {limit:g} um to each kind", flush=True)
 
     macros = {}
@@ -435,7 +497,7 @@ def read_inputs(args):
     if args.used:
         print(f"{len(used)} spares used by {args.used}", flush=True)
     return {"started": started, "used": used, "kinds": kinds, "groups": groups, "limit": limit, "spine_limit": spine_limit,
-            "macros": macros,
+            "ring_groups": ring_groups, "listed": listed, "macros": macros,
             "design": design, "rows": rows, "halo": halo, "areas": areas}
 
 
@@ -574,9 +636,11 @@ def report_design(args, report, inputs):
     else:
         report.check("lanes found", len(blocks) == 6, f"{len(blocks)} macros, wants 6")
         lane_boxes = [(grow(box, halo_x, halo_y), name) for name, box in sorted(blocks.items())]
-        check_areas(report, spares, [("spares outside the spine", [(inputs["areas"]["spine"], "the spine")]),
-                                     ("spares outside the keep-out", [(inputs["areas"]["keep-out"], "the keep-out")]),
-                                     ("spares clear of the lanes", lane_boxes)])
+        areas = [("spares outside the spine", [(inputs["areas"]["spine"], "the spine")])]
+        if args.spine_spares:
+            areas = []
+        check_areas(report, spares, areas + [("spares outside the keep-out", [(inputs["areas"]["keep-out"], "the keep-out")]),
+                                             ("spares clear of the lanes", lane_boxes)])
 
     print("checking connections", flush=True)
     used = inputs["used"]
@@ -585,27 +649,42 @@ def report_design(args, report, inputs):
         check_used(report, design, spares, used)
 
     # The top's spine takes no spare, so its cells are held to a bound of their own.
+    # Where the spine takes spares, every cell is held to the plan's bound, and the
+    # spine's cells are also measured alone.
     measured = [("", logic, inputs["limit"])]
     if args.level == "rast_top":
         spine = inputs["areas"]["spine"]
         inside = [cell for cell in logic if spine[1] <= cell[1] <= spine[3]]
         outside = [cell for cell in logic if not spine[1] <= cell[1] <= spine[3]]
         measured = [("", outside, inputs["limit"]), (" from the spine", inside, inputs["spine_limit"])]
+        if args.spine_spares:
+            measured = [("", logic, inputs["limit"]), (" from the spine", inside, inputs["limit"])]
+
+    # With a spare list, the bounds are measured to the spares that no change uses.
+    targets = spares
+    if args.list:
+        targets = {name: spare for name, spare in spares.items() if name not in used}
     figures = {}
     for where, cells, limit in measured:
         print(f"checking distances from {len(cells)} logic cells{where}", flush=True)
         started = time.time()
-        figures[where.strip() or "logic"] = check_distances(report, cells, spares, kinds, limit, where)
+        figures[where.strip() or "logic"] = check_distances(report, cells, targets, kinds, limit, where)
         print(f"distances in {time.time() - started:.1f} s", flush=True)
     for where, kind_figures in figures.items():
         table(f"Largest distance to a spare ({where} cells)", ("kind", "um", "cell", "nearest spare"),
               [(kind, f"{figure['distance_um']:.2f}", figure["cell"], figure["spare"]) if figure
                else (kind, "-", "-", "-") for kind, figure in kind_figures.items()])
 
+    ring = None
+    if args.ring_node:
+        print(f"checking the groups about the ring node, cells named {args.ring_node}*", flush=True)
+        ring = check_ring_reach(report, logic, spares, kinds, used, args.ring_node, inputs["limit"],
+                                inputs["ring_groups"], inputs["listed"])
+
     # The bounds above hold the placement. What a later change can still
     # reach is measured to the spares that are left free, as a figure.
     free_figures = {}
-    if used:
+    if used and not args.list:
         free = {name: spare for name, spare in spares.items() if name not in used}
         cells = measured[0][1]
         for kind in kinds:
@@ -622,9 +701,10 @@ def report_design(args, report, inputs):
     return {"spares": len(spares), "used": {name: sorted(pins) for name, pins in sorted(used.items())},
             "logic_cells": len(logic), "registers": len(registers), "kinds": kind_summary,
             "groups": group_summary, "by_" + ("unit" if args.level == "rast_lane" else "region"): unit_summary,
-            "distances": figures["logic"], **({"free_distances": free_figures} if used else {}),
+            "distances": figures["logic"], **({"free_distances": free_figures} if used and not args.list else {}),
             **({"spine_distances": figures["from the spine"]}
-                                               if "from the spine" in figures else {})}
+                                               if "from the spine" in figures else {}),
+            **({"ring_node": ring} if args.ring_node else {})}
 
 
 def main():
@@ -636,6 +716,13 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="floorplan and flow make files")
     parser.add_argument("--json", help="summary to write")
     parser.add_argument("--used", help="metal change file whose spares are reported apart")
+    parser.add_argument("--list", help="spare list of the layout (JSON), whose group count stands in for the"
+                        " plan's; the bounds are then measured to the spares that --used leaves free")
+    parser.add_argument("--spine-spares", action="store_true",
+                        help="the spine takes spares, and its cells are held to the plan's bound")
+    parser.add_argument("--ring-node", metavar="PREFIX",
+                        help="cells named PREFIX* form the ring node, which must have the plan's ring_groups"
+                        " whole free groups within reach")
     args = parser.parse_args()
 
     report = Report()
