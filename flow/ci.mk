@@ -301,7 +301,8 @@ ci-metal-refuse-bad: ci-metal-top
 SIGNOFF_FLOW_THREADS ?= 7
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_LOGS := $(CI_DIR)/signoff
-SIGNOFF_STEP = python3 scripts/ci_step.py --dir $(SIGNOFF_LOGS)
+SIGNOFF_STEP_RUNNER = python3 scripts/ci_step.py --dir $(SIGNOFF_LOGS)
+SIGNOFF_STEP = $(SIGNOFF_STEP_RUNNER)
 SIGNOFF_MAKE = $(MAKE) -j1 --no-print-directory FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 SIGNOFF_REVISIONS := a b
 
@@ -368,9 +369,31 @@ SIGNOFF_RUN_STEPS := $(foreach revision,$(SIGNOFF_REVISIONS),signoff-lane-$(revi
 SIGNOFF_STEPS := $(SIGNOFF_FLOW_STEPS) $(SIGNOFF_RUN_STEPS)
 
 # The lanes' runs go one after the other, and so do the tops' by default.
-# With SIGNOFF_RUN_TRACKS=2 the two tops' runs go side by side, where the
-# machine's memory allows.
+# With SIGNOFF_RUN_TRACKS=2 two runs go side by side, as far as the gate
+# below allows.
 SIGNOFF_RUN_TRACKS ?= 1
+
+# memory gate of the sign-off runs
+# A top run holds about 24 GB from 12 to 14.5 minutes in and 12 to 18 GB
+# from minute 2 on, and a lane run up to 15 GB in its first 6 minutes, so a
+# top's peak beside the start of another run has run the machine out of
+# memory. Every run therefore waits at the gate until each top run that is
+# going has been going 18 minutes, the end of the peak with a quarter added
+# for a run slowed by the one beside it.
+SIGNOFF_TOP_APART_MIN ?= 18
+SIGNOFF_GATE_WAIT_MIN ?= 60
+SIGNOFF_GATE = python3 scripts/signoff_gate.py --dir $(SIGNOFF_LOGS)/gate --apart $(SIGNOFF_TOP_APART_MIN) \
+	--wait $(SIGNOFF_GATE_WAIT_MIN)
+
+# The gate is a step of its own, so that a wait that gives up is recorded
+# and the run is then not made. It takes the recipe's shell as the run's
+# process and prints its waits on descriptor 3, past the step's log. The
+# setting is private, so the layouts that a run waits for keep the plain
+# step.
+signoff-step-signoff-%: private SIGNOFF_STEP = $(SIGNOFF_STEP_RUNNER) gate-$(@:signoff-step-%=%) -- \
+	$(SIGNOFF_GATE) --name $(@:signoff-step-%=%) --holder $$$$ $(if $(filter signoff-step-signoff-top-%,$@),--top) \
+	--console-fd 3 3>&1; \
+	$(SIGNOFF_STEP_RUNNER) --needs gate-$(@:signoff-step-%=%)
 
 .PHONY: signoff signoff-steps
 
@@ -438,15 +461,17 @@ $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-top-spare-$(revision),signoff-top-eco-b)) \
   $(eval $(call signoff_after,spare-checks-$(revision),signoff-lane-spare-$(revision))))
 
-# Release 1.3's tops follow both tops of release 1.2, and so the lanes'
-# runs that their levels check reads, so that two runs at most go at once
-# here too. The flat check of each top reads its own run's parasitics.
+# Each top of release 1.3 follows release 1.2's top of its revision, and so
+# the lanes' runs that its levels check reads. It takes the place of the run
+# that ended, so two runs at most go at once here too, and the gate keeps
+# the two tops of 1.3 as far apart as those of 1.2. The flat check of each
+# top reads its own run's parasitics.
 $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(eval $(call signoff_after,signoff-top-metal-$(revision),metal-top-$(revision))) \
-  $(eval $(call signoff_after,signoff-top-metal-$(revision),signoff-top-spare-a)) \
-  $(eval $(call signoff_after,signoff-top-metal-$(revision),signoff-top-spare-b)) \
+  $(eval $(call signoff_after,signoff-top-metal-$(revision),signoff-top-spare-$(revision))) \
   $(eval $(call signoff_after,metal-checks-$(revision),signoff-top-metal-$(revision))))
 ifeq ($(SIGNOFF_RUN_TRACKS),1)
+$(eval $(call signoff_after,signoff-top-metal-a,signoff-top-spare-b))
 $(eval $(call signoff_after,signoff-top-metal-b,signoff-top-metal-a))
 endif
 
