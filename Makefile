@@ -147,3 +147,4 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/respin.mk
 include flow/respin_checks.mk
+include flow/ci_respin.mk
