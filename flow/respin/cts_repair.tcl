@@ -40,7 +40,9 @@ puts "clock tree: constraints read again, scan_en free and the scan chains timed
 # counts their budget from the register nearest the mean clock arrival, a
 # chain's first register may be clocked up to about 25 ps later, and the
 # path between them is one port buffer, so routing alone took release 1.0's
-# top A to within 1.7 ps of a miss on scan_in[3].
+# top A to within 1.7 ps of a miss on scan_in[3]. The scan enable, whose
+# paths are as short, is left at sign-off's own margin: the same 20 ps on it
+# took top A's first global route from 6 to 65 tracks over.
 set scan_hold_margin 20
 set_input_delay {*}$core_outside -min -$scan_hold_margin [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$ring_outside -min -$scan_hold_margin [get_ports {scan_in[8]}]
