@@ -185,6 +185,23 @@ rast_top_metal-b,setup_slack_ns,0.04078
 rast_top_metal-b,synth_cells,21686
 rast_top_metal-b,timed_endpoints,41880
 rast_top_metal-b,wire_length_um,556794
+rast_top_respin-a,bench_cycles,14294
+rast_top_respin-a,bench_steady_end_ns,2921.5
+rast_top_respin-a,bench_steady_start_ns,1406
+rast_top_respin-a,bench_tile_period_pct,100
+rast_top_respin-a,cell_area_um2,5868.16
+rast_top_respin-a,core_area_um2,120525
+rast_top_respin-a,die_area_um2,120525
+rast_top_respin-a,excepted_endpoints,890
+rast_top_respin-a,exceptions,21
+rast_top_respin-a,hold_slack_ns,0.002756
+rast_top_respin-a,max_delays_ns,10.7407
+rast_top_respin-a,period_ns,0.7407
+rast_top_respin-a,power_mw,419.272
+rast_top_respin-a,setup_slack_ns,0.016286
+rast_top_respin-a,synth_cells,21708
+rast_top_respin-a,timed_endpoints,41892
+rast_top_respin-a,wire_length_um,601310
 rast_top_spare-a,bench_cycles,14294
 rast_top_spare-a,bench_steady_end_ns,2921.5
 rast_top_spare-a,bench_steady_start_ns,1406
