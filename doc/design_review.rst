@@ -14,7 +14,10 @@ R-11 and R-13, are listed here. The other two concern how the release run
 was made and named. The review of release 1.1 gave R-15 and R-16, and the
 spare cells of release 1.2 are entered as SP-1. The review of release 1.2
 gave R-17, and the metal-only change of release 1.3 is entered as MC-1 to
-MC-5.
+MC-5. The work for release 2.0 was reviewed before it began, which gave
+RS-1 to RS-5, and its section of *Chagres-RAST design plan* (Top layout of
+release 2.0) was reviewed as the first plan was, against the specification
+and the plan alone, which gave TL-1 to TL-6.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -274,8 +277,12 @@ one that it is to have.
        the supply grid, and judges the placed top by a trial route by
        region.
      - global route congestion of both tops by region
-       (``scripts/congestion_map.py``), R15
-     - open for the next top layout
+       (``scripts/congestion_map.py``), R15; release 2.0's tops: the
+       channels held to 3% cell density in placement take the merge's
+       routes off the spine, and the first global route ends 6 tracks over
+       in top A and 732 in top B, at the north end of B's east strip, with
+       no net giving up its rule (R23)
+     - fixed in the spine for 2.0, open for B's east strip
    * - EC-1
      - Release 1.1 rounds the blend's ties to even by a functional ECO on
        the routed lanes. The release never reads the sums' low byte, so the
@@ -331,8 +338,10 @@ one that it is to have.
      - The spine's cells are held to a bound of their own (90 um) and
        listed apart in the spare report. A fix in the spine's logic needs
        either a path with that slack or new base layers.
-     - the spare report on both tops (R19)
-     - open, as planned
+     - the spare report on both tops (R19); in release 2.0 the groups are
+       placed with the logic, the spine included, and every logic cell lies
+       within 37.8 um (A) and 37.4 um (B) of a free spare of each kind (R23)
+     - fixed for 2.0
    * - R-17
      - In run R20, the release run of 1.2, every sign-off run had ``lock``
        not applicable, because its clone had no lock beside it, so the
@@ -365,9 +374,9 @@ one that it is to have.
        acknowledge held while a set waits, a change beyond the spares near
        the ring node and the crossing. The interface says that the flag does
        not cover it and how to commit so that every set is used.
-     - a directed run made while the tests were written; not kept as a test,
-       because it passes on every release
-     - open
+     - ``+test=crossing`` case three, failing on release 1.3's RTL and
+       passing on 2.0's (R23)
+     - fixed for 2.0
    * - MC-3
      - Release 1.3 uses seven spares of top A's ring node group and four of
        the group 42 um south of it. The largest distance from a logic cell
@@ -378,8 +387,11 @@ one that it is to have.
        which still holds the placement. A later fix at the ring node of top
        A reaches the groups at 42 to 59 um, which suits ``ring_clk`` paths
        and no core path.
-     - the spare report on both tops of 1.3 (R21)
-     - open
+     - the spare report on both tops of 1.3 (R21); in release 2.0 four whole
+       groups lie within 40 um of top A's ring node and two of top B's,
+       though B's two groups placed for the node lie 50 and 61 um from it,
+       because B's node sits 50 um west of its pins (R23)
+     - fixed for 2.0, with the weakness noted
    * - MC-4
      - The change differs from release 1.2 on 13 masks (M1 to M7, V1 to V6),
        because the router reroutes every touched net whole on the flow's
@@ -397,14 +409,146 @@ one that it is to have.
      - Stitching it would change a ring-domain chain's length and order and
        every pattern of release 1.2. The flag is tested through the ring
        port by ``+test=overrun``, on the RTL and the final netlists.
-     - the scan shift check on both tops of 1.3, chains unchanged (R21)
-     - open, by choice
+     - the scan shift check on both tops of 1.3, chains unchanged (R21); in
+       release 2.0 the flag is synthesized logic on chain 8 (240 registers),
+       and the scan shift check passes on both tops (R23)
+     - open for 1.3 by choice, fixed for 2.0
+   * - RS-1
+     - Set 1 is in the lanes, tagged with column 4, and the streams are
+       idle. The host commits set 2 and waits for ``STATUS`` bit 1 before
+       sending column 4. If the core held its acknowledge until set 2 went
+       to the lanes, bit 1 would never clear, because set 1 applies only
+       when column 4 drains.
+     - high
+     - The core acknowledges at capture and takes a set only while none
+       waits. The ring node starts a transfer only while the core has room,
+       so a later set waits in the node with bit 1 set. *Chagres-RAST
+       interface* says when bit 1 stays set and that you must then send
+       the tile columns of the set in the lanes.
+     - case deadlock of ``+test=crossing``, also run at the end of
+       ``+test=ring``, on the RTL of 2.0 (R23)
+     - fixed for 2.0
+   * - RS-2
+     - Case crossed of ``+test=overrun`` commits a set while another waits
+       in the core and then waits for bit 1 with column 0 never sent. Under
+       the rule of 2.0 bit 1 stays set, and the wait gives up after 40
+       polls.
+     - medium
+     - Tests whose outcome the rule changes are changed in 2.0's bench
+       patch, each with its reason, and release 1.3 keeps its own bench.
+       Case crossed now sends the next column before it waits, and the core
+       reset's two commits expect the newer set. ``+test=stress`` seeds 1
+       to 40 never wait on bit 1 with two sets outstanding and are
+       unchanged.
+     - the whole top bench on the RTL of 2.0 (R23)
+     - fixed for 2.0
+   * - RS-3
+     - Set 2 waits in the core with its request still high. The host resets
+       the core and commits set 3 during the reset. After the reset the
+       core would capture the held set 2 and render column 0 with it,
+       though set 3 replaced it.
+     - medium
+     - The core acknowledges at capture, so a core reset discards the
+       waiting set. A request raised before the reset ended is answered
+       without a capture, and the reload brings the set committed last.
+     - the core reset of ``+test=core_reset`` with sets in the lanes, the
+       core and the node, with a ring access and a record in the first
+       cycle after the reset (R23)
+     - fixed for 2.0
+   * - RS-4
+     - Top A's first global route of release 1.0 ended its rounds 2,746
+       tracks over, then four clock nets gave up their rule and it ended at
+       1,875. Dropping rules or lowering the layer adjustments would report
+       less overflow with the same congestion.
+     - medium
+     - The goal of 2.0 is no overflow in the last round of the first
+       global route, with every net keeping its rule and release 1.0's
+       layer adjustments.
+     - the first global route of both 2.0 tops, with the map by region
+       (R23)
+     - met for A to 6 tracks, open for B
+   * - RS-5
+     - Release 2.0's tops read the 1.2 lane runs and start their frozen
+       tables from the 1.3 tops, so a run of 2.0 alone must rebuild 1.0 to
+       1.3, and two release lines in one clone either start from a full
+       build or let two top runs' memory peaks meet.
+     - medium
+     - One ``make signoff`` of every release, with a schedule of the top
+       runs that keeps their memory peaks apart.
+     - the release run of 2.0 from a clean clone
+     - planned
+   * - TL-1
+     - The plan's trial route of top A without timing ended 1 track over,
+       and top B was not tried. A trial has no clock tree, no clock rules
+       and no repair buffers, so it cannot show the goal.
+     - medium
+     - Acceptance is the flow's first global route after the clock tree.
+       Top A ends it 6 tracks over on 6 edges, none short. Top B's east
+       strip counts 434 signal tracks across each end against the three
+       streams of its half (390 wires) and the merge's own nets, so the
+       stream of ``u_lane3`` goes through the south half of channel 2 and
+       the spine, which cleared the south end. The north end stays 688
+       tracks over.
+     - the first global route of both tops, and ``scripts/strip_tracks.py``
+       on both floorplans (R23)
+     - open for B, as the run record says
+   * - TL-2
+     - S1 is taken at ring edge e, S2 committed at e+1 and S1 sent to the
+       lanes at once. ``room`` rises only after S1's request drops at e+3,
+       so S2 starts at e+6 and bit 1 clears at e+9, the eighth edge after
+       the send, where the plan said the sixth or seventh.
+     - low
+     - The plan and *Chagres-RAST interface* give the sixth to eighth edge.
+       The bench waits 20 ring cycles.
+     - ``+test=crossing`` on the RTL of 2.0 (R23)
+     - fixed in the documents
+   * - TL-3
+     - The plan promised a fix at cause for top A's hold of 1.7 ps on
+       ``scan_in[3]`` and gave neither cause nor step.
+     - low
+     - Section Hold at the scan inputs gives the cause (sign-off's port
+       reference is the register nearest the mean arrival, and the chain's
+       first register is clocked 22.7 ps later behind one buffer) and asks
+       the repair after the clock tree for 20 ps more hold on the scan
+       inputs.
+     - hold at FF on both 2.0 tops, sign-off (R23)
+     - fixed in the plan
+   * - TL-4
+     - The cover's 4 um allowance is shorter than a group (4.644 um) and its
+       row, measured from the group's end.
+     - low
+     - A site is the middle of its group, so half the group (2.32 um), the
+       row (0.14 um) and a cell between two samples (1.41 um) fit in 4 um.
+     - the spare report on both 2.0 tops, every logic cell within 40 um
+     - fixed in the plan
+   * - TL-5
+     - The cover measures straight through the 30 x 30 um keep-out, which
+       blocks M1 to M7, so a cell west of it could count a group 34 um east
+       of it that a fix wire reaches only over 80 um.
+     - low
+     - Not changed in the cover. The spare report gives each cell's
+       straight distance, and a fix beside the keep-out takes a group on
+       its own side.
+     - the spare report on both 2.0 tops
+     - open, as a limit of the report
+   * - TL-6
+     - A column's record slice holds at least 256 flops (93 um2), more than
+       the 2 um bands of a channel at the spine and the spine's 20% share
+       of the junction hold, so its flops spill along the spine.
+     - low
+     - The slices were at the spine before and stay there. The trial and
+       the flow's global route show no overflow at the junctions of top A.
+     - the first global route of both tops by region (R23)
+     - no change
 
 Status
 ------
 
 All findings above but R-13, SP-1 and MC-2 to MC-5 are fixed in the plan, the interface
-specification, the flow or the sign-off configuration. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
+specification, the flow or the sign-off configuration. Release 2.0 fixes
+MC-2, MC-3, MC-5 and SP-1, and R-13 in the spine, while MC-4, R-13 at the
+north end of top B's east strip, TL-1, TL-5 and RS-5 stay open, as their rows
+say. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with
 them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays

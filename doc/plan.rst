@@ -626,6 +626,201 @@ only through the functional ring port. Sign-off's ``frozen`` check keeps
 base layers, pins, pin order, outline and clock tree, with the flag's flop
 alone listed under ``except`` for its new place on the tree.
 
+Top layout of release 2.0
+-------------------------
+
+Release 2.0 lays the top out again, in both revisions, from RTL that changes
+the configuration crossing. The lanes stay as release 1.2 laid them out,
+with the same abstract, timing views and GDS. The outline, the lane places,
+the strips and channels, the supply grid and every pin keep the sizes of
+section Sizes and the coordinates of release 1.3, so chip integration sees
+no change at the edges. The new base layers let three findings that the
+frozen layers of releases 1.1 to 1.3 kept open be fixed at their cause: the
+spine's congestion, spares out of reach and top A's thin hold margin on
+``scan_in[3]``.
+
+Crossing
+~~~~~~~~
+
+The core holds at most one set that waits for the lanes, and in release 1.3
+a set that crossed while another waited replaced it without a flag. In
+release 2.0 the crossing (``rast_cfg_cross``) has a ``room`` register in the
+core domain, low from a capture until the waiting set has been sent to the
+lanes, and high again only once the request has dropped. The ring side sees
+it through a third bit of its two-flop synchronizer and starts a transfer
+only while it is high. The core captures only with room and acknowledges
+every request at once, so a set that has crossed is never replaced, and a
+later set waits in the ring node with ``STATUS`` bit 1 set, where a newer
+commit replaces it and sets the commit overrun flag. The acknowledge is not
+held until the set reaches the lanes, because a host that waits on bit 1
+before sending the tile column that releases the set in the lanes would then
+wait forever.
+
+The core's request synchronizer has no reset, so that a request raised
+before a core reset ended is seen in the first cycle after it. ``room``
+stays low until that request drops, so it is acknowledged without a capture,
+and the reload then brings the set committed last. Bit 1 clears at the sixth
+``ring_clk`` edge after the core sends its set to the lanes (two edges for
+``room``, one to start, two for the acknowledge and one to drop the
+request), at the seventh when the synchronizer resolves late, and at the
+eighth when the set sent was taken so recently that its own request had not
+yet dropped. *Chagres-RAST interface*, sections Transmission sets and
+Resets, gives the rule that the host sees. The change adds 22 cells and 3
+registers to the top. The flag of release 1.3 is ordinary logic of the top
+here and joins a scan chain like every other register.
+
+Where the spine's congestion came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tops of release 1.0 ended their first global route 1,875 (A) and 2,689
+(B) tracks over capacity, almost all of it horizontal in the spine over the
+west end of the third lane column (run R15). A trial global route of a
+placed top, without timing, on the router's grid and with the layer
+adjustments of ``grt_prepare.tcl``, shows the same spot in a minute. Traced
+through buffers to their end points, the routes that cross the spine at x
+340 um in top A of release 2.0 are these, placed with release 1.0's scripts
+(before) and with the fix below (after).
+
+==========================================  ===========  ===========
+Routes at x 340 um in the spine             before       after
+==========================================  ===========  ===========
+record buses and configuration              304          315
+merge registers and logic                   139          7
+scan links, clock, other                    85           65
+all                                         528          387
+==========================================  ===========  ===========
+
+The merge's 139 routes come from the output strips. Left free, the last
+stages of ``u_strip1`` and ``u_strip3`` (the streams of ``u_lane1`` and
+``u_lane3``) and about 230 cells of the merge's port buffers 1 and 3 settle
+in channel 2, the vertical channel west of the third column, because it
+lies halfway between the two rows. From there the shortest way to the pixel
+pins of ``pix1`` and ``pix3``, which sit near the middle of the east edge,
+is east along the spine. The east strip and the north and south strips
+carry those streams past the spine at no extra length, since their pins lie
+on the east edge.
+
+The fix keeps the output strips and the merge out of the vertical channels.
+During global placement, both channels between the lanes are held to 3%
+cell density except within 2 um of the strips and the spine, as the spine is
+held to 20%, and the limit comes off before legalization. The channels keep
+their clock and scan buffers and the column-2 record slices at the spine.
+The east strip is held to the same 3% below the lowest pixel pin and above
+the highest, where every stream turns from its strip into the east strip,
+so that the merge's cells stand beside their pins and leave those ends to
+the turning wires.
+
+Revision B's east strip is 9.94 um wide. Each of its ends has 434 signal
+tracks across it after the supply grid and the layer adjustments, against
+the 390 wires of the three pixel streams of that half, the merge's own nets
+and the clock. In top B the south half of channel 2 is therefore left free,
+so that the stream of ``u_lane3``, whose pins lie just under the spine,
+reaches them through channel 2 and the spine as in release 1.0. The north
+end has no such way: the streams of ``u_lane0`` to ``u_lane2`` arrive along
+the north strip, and a way through channel 2 and the spine would cross the
+column-2 record pins, where the spine is full.
+
+``scripts/strip_tracks.py`` counts the signal tracks across a cut of each
+strip at the router's pitches, less those that a supply wire covers and
+less the layer adjustments of ``grt_prepare.tcl``. The count is the same in
+both revisions but for the east strip.
+
+=======================================  ===========  ========  ========  ========
+Cut                                      Layers       Tracks    Supply    Adjusted
+=======================================  ===========  ========  ========  ========
+spine, any column                        M2, M4, M6   737       104       577
+south strip, column 3                    M2, M4, M6   739       111       572
+north strip, column 3                    M2, M4, M6   738       100       582
+east strip of A, either end              M3, M5, M7   750       69        511
+east strip of B, either end              M3, M5, M7   639       61        434
+=======================================  ===========  ========  ========  ========
+
+The count leaves out the lanes' pins and the cells' own use of M2, which
+the router also takes off, so its capacity at the spine's cut at x 340 um
+was 479 to 548 tracks in R15 against 577 here.
+
+A placement region for the merge was tried first and did harm. One that held
+the merge's cells and the logic in front of them in the east strip packed
+5,400 cells into 11.7 um and overflowed it vertically (24,000 tracks over in
+the trial). One that held only the merge's own cells in the east strip and
+in the north and south strips east of channel 2 left their logic outside
+and lengthened the placed wire by 57%. So the merge is held by where its
+drivers may go, not by a region of its own.
+
+The other two causes of R15 are not changed. The router's gcell grid is 0.57
+um from the die's origin, set by the router, and ``-grid_origin`` moves only
+the written guides (a trial with an origin of 0.36 um gave the same grid and
+the same route), so the grid still misses the spine's edges at 116.64 and
+128.52 um. The pins of ``u_lane2`` and ``u_lane5`` stay on M5 at those
+edges, since the lanes keep release 1.2's layout. Both matter only where the
+spine is full, and at 387 routes against the 479 to 548 tracks that R15
+counted at this cut after the supply grid and the layer adjustments, it is
+not.
+
+=============================================  ==================  ==================
+Global route, last round                       top A               top B
+=============================================  ==================  ==================
+release 1.0, flow (R14, R15)                   2,746 tracks on     3,505 tracks on
+                                               2,331 edges         3,076 edges
+release 1.0, placed, trial                     2,168 on 1,886      2,184 on 2,082
+release 2.0 RTL, release 1.0 scripts, trial    2,518 on 2,254
+merge region, east strip with its logic,       23,996 on 19,351
+trial
+merge region, own cells east of channel 2,     138,402 on 118,689
+trial
+channels held to 3%, trial                     1 on 1              933 on 898
+channels held to 3%, flow                      12 on 12            2,419 on 2,222
+the east strip's ends held as well, flow       6 on 6
+the same, B's south half of channel 2 free,                        732 on 705
+flow
+=============================================  ==================  ==================
+
+A trial is a global route of the placed top without timing, clock tree or
+repair, and the flow's is its first global route after the clock tree. The
+rows marked flow are of run R23, where no net gave up its rule in either
+top. Top A's six remaining tracks lie one on each of six edges, at the
+west strip beside the spine and in the south strip. Top B's lie at the north
+end of its east strip.
+
+The goal of the release is no overflow in the last round of the flow's
+first global route of either top, with every clock net keeping its routing
+rule and the layer adjustments of release 1.0 (M2 15%, M4 and M6 5%, the
+vertical layers 25%).
+
+Hold at the scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Top A of every release met hold at FF by 1.7 ps, on ``scan_in[3]`` into the
+first register of its chain, ``u_strip0.gen_stage[1].u_skid.head_data[91]``.
+Sign-off counts a port's budget from the register nearest the mean clock
+arrival (``u_merge.gen_port[1].u_port.head_data[43]``, 243.3 ps at FF), and
+that chain's first register is clocked 22.7 ps later (266.0 ps), while the
+path between them is the port's buffer alone (39 ps). The flow repaired hold
+with a 10 ps margin against a reference register of its own, picked with
+both corners loaded (238.4 ps), and routing left 5.1 ps of that. So in
+release 2.0 the repair after the clock tree asks the scan inputs for 20 ps
+more hold than sign-off does, about the skew of the tree at the chain heads.
+The target is a hold slack of at least 10 ps at FF on every scan input of
+both tops.
+
+Spares placed with the logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 added the top's spares after routing, in the free sites that it
+found, and kept them out of the spine, so some cells were up to 90 um from a
+spare. Release 2.0 places them after the scan stitch and before the
+timing-driven placement, fixed, so the logic places around them. The groups
+are the same 11 cells as in section Spare cells. Their sites cover every
+placement row of the top: a greedy cover of the rows, sampled every 2 um,
+puts each site where it reaches most of the rows not yet reached, within
+the plan's 40 um less 4 um. A site is the middle of its group, so the
+margin covers half the group's length (2.32 um), the row (0.14 um) and a
+cell between two samples (1.41 um). That gives 39
+groups in top A, the spine and the notches included. Two more groups stand
+beside the ring node, 6 um under the ring pins and 12 um apart, so that a
+fix of the node has two whole groups within reach. The spares are not on the
+scan chains, and revision B places its own at the sites of its own rows.
+
 Clocks, resets and scan
 -----------------------
 
