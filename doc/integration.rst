@@ -436,6 +436,39 @@ base layers of release 1.2. For integration:
   ``build/handoff-1.3-a`` and ``-b`` (*Chagres-RAST hand-off views*,
   section Release 1.3).
 
+Release 2.0
+-----------
+
+Release 2.0 lays out the top of both revisions again from new RTL, on the
+lanes of release 1.2, in the same outline and with the same pins. For
+integration:
+
+* Pins, pin order, outline and keep-out are those of release 1.3 in each
+  revision, compared pin by pin, and B's pins still match A's off the east
+  edge. The LEF abstract of the top is written again with the same pins.
+  The lanes, their GDS and their views are those of release 1.2.
+* Register map: ``STATUS`` bit 1 now also stays set while the core holds a
+  set that waits for the lanes and another set has been committed. Such a
+  set waits in the ring node, and a newer commit replaces it there and sets
+  the commit overrun flag (bit 4), so the flag now covers every set lost. A
+  host that waits on bit 1 must keep sending the tile columns of the set in
+  the lanes (*Chagres-RAST interface*, section Transmission sets). After a
+  core reset the core renders with the set committed last (section
+  Resets). Bit 1 clears at the sixth to eighth ``ring_clk`` edge after the
+  core sends its set to the lanes.
+* Timing views: the top's Liberty, netlist, SPEF and SDC are new, from the
+  new layout. Setup at SS of top A is +16.3 ps and the worst hold at FF is
+  +2.8 ps, on ``scan_en`` in the shift mode (run R23).
+* Scan: the overrun flag is now synthesized logic on chain 8, the
+  ``ring_clk`` chain, which grows from 239 to 240 registers, and the
+  crossing's ``room`` register takes chain 0 from 6,945 to 6,946 (run R23).
+  The chains are stitched again by location in the new layout, so every
+  pattern must be generated again from the hand-off netlist. The spares
+  are on no chain.
+* Mask set: every mask of the top is new. The lane's GDS is unchanged.
+* The views of release 2.0 are built by ``make handoff-respin`` into
+  ``build/handoff-2.0-a`` and ``-b``.
+
 Known limits
 ------------
 
