@@ -191,6 +191,37 @@ and the layer comparison with release 1.2's GDS (``metal-layers``,
 V6 differs or if any cell is placed otherwise. ``make metal-paths`` reports
 the worst setup path at SS and hold path at FF through each new net.
 
+Release 2.0
+-----------
+
+Release 2.0 lays out the top again on the lanes of release 1.2, so its
+hand-off is written beside the other four. ``make handoff REVISION=a``
+writes it to ``build/handoff-2.0-a`` once that revision's top exists
+(``make respin-top``), and ``make handoff-respin REVISION=a`` builds it
+alone, on the tree ``build/respin`` with the lanes of 1.2 linked in.
+
+=========================  =================================================
+Folder                     Release 2.0 against release 1.3
+=========================  =================================================
+``gds``                    the top is new on every layer, the lane unchanged
+``lef``, ``pins``          the same pins, compared pin by pin with 1.3's
+``liberty``, ``timing``    the top's, written from its new layout
+``netlist``, ``spef``      the top's, new, with the spares tied
+``sdc``                    unchanged
+``ir``                     analysed again
+``congestion``             the top's own first global route
+``notes``                  scan chains, spare list and report, overflow by
+                           region, pins against 1.3
+=========================  =================================================
+
+``make respin-checks REVISION=a`` runs the project's checks on the top of
+2.0 with the lanes of 1.2, after the top's sign-off run and the hand-off:
+scan shift, four-state reset, Vt mix, flat timing, the top's floorplan
+targets, the pins (B's top against A's, and each top against release 1.3's),
+Liberty against layout and the spare report, which holds every logic cell
+of the top, the spine's included, within 40 um of a free spare of each kind
+and asks for two whole groups within reach of the ring node.
+
 Timing views
 ------------
 

@@ -40,7 +40,8 @@ HANDOFF_PIECES := handoff-gds handoff-views handoff-netlists handoff-spef handof
 # fail if any piece could not be. Once the revision's ECO lane is built, the
 # hand-off of release 1.1 follows, beside that of release 1.0, and once its
 # top with spares is built, that of release 1.2, and once its top with the
-# metal change is built, that of release 1.3. Their own calls of this
+# metal change is built, that of release 1.3, and once its top of release
+# 2.0 is built, that of release 2.0. Their own calls of this
 # target, on their trees, set HANDOFF_RELEASE_1_1 to 0.
 HANDOFF_RELEASE_1_1 ?= 1
 handoff:
@@ -72,6 +73,12 @@ ifeq ($(HANDOFF_RELEASE_1_1),1)
 	  $(MAKE) --no-print-directory handoff-metal; \
 	else \
 	  echo "handoff: release 1.3 not built, since $(METAL_TOP_WORK)/final.gds is not there: run make metal-top REVISION=$(REVISION) first"; \
+	fi
+	@if [ -e $(RESPIN_TOP_WORK)/final.gds ]; then \
+	  echo "handoff: release 2.0 of revision $(REVISION) into $(RESPIN_HANDOFF_DIR), beside releases 1.0 to 1.3"; \
+	  $(MAKE) --no-print-directory handoff-respin; \
+	else \
+	  echo "handoff: release 2.0 not built, since $(RESPIN_TOP_WORK)/final.gds is not there: run make respin-top REVISION=$(REVISION) first"; \
 	fi
 endif
 
