@@ -202,6 +202,23 @@ rast_top_respin-a,setup_slack_ns,0.016286
 rast_top_respin-a,synth_cells,21708
 rast_top_respin-a,timed_endpoints,41892
 rast_top_respin-a,wire_length_um,601310
+rast_top_respin-b,bench_cycles,14294
+rast_top_respin-b,bench_steady_end_ns,2921.5
+rast_top_respin-b,bench_steady_start_ns,1406
+rast_top_respin-b,bench_tile_period_pct,100
+rast_top_respin-b,cell_area_um2,5730.38
+rast_top_respin-b,core_area_um2,112052
+rast_top_respin-b,die_area_um2,112052
+rast_top_respin-b,excepted_endpoints,890
+rast_top_respin-b,exceptions,21
+rast_top_respin-b,hold_slack_ns,0.00872
+rast_top_respin-b,max_delays_ns,10.7407
+rast_top_respin-b,period_ns,0.7407
+rast_top_respin-b,power_mw,421.437
+rast_top_respin-b,setup_slack_ns,0.014034
+rast_top_respin-b,synth_cells,21708
+rast_top_respin-b,timed_endpoints,41892
+rast_top_respin-b,wire_length_um,565747
 rast_top_spare-a,bench_cycles,14294
 rast_top_spare-a,bench_steady_end_ns,2921.5
 rast_top_spare-a,bench_steady_start_ns,1406
