@@ -14,7 +14,9 @@ touches, before the router cleared each by rerouting nets around it (from
 the ECO's logs of run R17; R16 gives the same 66 for lane A); an ECO top keeps release
 1.0's routing. A layout with spares shows the overflow of the incremental
 global route of its tie nets alone, over release 1.1's routing, and a layout
-of the metal change that of its touched nets, over release 1.2's.
+of the metal change that of its touched nets, over release 1.2's. A top of
+release 2.0 gives the last round of its own first global route, in which no
+net gave up its rule.
 
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 Run    What                                Stage         WNS (ps)   TNS (ns)    Hold      Overflow            DRC    Area (um2)
@@ -67,6 +69,8 @@ R21    top A, release 1.3 (metal change)   signed off    +27.2      0.0         
 R21    top B, release 1.3 (metal change)   signed off    +40.8      0.0         +11.3     0 (metal)           0      see record
 R22    all fourteen runs, four releases    signed off    as R17,    as R17,     as R17,   as R17, R19, R21    0      as R17, R19,
                                                          R19, R21   R19, R21    R19, R21                             R21
+R23    top A, release 2.0 (new layout)     signed off    +16.3      0.0         +2.8      6                   0      see record
+R23    top B, release 2.0 (new layout)     signed off    +14.0      0.0         +8.7      732                 0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -76,4 +80,4 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
-``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``.
+``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``.
