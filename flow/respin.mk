@@ -163,3 +163,12 @@ respin-top-a:
 	$(MAKE) --no-print-directory respin-top REVISION=a
 respin-top-b:
 	$(MAKE) --no-print-directory respin-top REVISION=b
+
+# pictures of both routed tops of release 2.0 with their spares highlighted
+.PHONY: respin-images
+respin-images:
+	for revision in a b; do \
+	  python3 scripts/eco_image.py --def $(RESPIN_DIR)/rast_top-$$revision/final.def --lef $(SPARE_LEFS) \
+	    $(RESPIN_DIR)/rast_top-$$revision/rast_lane.lef --prefix spare_ \
+	    --png doc/images/rast_top_$${revision}_spares_2_0.png --width 800 || exit 1; \
+	done
