@@ -465,8 +465,9 @@ one that it is to have.
        global route, with every net keeping its rule and release 1.0's
        layer adjustments.
      - the first global route of both 2.0 tops, with the map by region
-       (R23)
-     - met for A to 6 tracks, open for B
+       (R23, and again in the release run R24)
+     - rules and adjustments kept; the goal of no overflow is missed by 6
+       tracks in A and 732 in B
    * - RS-5
      - Release 2.0's tops read the 1.2 lane runs and start their frozen
        tables from the 1.3 tops, so a run of 2.0 alone must rebuild 1.0 to
@@ -475,8 +476,10 @@ one that it is to have.
      - medium
      - One ``make signoff`` of every release, with a schedule of the top
        runs that keeps their memory peaks apart.
-     - the release run of 2.0 from a clean clone
-     - planned
+     - the release run of 2.0 from a clean clone beside the lock, which
+       rebuilt releases 1.0 to 1.3 and 2.0 with all sixteen sign-off runs
+       passing with ``--release`` and none killed (R24)
+     - fixed for 2.0
    * - TL-1
      - The plan's trial route of top A without timing ended 1 track over,
        and top B was not tried. A trial has no clock tree, no clock rules
@@ -547,7 +550,8 @@ Status
 All findings above but R-13, SP-1 and MC-2 to MC-5 are fixed in the plan, the interface
 specification, the flow or the sign-off configuration. Release 2.0 fixes
 MC-2, MC-3, MC-5 and SP-1, and R-13 in the spine, while MC-4, R-13 at the
-north end of top B's east strip, TL-1, TL-5 and RS-5 stay open, as their rows
+north end of top B's east strip, RS-4's goal of no overflow, TL-1 and TL-5
+stay open, as their rows
 say. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
 given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
 are fixed in the flow, and both revisions passed the whole sign-off with

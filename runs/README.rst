@@ -71,6 +71,9 @@ R22    all fourteen runs, four releases    signed off    as R17,    as R17,     
                                                          R19, R21   R19, R21    R19, R21                             R21
 R23    top A, release 2.0 (new layout)     signed off    +16.3      0.0         +2.8      6                   0      see record
 R23    top B, release 2.0 (new layout)     signed off    +14.0      0.0         +8.7      732                 0      see record
+R24    all sixteen runs, five releases     signed off    as R17,    as R17,     as R17,   as R17, R19, R21,   0      as R17, R19,
+                                                         R19, R21,  R19, R21,   R19,      R23                        R21, R23
+                                                         R23        R23         R21, R23
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -80,4 +83,5 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r14_release_signoff.rst``, ``r15_top_global_route_overflow.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
-``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``.
+``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``,
+``r24_release_2_0_signoff.rst``.
