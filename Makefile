@@ -148,3 +148,4 @@ include flow/metal.mk
 include flow/respin.mk
 include flow/respin_checks.mk
 include flow/ci_respin.mk
+include flow/grade.mk

@@ -20,15 +20,19 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # Join the functional constraints and the flow's changes to them into one
 # file without the port drivers. write_timing_model would count the driving
 # cell of clk into every arc.
+set func_sdc $::env(PROJECT_ROOT)/constraints/rast_lane_func.sdc
+if {[info exists ::env(LANE_FUNC_SDC)]} {
+  set func_sdc $::env(LANE_FUNC_SDC)
+}
 set lines {}
-foreach sdc [list $::env(PROJECT_ROOT)/constraints/rast_lane_func.sdc $::env(LANE_FLOW_SDC)] {
+foreach sdc [list $func_sdc $::env(LANE_FLOW_SDC)] {
   set source [open $sdc]
   lappend lines {*}[split [read $source] "\n"]
   close $source
 }
 set view_sdc $::env(OBJECTS_DIR)/rast_lane_view_$corner.sdc
 set copy [open $view_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^(set_driving_cell|source .*rast_lane_func)}] "\n"]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^(set_driving_cell|source .*rast_lane(_1500)?_func)}] "\n"]
 close $copy
 
 set ::clock_tree_built 1
