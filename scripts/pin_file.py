@@ -171,6 +171,66 @@ def write_comparison(args, reference, design, keepout, output):
     return 1 if differences else 0
 
 
+def read_pin_file(path):
+    """Read a pin file that this script wrote: its outline and every pin."""
+    outline = None
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "#":
+                if len(words) > 4 and words[1] == "outline" and words[3] == "x":
+                    outline = (float(words[2]), float(words[4]))
+                continue
+            if words[0] == "name" and words[1] == "direction":
+                continue
+            if len(words) != 6:
+                raise ValueError(f"{path}:{number}: unreadable line")
+            name, direction, layer, side, x, y = words
+            pins[name] = (direction, layer, side, float(x), float(y))
+    if outline is None or not pins:
+        raise ValueError(f"{path} has no outline or no pin")
+    return outline, pins
+
+
+def compare_pin_file(design, path, output):
+    """Compare every pin of a layout with a committed pin file of the same revision."""
+    outline, reference = read_pin_file(path)
+    die = design["die"]
+    differences = []
+    size = (die[2] - die[0], die[3] - die[1])
+    if abs(size[0] - outline[0]) > SAME or abs(size[1] - outline[1]) > SAME:
+        differences.append(("outline", "-", f"{outline[0]:.3f} x {outline[1]:.3f}", f"{size[0]:.3f} x {size[1]:.3f}"))
+    rows = {row[0]: row[1:] for row in pin_rows(design)}
+    for name, (direction, layer, side, x, y) in sorted(reference.items()):
+        row = rows.get(name)
+        if row is None:
+            differences.append((name, side, f"({x:.3f}, {y:.3f}) {layer}", "missing"))
+            continue
+        if (row[0] != direction or row[1] != layer or row[2] != side
+                or abs(row[3] - x) > SAME or abs(row[4] - y) > SAME):
+            differences.append((name, side, f"({x:.3f}, {y:.3f}) {layer} {direction}",
+                                f"({row[3]:.3f}, {row[4]:.3f}) {row[1]} {row[0]} {row[2]}"))
+    for name in sorted(set(rows) - set(reference)):
+        differences.append((name, rows[name][2], "missing", f"({rows[name][3]:.3f}, {rows[name][4]:.3f})"))
+    verdict = "PASS" if not differences else "FAIL"
+    summary = (f"pin comparison {verdict}: {len(reference)} pins of {path} against this layout,"
+               f" {len(differences)} differences")
+    lines = [summary, "", f"{'pin':<24} {'edge':<6} {'pin file':<36} {'this layout'}"]
+    for name, side, before, after in differences:
+        lines.append(f"{name:<24} {side:<6} {before:<36} {after}")
+    if not differences:
+        lines.append("(no differences)")
+    Path(output).write_text("\n".join(lines) + "\n")
+    print(summary, flush=True)
+    for line in lines[3:3 + 10]:
+        print(f"  {line}", flush=True)
+    print(f"pin comparison: report in {output}", flush=True)
+    return 1 if differences else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a level's pin file from its DEF, and compare the top's pins "
                                                  "with revision A's.")
@@ -180,14 +240,21 @@ def main():
     parser.add_argument("--against", help="revision A's routed DEF of the same level")
     parser.add_argument("--report", help="comparison report to write, with --against")
     parser.add_argument("--settings", help="floorplan sizes, for the keep-out, with --against")
+    parser.add_argument("--against-pins", help="a committed pin file of the same level and revision, which every"
+                                               " pin must match")
     args = parser.parse_args()
     if args.against and not (args.report and args.settings):
         parser.error("--against needs --report and --settings")
+    if args.against_pins and not args.report:
+        parser.error("--against-pins needs --report")
 
     try:
         print(f"pin file: reading {args.def_file}", flush=True)
         design = read_pins(args.def_file)
         write_pin_file(design, args.def_file, args.level, args.output)
+        if args.against_pins:
+            print(f"pin comparison: reading {args.against_pins}", flush=True)
+            return compare_pin_file(design, args.against_pins, args.report)
         if not args.against:
             return 0
         print(f"pin comparison: reading {args.against}", flush=True)
