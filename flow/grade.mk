@@ -87,8 +87,12 @@ GRADE_LANE_RESULTS := $(GRADE_LANE_WORK)/results/asap7/rast_lane/base
 GRADE_LANE_REPORTS := $(GRADE_LANE_WORK)/reports/asap7/rast_lane/base
 GRADE_LANE_LOGS := $(GRADE_LANE_WORK)/logs/asap7/rast_lane/base
 GRADE_LANE_CONFIG := $(CURDIR)/flow/grade/lane_config_$(REVISION).mk
+GRADE_SPARE_PLAN := flow/grade/spare_plan.json
+GRADE_LANE_SPARES ?= 0
+GRADE_LANE_SPARE_LIST := $(GRADE_LANE_WORK)/spare_list.json
 GRADE_LANE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(GRADE_LANE_CONFIG) WORK_HOME=$(GRADE_LANE_WORK) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(GRADE_THREADS) \
+	GRADE_LANE_SPARES=$(GRADE_LANE_SPARES) SPARE_LIST=$(GRADE_LANE_SPARE_LIST) \
 	-o $(GRADE_LANE_RESULTS)/1_2_yosys.v -o $(GRADE_LANE_RESULTS)/1_2_yosys.sdc
 
 GRADE_LANE_COMMON := $(LANE_COMMON) flow/grade/lane_config.mk $(GRADE_LANE_CONFIG) constraints/rast_lane_1500_flow.sdc \
@@ -112,15 +116,25 @@ $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_1_floorplan.odb,$(GRADE_LANE_C
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_2_floorplan_macro.odb,$(GRADE_LANE_COMMON) $(LANE_MACRO_SCRIPTS)))
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_3_floorplan_tapcell.odb,$(GRADE_LANE_COMMON) $(LANE_TAP_SCRIPTS)))
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_4_floorplan_pdn.odb,$(GRADE_LANE_COMMON) $(LANE_PDN_SCRIPTS)))
-$(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(GRADE_LANE_COMMON) $(LANE_PLACE_SCRIPTS)))
+$(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(GRADE_LANE_COMMON) $(LANE_PLACE_SCRIPTS) \
+	$(if $(filter 1,$(GRADE_LANE_SPARES)),$(GRADE_LANE_SPARE_LIST) flow/respin/spares.tcl)))
 
 .PHONY: grade-lane-floorplan grade-lane-place grade-lane-report
 
 grade-lane-floorplan: $(GRADE_LANE_RESULTS)/1_2_yosys.v $(addprefix $(GRADE_LANE_RESULTS)/,2_1_floorplan.odb \
 		2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb)
 	$(GRADE_LANE_FLOW) floorplan
+	$(GRADE_LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 
-grade-lane-place: grade-lane-floorplan $(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb
+# the lane's spare list and its group sites, from the floorplan's rows
+$(GRADE_LANE_SPARE_LIST): $(GRADE_LANE_RESULTS)/2_floorplan.def $(GRADE_SPARE_PLAN) scripts/spare_sites.py \
+		scripts/spare_plan.py
+	python3 scripts/spare_sites.py --plan $(GRADE_SPARE_PLAN) --level rast_lane \
+	  --def $(GRADE_LANE_RESULTS)/2_floorplan.def --out $@
+
+grade-lane-place: grade-lane-floorplan
+	$(MAKE) --no-print-directory $(if $(filter 1,$(GRADE_LANE_SPARES)),$(GRADE_LANE_SPARE_LIST)) \
+	  $(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb
 	$(GRADE_LANE_FLOW) place
 	$(MAKE) --no-print-directory grade-lane-report
 
@@ -179,9 +193,9 @@ grade-top-floorplan: $(GRADE_TOP_RESULTS)/1_2_yosys.v $(GRADE_LANE_LEF) $(GRADE_
 	$(GRADE_TOP_FLOW) floorplan
 	$(GRADE_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rast_top/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def
 
-$(GRADE_SPARE_LIST): $(GRADE_TOP_RESULTS)/2_floorplan.def $(RESPIN_SPARE_PLAN) scripts/spare_sites.py \
+$(GRADE_SPARE_LIST): $(GRADE_TOP_RESULTS)/2_floorplan.def $(GRADE_SPARE_PLAN) scripts/spare_sites.py \
 	scripts/spare_plan.py
-	python3 scripts/spare_sites.py --plan $(RESPIN_SPARE_PLAN) --level rast_top \
+	python3 scripts/spare_sites.py --plan $(GRADE_SPARE_PLAN) --level rast_top \
 	  --def $(GRADE_TOP_RESULTS)/2_floorplan.def --out $@
 
 grade-top-place: grade-top-floorplan

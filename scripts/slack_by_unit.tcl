@@ -63,7 +63,7 @@ foreach sdc $::env(SDC) {
   set replaced [regsub -all "(\[ \t\])$::env(OLD_PERIOD)(\[ \t\n\])" $text "\\1$::env(PERIOD)\\2" text]
   puts "slack_by_unit: $sdc: $replaced figures of $::env(OLD_PERIOD) replaced by $::env(PERIOD)"
   incr count $replaced
-  set copy [file join [file dirname $::env(OUT)] [file tail $sdc]]
+  set copy $::env(OUT).[file tail $sdc]
   set copy_file [open $copy w]
   puts $copy_file $text
   close $copy_file

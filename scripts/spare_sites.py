@@ -93,7 +93,7 @@ def cover(points, radius):
 def main():
     parser = argparse.ArgumentParser(description="Write a level's spare list with group sites that cover its rows.")
     parser.add_argument("--plan", required=True, help="spare plan (JSON)")
-    parser.add_argument("--level", choices=("rast_top",), required=True)
+    parser.add_argument("--level", choices=("rast_top", "rast_lane"), required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF with the placement rows")
     parser.add_argument("--out", required=True, help="spare list with a site for each group (JSON)")
     args = parser.parse_args()
@@ -104,13 +104,13 @@ def main():
         level = plan["levels"][args.level]
         limit = float(level["max_distance_um"])
         margin = float(level["site_margin_um"])
-        ring_groups = int(level["ring_groups"])
-        ring_offset = float(level["ring_offset_um"])
+        ring_groups = int(level.get("ring_groups", 0))
+        ring_offset = float(level.get("ring_offset_um", 0.0))
         rows, ring_pins = read_rows(args.def_file)
     except (OSError, KeyError, ValueError) as error:
         print(f"spare sites: cannot read the inputs ({type(error).__name__}: {error})")
         return 2
-    if not rows or not ring_pins:
+    if not rows or (ring_groups and not ring_pins):
         print(f"spare sites: {args.def_file} has {len(rows)} rows and {len(ring_pins)} ring pins")
         return 2
 
@@ -122,9 +122,10 @@ def main():
     sites = cover(points, radius)
 
     # Put whole groups beside the ring node, under its pins at the north edge.
-    ring_x = sum(x for x, _ in ring_pins) / len(ring_pins)
-    ring_y = max(y for _, y in ring_pins) - ring_offset
-    ring_points = [point for point in points if abs(point[1] - ring_y) <= ring_offset]
+    if ring_groups:
+        ring_x = sum(x for x, _ in ring_pins) / len(ring_pins)
+        ring_y = max(y for _, y in ring_pins) - ring_offset
+        ring_points = [point for point in points if abs(point[1] - ring_y) <= ring_offset]
     for number in range(ring_groups):
         want_x = ring_x + (number - (ring_groups - 1) / 2) * 2 * ring_offset
         site = min(ring_points, key=lambda p: (abs(p[0] - want_x) + abs(p[1] - ring_y), p))

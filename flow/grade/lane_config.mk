@@ -1,6 +1,11 @@
 # Render lane layout settings of the 1.5 GHz grade: release 1.0's settings
 # with the grade's constraints
 
+# placement: the spare groups fixed at their sites after the scan stitch
+ifeq ($(GRADE_LANE_SPARES),1)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/grade/lane_first_place.tcl
+endif
+
 export LANE_FLOW_SDC = $(PROJECT_ROOT)/constraints/rast_lane_1500_flow.sdc
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rast_lane_1500_func.sdc
 
