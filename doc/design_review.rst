@@ -17,7 +17,11 @@ gave R-17, and the metal-only change of release 1.3 is entered as MC-1 to
 MC-5. The work for release 2.0 was reviewed before it began, which gave
 RS-1 to RS-5, and its section of *Chagres-RAST design plan* (Top layout of
 release 2.0) was reviewed as the first plan was, against the specification
-and the plan alone, which gave TL-1 to TL-6.
+and the plan alone, which gave TL-1 to TL-6. The work for release 3.0, the
+1.5 GHz speed grade, was reviewed before it began, which gave RV-1 to RV-5,
+and its section of *Chagres-RAST design plan* (Speed grade of 1.5 GHz) was
+reviewed against the specification and the plan alone, which gave SG-1 to
+SG-8.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -543,6 +547,122 @@ one that it is to have.
        the flow's global route show no overflow at the junctions of top A.
      - the first global route of both tops by region (R23)
      - no change
+   * - RV-1
+     - The locked lane outlines leave about 64 um2 (A) and 46 um2 (B) for
+       added cells, less than one 128-bit register stage with upsizing.
+     - high
+     - No fix adds a register. Each group is fixed by a restructured
+       expression or a retimed register and the lane's tree, and the lane
+       falls from 8,096 to 7,696 registers.
+     - the plan's count (section Speed grade of 1.5 GHz, Room for added
+       cells), the floorplan check and the outline goals on the 3.0 lanes
+     - fixed in the plan
+   * - RV-2
+     - The pin comparisons of releases 1.2 and 2.0 read the earlier
+       release's layout, so a 3.0 line compared that way rebuilds releases
+       1.0 to 2.0.
+     - high
+     - Release 2.0's pin files of both tops and both lanes are committed in
+       ``tests/cases/pins_2_0``, and ``scripts/pin_file.py --against-pins``
+       compares a layout with them.
+     - the pin comparison of the 3.0 layouts against the committed files,
+       and its bad case (a pin moved by 0.132 um fails)
+     - fixed in the flow
+   * - RV-3
+     - Spare reach bounds of 740.7 ps leave a fix's detour beyond a tenth of
+       the 666.6 ps period.
+     - medium
+     - The bounds are derived again at 666.6 ps (20 um in a lane, 33 um at
+       the top), and the lane's spares are placed with the logic.
+     - the spare report on all four 3.0 layouts
+     - fixed in the plan
+   * - RV-4
+     - The locked pending row ``*`` admits rows of every configuration, the
+       released ones included.
+     - medium
+     - Release runs use ``--release``, which lets nothing stay open.
+     - the release run of 3.0 with ``--release``
+     - open until that run
+   * - RV-5
+     - Registers that the changes add or move change every lane's chains,
+       which chip integration must know.
+     - medium
+     - The integration notes give the 3.0 chain lengths and order, and
+       every pattern is generated again from the 3.0 netlist.
+     - the scan shift check through every chain of the 3.0 layouts, and the
+       integration notes of release 3.0
+     - open until the 3.0 layouts
+   * - SG-1
+     - The routed trial top A at 666.6 ps misses setup by 25.9 ps at
+       ``pix*_ready``, 13.4 ps at the trapezoid inputs and 11.5 ps in the
+       dispatcher, and the section gave no top fix.
+     - high
+     - Section Speed grade of 1.5 GHz gives the top's fixes.
+     - setup and hold of both 3.0 tops at sign-off, and the flat timing of
+       each top with its lanes
+     - open until the 3.0 tops
+   * - SG-2
+     - The bounds are straight-line distances and the reach is wire, so a
+       fix at the lane's 20 um bound on a diagonal can take 85 ps, and the
+       top's caveat for flop and inverter outputs was dropped.
+     - medium
+     - The section gives the reach in wire (22 to 27 um in a lane, 33 to 39
+       um at the top, 22 um from a top flop or inverter) and says that a fix
+       near the bound needs slack of its own, as release 1.2 did.
+     - the spare report on all four 3.0 layouts
+     - open, as a limit of the bounds
+   * - SG-3
+     - The section used the grade's IR shares (0.5% and 2.5%) where section
+       Power grid and IR drop gives 0.6% and 2.4%, without saying so, and
+       claimed an unchanged grid from a linear estimate, for A's bumps only.
+     - medium
+     - The section states the grade's shares and their reason, both tops'
+       bump counts, and that the sign-off runs of the 3.0 tops measure the
+       drop.
+     - the IR check of the 3.0 sign-off runs of both revisions
+     - open until the 3.0 tops
+   * - SG-4
+     - Spares placed before the repair meet its threshold recovery, which
+       took untimed SLVT spares first in release 1.2.
+     - medium
+     - The recovery leaves them alone, and the spare report checks every
+       spare's cell.
+     - the trial lane of R25 (all 304 SLVT spares stayed SLVT), and the
+       spare report on all four 3.0 layouts
+     - fixed in the plan
+   * - SG-5
+     - The only routed lane with skew on purpose ended at -9.6 ps of hold
+       at FF, and the section's reason for the tile buffers' hold pointed
+       the wrong way.
+     - medium
+     - The section gives where the tile buffers' hold comes from and the
+       trial's figures, as estimates.
+     - hold at FF of both 3.0 lanes at sign-off, the tile buffers' pins
+       listed apart in the run record
+     - open until the 3.0 lanes
+   * - SG-6
+     - The groups' endpoints summed to 1,221 of 1,223, and the clip array's
+       register count read as the lane's.
+     - low
+     - The two select endpoints join the accumulate group, and the count
+       says that each of the two clip arrays loses 192 flops.
+     - the plan's tables
+     - fixed in the plan
+   * - SG-7
+     - Lane A would have to lose 3.7 um (2.5%) of its width to reach 60%,
+       not 2.5 um, and lane B was not argued.
+     - low
+     - The section gives both lanes.
+     - the floorplan check on the 3.0 lanes
+     - fixed in the plan; the utilization stays open
+   * - SG-8
+     - The section did not say how revision B, the pins and the grade's
+       sign-off are covered.
+     - low
+     - Section Revisions and sign-off.
+     - the proofs, pin comparisons and sign-off runs of the release line of
+       3.0
+     - fixed in the plan
 
 Status
 ------

@@ -821,6 +821,279 @@ beside the ring node, 6 um under the ring pins and 12 um apart, so that a
 fix of the node has two whole groups within reach. The spares are not on the
 scan chains, and revision B places its own at the sites of its own rows.
 
+Speed grade of 1.5 GHz
+----------------------
+
+Release 3.0 is a faster grade of release 2.0. The core clock runs at
+1.5 GHz (666.6 ps) at SS, 0.63 V and 100 C, in both revisions. The function,
+ports, top outline, keep-out, lane outlines and places, strips, channels,
+supply grid and pins stay those of release 2.0, so chip integration gets new
+timing views, clock figures, scan chains and power, and nothing else. Lanes
+and tops are laid out again from the 3.0 RTL, with release 2.0's scripts and
+the grade's constraints (``constraints/rast_*_1500_*.sdc``), in
+``build/grade``.
+
+Where release 2.0 misses the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL was synthesized at 666.6 ps and laid out in revision A,
+lane and top, with scan flops, the 5% OCV derates, the specification's
+uncertainty and the flow's repairs (run R25). The top was laid out on
+release 1.2's lanes.
+
+===========================================  =================  =================
+Figure (release 2.0's RTL at 666.6 ps)       lane A             top A
+===========================================  =================  =================
+synthesized cells, registers                 49,363, 8,096      21,742, 7,248
+synthesis estimate of the clock              missed by 71 ps    met by 3 ps
+worst setup after the clock tree and repair  -50.5 ps           +0.4 ps
+endpoints below zero there                   1,223              none
+worst setup, routed                          (not routed)       -25.9 ps
+endpoints below zero there                                      266
+===========================================  =================  =================
+
+In the lane the misses fall into these groups, after the clock tree and the
+flow's repair, with no skew on purpose.
+
+=================================  =========  ======  =====================================
+Group (endpoints, from)            Endpoints  Worst   Cause
+=================================  =========  ======  =====================================
+edge evaluator, load (least left,  145        -50.5   the head's y decode, a 22 x 4-bit
+greatest right, base and last                         product, a 32-bit sum and the clamp
+offset, from the FIFO head)                           to the tile, in one cycle
+clip array, sum (coverage, from    63         -45.5   16 five-bit widths summed through
+the widths)                                           chains of full adders
+blend, sum (real and imaginary     127        -40.8   ten weighed rows and the bias, carry
+sums, from the digits and                             save in full adders, a slow carry
+weights)
+blend, triple weight (from the     8          -33.2   a 19-bit add from the applied set
+applied set)
+accumulate (both macros' write     228        -37.6   the macro's 240 ps clock to output,
+data, from the read data)                             select, byte add and saturation, and
+                                                      the write-data setup
+edge evaluator, step (16 subrows'  549        -37.3   a sum of three or four operands and
+edges, from base and slope)                           the clamp, with a 16-way fanout of
+                                                      the slope
+accumulate, bypass word and        98         -17.9   the same add, to the bypass register,
+memory select                                         and the walker's span to the select
+configuration weights              5          -18.0   the set's subtraction and the apply
+                                                      select
+=================================  =========  ======  =====================================
+
+Each group is a sum that synthesis built from ``FAx1`` cells, 30 to 80 ps
+each at SS. A shorter clock for synthesis alone does not change that: at
+600 ps the lane gained 6 ps after the tree, and at 560 ps synthesis relaxed
+the clock and the lane lost 30 ps (run R25).
+
+In the routed top the misses are at the ports and in the dispatcher:
+``pix*_ready`` to the merge's head registers (9 cells, 25.9 ps short), the
+trapezoid inputs to the input skid buffers (7 cells, 13.4 ps) and the
+dispatcher's frontier (11.5 ps). The port paths carry hold buffers, because
+each port's minimum outside delay is 0 and its register stands at the pin,
+and the port registers' clock arrivals, balanced within 4 ps at the tree
+with placement estimates, spread by 40 ps once routed.
+
+Fixes
+~~~~~
+
+Every group is fixed where it starts, by a restructured expression or a
+retimed register, and none by a pipeline stage, so no latency changes and
+*Chagres-RAST interface* stays as it is. The lane's clock tree adds two
+physical fixes. The changes are the patches of ``eco/3.0``, one module a
+file, on release 2.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 16 10
+
+   * - Group
+     - Fix
+     - Where
+     - Registers
+   * - edge evaluator, load
+     - The far subrow of the first row is one sum x + s x count, and the
+       row base is the complement of ~x + s x ybot. The rows of a record
+       (empty, single row, last subrow, extent) are decoded behind the
+       FIFO's input register and stored in place of ytop, so no decode
+       stands before the product.
+     - edge evaluator, span walker, span generator, record FIFO
+     - 0
+   * - edge evaluator, step
+     - Each subrow's multiple of the slope is two or three shifted copies
+       in carry-save form (one 3:2 level, two for subrows 11 and 13). The
+       clamp sums bits 31 to 17 twice, with and without a carry in, beside
+       the low 17 bits, and the carry out of bit 16 picks the sign and the
+       test for zero.
+     - edge evaluator
+     - 0
+   * - clip array, sum
+     - Each width is chosen by where the edges lie against the group, not
+       subtracted, and three carry-save levels of the 16 widths move in
+       front of the width register, which then holds six words and a full
+       flag a column. The second stage ends in an 8-bit parallel-prefix
+       add.
+     - clip array
+     - -384
+   * - blend, sum and triple weight
+     - A full coverage joins the top digit's row, so each layer adds four
+       rows. The eight rows and the bias are reduced in carry-save form to
+       26 bits with a parallel-prefix carry. The triple weight picks its
+       upper part by its lower part's carry.
+     - blend
+     - -16
+   * - configuration weights
+     - The weight differences pick their upper part by the lower part's
+       carry.
+     - lane configuration
+     - 0
+   * - accumulate
+     - The saturating byte add takes its carries from a parallel prefix,
+       and the tile buffers' read clocks run one level of the tree ahead of
+       their write clocks (33 to 39 ps), which the read address and enable
+       pay from 78 ps or more.
+     - accumulator, the lane's tree
+     - 0
+   * - all groups
+     - The lane's tree may spend up to 60 ps of skew on purpose (section
+       Useful skew).
+     - the lane's tree
+     - 0
+
+Synthesis keeps hand-written adders roughly as written, and the carry-save
+words, the prefix nodes and the clip array's flags carry a ``keep``
+attribute, because without it synthesis built chains of full adders again
+(the clip array's sum was 28 ps short without it in a trial, run R25).
+
+Useful skew
+~~~~~~~~~~~
+
+The lane's tree may spend up to 60 ps of skew on purpose, where a register's
+paths in and out have time to trade. The clip array's coverage registers
+have 250 ps on their paths out, the edge evaluator's subrow edges 249 ps and
+the blend's sums 105 ps, so a later clock there pays for much of each group.
+Release 2.0's RTL laid out so closed every group at the tree, routed with
+setup +5.0 ps and hold -9.6 ps at FF, and passed every other check of the
+grade's sign-off, the registers on port paths within the 5% of the period
+included (run R25). That is a physical fix with too thin a margin alone, so
+the grade has both: the RTL changes below give each group its margin, and
+the skew keeps what routing takes.
+
+Room for added cells
+~~~~~~~~~~~~~~~~~~~~
+
+The changes add no register. Each clip array's moved register holds 480
+flops where it held 672, the blend holds 16 fewer, and the lane falls from
+8,096 to 7,696 registers
+and from 8,096.1 to 7,995.0 um2 of synthesized area, while the cells rise
+from 49,363 to 52,517 (run R25). So the room of the locked outlines, about
+64 um2 in lane A and 46 um2 in lane B, is not used, and the lane outlines,
+places, strips and channels stay those of release 2.0.
+
+The other way, the lanes now fill less of their outlines than the
+specification's 60% (A) and 65% (B): the netlist with its spares fills
+58.4% of lane A and 63.4% of lane B in the routed trials of run R25, with
+repair buffers 62.8% and 68.0%. Lane A's outline cannot follow it down. At
+the same height and notch it would have to lose 3.7 um of its width (2.5%)
+to reach 60%, and every um of it must go to a channel or strip of at most
+12 um, while the keep-out must keep 4 um inside the notch of ``u_lane4``:
+the west strip and channel 1 may take only 2.9 um between them before
+``u_lane4`` moves off the keep-out, and channel 2 and the east strip, at
+11.664 um, have 0.336 um each, against the 11.1 um that three lanes give
+up. Lane B could reach 64% by losing 1.2 um of its width (65% by 3.2 um),
+since its channels are 9.5 to 9.9 um wide and its keep-out margins allow it,
+but that moves every lane and channel of top B and lane B's pins, which the
+grade keeps as a drop-in of release 2.0. The utilization of both lanes is
+therefore reported as it is and listed as open.
+
+Spares
+~~~~~~
+
+A metal fix's detour may take a tenth of the period, 66.7 ps at 1.5 GHz.
+Scaled from section Spare cells, the reach of a fix in that time is 22 to
+27 um in a lane and 33 to 39 um at the top, 22 um from a flop or inverter
+output there. The lane keeps release 1.2's bound of 20 um, and the top's
+bound falls from 40 to 33 um. As before, the bounds are straight-line
+distances and the reach is wire, which a route at 45 degrees exceeds by up
+to 41%, so a fix on a cell near the bound, or on a top flop or inverter
+more than 22 um from its group, needs slack of its own, as a control fix
+usually has.
+
+The spares are placed with the logic at both levels, as release 2.0 places
+the top's: their sites cover every placement row within the bound less 4 um,
+they are fixed after the scan stitch and before the timing-driven
+placement, and they are on no chain. The lane has 38 groups of 11 cells (418
+cells, 47.7 um2, 0.33 points of utilization in A), where release 1.2 had 50
+added after routing. The top's two groups for the ring node stand beside the
+node's cells, found after the first placement, in both revisions. The
+spares are fixed before the repair, and its threshold recovery leaves their
+flavours alone (every SLVT spare stayed SLVT in the trial lane), which the
+spare report checks cell by cell on every 3.0 layout.
+
+Budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~
+
+The outside delays of the top ports are the specification's and do not
+change, so every inside figure loses the 74.1 ps that the period loses.
+
+=====================  ==============  ========  ==================================
+Ports                  Clock           Outside   Inside at 666.6 ps
+=====================  ==============  ========  ==================================
+``trap_*``             ``clk``         300 ps    344.6 ps
+``pix*``               ``clk``         335 ps    309.6 ps
+``ring_*``             ``ring_clk``    5 ns      about 5 ns
+``scan_*``             ``clk``, shift  3 ns      about 7 ns
+lane ports             ``clk``         300 ps    344.6 ps
+=====================  ==============  ========  ==================================
+
+The split at the lane ports stays 300 ps for the top and the rest for the
+lane. Both sides are short: in the trial lane ``pix_ready`` reaches the
+output FIFO with 9.8 ps to spare after the tree, and in the routed trial top
+``u_lane2/pix_data`` reaches its strip register with 0.1 ps (run R25), so no
+side has time to give, and the flat timing of the top with its 3.0 lanes
+judges the sum.
+
+The port registers of each level stay within 5% of the period of their mean
+clock arrival, 33.3 ps. The lane's tree gives about 156 ps of insertion at SS
+and, with skew on purpose, up to 69 ps of skew between registers inside the
+lane. The repair may use SLVT cells up to the specification's 25% at each
+level. The lanes recover them to 23% after the repair, as in release 1.0,
+and the tops used 12.8 to 13.4% in release 2.0. Hold is met at FF with a
+repair margin of 10 ps. The tile buffers' inputs need 50 ps of hold at every
+corner, on a typical-only model. Their write pins take it from the repair's
+buffers on the branches from the accumulator's registers, off the read-data
+path, and the read clock that runs ahead of the write clock adds 33 to 39 ps
+to the hold that the read-data path into the write data must have, which
+the macro's own clock-to-output gives. In the trial lane with the read clock
+ahead, hold after the tree is 105 ps at the write data, 91 ps at the write
+address and 118 ps at the read address (run R25), all estimates because of
+the model.
+
+Power grows with the clock. The trial lane draws 72.6 mW in its workload at
+666.6 ps, against 64.9 mW for release 1.2's lane at 740.7 ps (run R25), and
+the top is expected at about 465 mW against 419.3 mW. Static IR drop grows
+with it. The grade's limits share the 3% of a rail out again, 0.5% inside a
+lane and 2.5% from the bumps to the lane pins and top cells, where releases
+1.0 to 2.0 had 0.6% and 2.4% (section Power grid and IR drop), because the
+lanes use about half of their share and the top most of its own. The trial
+lane drops 0.34% against 0.5%. The tops, at 2.13% (A, 72 bumps a rail) and
+2.12% (B, 66 bumps) in release 2.0, scale to about 2.37% against 2.5% on a
+linear estimate, so the supply grid is not changed, and the sign-off runs
+of the 3.0 tops measure it. The workload runs at 666.6 ps, because the
+grade's design files pass ``+period_ns=0.6666`` to the locked benches.
+
+Revisions and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B of each level is laid out from revision A's scan-inserted 3.0
+netlist and proved equal to it with ``scan_en`` free, as in release 1.0.
+The pins of each 3.0 top and lane are compared with release 2.0's pin files
+of the same revision (``tests/cases/pins_2_0``, written from run R24), and
+B's top with A's, so no earlier layout is built to compare them. The
+sign-off configurations are ``signoff/rast_lane_1500.toml`` and
+``signoff/rast_top_1500.toml``, which include the grade's limits (the core
+clock at 666.6 ps, the IR shares above and a tile-rate goal) and release
+1.0's outline goals, and the top's ``levels`` check reads the 3.0 lane runs.
+
 Clocks, resets and scan
 -----------------------
 
