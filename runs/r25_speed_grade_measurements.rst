@@ -1,5 +1,5 @@
 R25 Speed grade of 1.5 GHz: where release 2.0 misses 666.6 ps, and trials of the fixes
-=====================================================================================
+======================================================================================
 
 The measurements behind section Speed grade of 1.5 GHz of *Chagres-RAST
 design plan*, made on the development build with the grade's build
