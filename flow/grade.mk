@@ -88,11 +88,10 @@ GRADE_LANE_REPORTS := $(GRADE_LANE_WORK)/reports/asap7/rast_lane/base
 GRADE_LANE_LOGS := $(GRADE_LANE_WORK)/logs/asap7/rast_lane/base
 GRADE_LANE_CONFIG := $(CURDIR)/flow/grade/lane_config_$(REVISION).mk
 GRADE_SPARE_PLAN := flow/grade/spare_plan.json
-GRADE_LANE_SPARES ?= 0
 GRADE_LANE_SPARE_LIST := $(GRADE_LANE_WORK)/spare_list.json
 GRADE_LANE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(GRADE_LANE_CONFIG) WORK_HOME=$(GRADE_LANE_WORK) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(GRADE_THREADS) \
-	GRADE_LANE_SPARES=$(GRADE_LANE_SPARES) SPARE_LIST=$(GRADE_LANE_SPARE_LIST) \
+	SPARE_LIST=$(GRADE_LANE_SPARE_LIST) \
 	-o $(GRADE_LANE_RESULTS)/1_2_yosys.v -o $(GRADE_LANE_RESULTS)/1_2_yosys.sdc
 
 GRADE_LANE_COMMON := $(LANE_COMMON) flow/grade/lane_config.mk $(GRADE_LANE_CONFIG) constraints/rast_lane_1500_flow.sdc \
@@ -117,7 +116,7 @@ $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_2_floorplan_macro.odb,$(GRADE_
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_3_floorplan_tapcell.odb,$(GRADE_LANE_COMMON) $(LANE_TAP_SCRIPTS)))
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/2_4_floorplan_pdn.odb,$(GRADE_LANE_COMMON) $(LANE_PDN_SCRIPTS)))
 $(eval $(call stage_guard,$(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(GRADE_LANE_COMMON) $(LANE_PLACE_SCRIPTS) \
-	$(if $(filter 1,$(GRADE_LANE_SPARES)),$(GRADE_LANE_SPARE_LIST) flow/respin/spares.tcl)))
+	$(GRADE_LANE_SPARE_LIST) flow/respin/spares.tcl))
 
 .PHONY: grade-lane-floorplan grade-lane-place grade-lane-report
 
@@ -133,8 +132,7 @@ $(GRADE_LANE_SPARE_LIST): $(GRADE_LANE_RESULTS)/2_floorplan.def $(GRADE_SPARE_PL
 	  --def $(GRADE_LANE_RESULTS)/2_floorplan.def --out $@
 
 grade-lane-place: grade-lane-floorplan
-	$(MAKE) --no-print-directory $(if $(filter 1,$(GRADE_LANE_SPARES)),$(GRADE_LANE_SPARE_LIST)) \
-	  $(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb
+	$(MAKE) --no-print-directory $(GRADE_LANE_SPARE_LIST) $(GRADE_LANE_RESULTS)/3_1_place_gp_skip_io.odb
 	$(GRADE_LANE_FLOW) place
 	$(MAKE) --no-print-directory grade-lane-report
 
