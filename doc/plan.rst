@@ -896,11 +896,17 @@ with placement estimates, spread by 40 ps once routed.
 Fixes
 ~~~~~
 
-Every group is fixed where it starts, by a restructured expression or a
-retimed register, and none by a pipeline stage, so no latency changes and
-*Chagres-RAST interface* stays as it is. The lane's clock tree adds two
-physical fixes. The changes are the patches of ``eco/3.0``, one module a
-file, on release 2.0's RTL.
+The edge evaluator and the clip array are fixed in the RTL, by restructured
+expressions and a retimed register, and none by a pipeline stage, so no
+latency changes and *Chagres-RAST interface* stays as it is. The other
+groups need no RTL change of their own. Synthesis spends its effort on the
+paths that its estimate finds latest, and with the edge evaluator and the
+clip array some 250 ps short by that estimate it built the blend, the
+accumulator and the configuration from cheap, slow adders. With those two
+fixed, release 2.0's blend, accumulator and configuration come out at +5 to
++26 ps after the tree without any change (run R25). The lane's clock tree
+adds two physical fixes. The changes are the patches of ``eco/3.0``, one
+module a file, on release 2.0's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -935,23 +941,20 @@ file, on release 2.0's RTL.
      - clip array
      - -384
    * - blend, sum and triple weight
-     - A full coverage joins the top digit's row, so each layer adds four
-       rows. The eight rows and the bias are reduced in carry-save form to
-       26 bits with a parallel-prefix carry. The triple weight picks its
-       upper part by its lower part's carry.
+     - No change to the adders. The sum is formed to 26 bits and only bits
+       25 to 8 are registered, because the weights come from differences of
+       16-bit transmissions and every sum lies within 2^25.
      - blend
      - -16
    * - configuration weights
-     - The weight differences pick their upper part by the lower part's
-       carry.
-     - lane configuration
+     - None.
+     - 
      - 0
    * - accumulate
-     - The saturating byte add takes its carries from a parallel prefix,
-       and the tile buffers' read clocks run one level of the tree ahead of
-       their write clocks (33 to 39 ps), which the read address and enable
+     - The tile buffers' read clocks run one level of the tree ahead of
+       their write clocks (25 to 39 ps), which the read address and enable
        pay from 78 ps or more.
-     - accumulator, the lane's tree
+     - the lane's tree
      - 0
    * - all groups
      - The lane's tree may spend up to 60 ps of skew on purpose (section
@@ -959,10 +962,13 @@ file, on release 2.0's RTL.
      - the lane's tree
      - 0
 
-Synthesis keeps hand-written adders roughly as written, and the carry-save
-words, the prefix nodes and the clip array's flags carry a ``keep``
-attribute, because without it synthesis built chains of full adders again
-(the clip array's sum was 28 ps short without it in a trial, run R25).
+Synthesis keeps hand-written adders roughly as written, and the clip array's
+carry-save words, prefix nodes and flags carry a ``keep`` attribute, because
+without it synthesis built chains of full adders again (the clip array's sum
+was 28 ps short without it in a trial, run R25). Hand-written prefix adders
+in the accumulator and the configuration, and a blend of four rows a layer,
+were tried and gave nothing beyond the spread between trials (5 to 10 ps),
+so they are not used.
 
 Useful skew
 ~~~~~~~~~~~
@@ -1061,7 +1067,7 @@ and the tops used 12.8 to 13.4% in release 2.0. Hold is met at FF with a
 repair margin of 10 ps. The tile buffers' inputs need 50 ps of hold at every
 corner, on a typical-only model. Their write pins take it from the repair's
 buffers on the branches from the accumulator's registers, off the read-data
-path, and the read clock that runs ahead of the write clock adds 33 to 39 ps
+path, and the read clock that runs ahead of the write clock adds 25 to 39 ps
 to the hold that the read-data path into the write data must have, which
 the macro's own clock-to-output gives. In the trial lane with the read clock
 ahead, hold after the tree is 105 ps at the write data, 91 ps at the write
