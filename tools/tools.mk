@@ -7,6 +7,9 @@ EQUIV_EXE ?= eqcheck
 
 FLOW_THREADS ?= 8
 
+# The layout's hook that estimates parasitics from the extraction rules
+export ESTIMATE_RULES_HOOK := $(CURDIR)/tools/estimate_rules.tcl
+
 # $(call synthesize,SCRIPT,NETLIST,REPORT_DIR,SDC): one level from rtl/
 define synthesize
 	mkdir -p $(3)
