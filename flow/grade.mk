@@ -158,7 +158,7 @@ GRADE_TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(GRADE_TOP_CONFIG) WORK_HOME=$(GRAD
 	-o $(GRADE_TOP_RESULTS)/1_2_yosys.v -o $(GRADE_TOP_RESULTS)/1_2_yosys.sdc
 
 GRADE_TOP_COMMON := $(RESPIN_TOP_COMMON) flow/grade/top_config.mk $(GRADE_TOP_CONFIG) \
-	constraints/rast_top_1500_func.sdc $(wildcard flow/grade/top_*.tcl)
+	constraints/rast_top_1500_func.sdc $(wildcard flow/grade/top_*.tcl) tools/estimate_rules.tcl
 GRADE_TOP_SCAN_NETLIST := $(CURDIR)/$(GRADE_DIR)/rast_top-a/results/asap7/rast_top/base/rast_top_scan.v
 GRADE_TOP_SOURCE := $(if $(filter b,$(REVISION)),$(GRADE_TOP_SCAN_NETLIST),$(GRADE_DIR)/synth/rast_top.v)
 
