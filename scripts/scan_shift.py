@@ -19,7 +19,7 @@ PASS, FAULT, BROKEN = 0, 1, 2
 CHAIN_CELLS = [
     (re.compile(r"^SDF"), "SI", "QN", True, "flop"),
     (re.compile(r"^(BUF|HB\d)"), "A", "Y", False, "wire"),
-    (re.compile(r"^INV"), "A", "Y", True, "wire"),
+    (re.compile(r"^(CK)?INV"), "A", "Y", True, "wire"),
     (re.compile(r"^(DLL|DHL)"), "D", "Q", False, "latch"),
 ]
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
