@@ -149,3 +149,5 @@ include flow/respin.mk
 include flow/respin_checks.mk
 include flow/ci_respin.mk
 include flow/grade.mk
+include flow/grade_checks.mk
+include flow/ci_grade.mk

@@ -397,6 +397,9 @@ signoff-step-signoff-%: private SIGNOFF_STEP = $(SIGNOFF_STEP_RUNNER) gate-$(@:s
 
 .PHONY: signoff signoff-steps
 
+# A release with a line of its own, such as RELEASE=3.0, has its own
+# recipe (flow/ci_grade.mk).
+ifeq ($(RELEASE),)
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -410,6 +413,7 @@ signoff:
 	    --results $(BUILD)/rast_top-$$revision/results/asap7/rast_top/base; \
 	done; \
 	python3 scripts/ci_summary.py $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) --since $$started
+endif
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 

@@ -6,6 +6,11 @@ HANDOFF_DIR = $(BUILD)/handoff-$(REVISION)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 
+# constraints of a level and mode, with the infix of a speed grade's own
+# (_1500); release 1.0's constraints have none
+HANDOFF_GRADE ?=
+handoff_sdc = constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc
+
 # routed levels of the revision, read and never written
 HANDOFF_LANE := $(BUILD)/rast_lane-$(REVISION)
 HANDOFF_LANE_RESULTS := $(HANDOFF_LANE)/results/asap7/rast_lane/base
@@ -41,8 +46,9 @@ HANDOFF_PIECES := handoff-gds handoff-views handoff-netlists handoff-spef handof
 # hand-off of release 1.1 follows, beside that of release 1.0, and once its
 # top with spares is built, that of release 1.2, and once its top with the
 # metal change is built, that of release 1.3, and once its top of release
-# 2.0 is built, that of release 2.0. Their own calls of this
-# target, on their trees, set HANDOFF_RELEASE_1_1 to 0.
+# 2.0 is built, that of release 2.0, and once its top of release 3.0 is
+# built, that of release 3.0. Their own calls of this target, on their
+# trees, set HANDOFF_RELEASE_1_1 to 0.
 HANDOFF_RELEASE_1_1 ?= 1
 handoff:
 	@mkdir -p $(HANDOFF_DIR)
@@ -80,6 +86,12 @@ ifeq ($(HANDOFF_RELEASE_1_1),1)
 	else \
 	  echo "handoff: release 2.0 not built, since $(RESPIN_TOP_WORK)/final.gds is not there: run make respin-top REVISION=$(REVISION) first"; \
 	fi
+	@if [ -e $(GRADE_TOP_WORK)/final.gds ]; then \
+	  echo "handoff: release 3.0 of revision $(REVISION) into $(GRADE_HANDOFF_DIR), beside releases 1.0 to 2.0"; \
+	  $(MAKE) --no-print-directory handoff-grade; \
+	else \
+	  echo "handoff: release 3.0 not built, since $(GRADE_TOP_WORK)/final.gds is not there: run make grade-top-final REVISION=$(REVISION) first"; \
+	fi
 endif
 
 # GDS: the top's own already holds the lanes, which is checked
@@ -104,14 +116,14 @@ handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/liberty/rast_t
 	    { echo "handoff: the lane's $$corner view has no empty comment to carry the note"; exit 1; }; \
 	done
 
-$(HANDOFF_DIR)/liberty/rast_top_%.lib: flow/rast_top/handoff_views.tcl constraints/rast_top_func.sdc \
+$(HANDOFF_DIR)/liberty/rast_top_%.lib: flow/rast_top/handoff_views.tcl $(call handoff_sdc,rast_top,func) \
 		$(wildcard $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_LANE)/views/rast_lane_*.lib)
 	$(call handoff_need,the top's $* view,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF) \
 	  $(HANDOFF_LANE)/views/rast_lane_$*.lib)
 	@mkdir -p $(@D) $(HANDOFF_DIR)/work
 	VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_WORK=$(HANDOFF_DIR)/work VIEW_LIBERTY='$(call handoff_top_liberty,$*)' \
 	  VIEW_DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP_SPEF) \
-	  VIEW_SDC=constraints/rast_top_func.sdc \
+	  VIEW_SDC=$(call handoff_sdc,rast_top,func) \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_views.tcl > $(HANDOFF_DIR)/work/views_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/work/views_$*.log; echo "handoff: the top's $* view failed, see $(HANDOFF_DIR)/work/views_$*.log"; exit 1; }
 	@grep '^views:' $(HANDOFF_DIR)/work/views_$*.log
@@ -138,8 +150,8 @@ handoff-spef:
 
 handoff-sdc:
 	@mkdir -p $(HANDOFF_DIR)/sdc
-	cp constraints/rast_top_func.sdc constraints/rast_top_shift.sdc \
-	  constraints/rast_lane_func.sdc constraints/rast_lane_shift.sdc $(HANDOFF_DIR)/sdc/
+	cp $(call handoff_sdc,rast_top,func) $(call handoff_sdc,rast_top,shift) \
+	  $(call handoff_sdc,rast_lane,func) $(call handoff_sdc,rast_lane,shift) $(HANDOFF_DIR)/sdc/
 
 # Pin files of both levels, and in revision B the top's pins against A's.
 handoff-pins:
@@ -188,7 +200,7 @@ $(HANDOFF_DIR)/timing/%.rpt: flow/rast_top/handoff_timing.tcl handoff-force
 	  REPORT_CHECK=$(word 4,$(handoff_session)) REPORT_LIBERTY='$(call handoff_level_liberty,$(word 1,$(handoff_session)),$(word 3,$(handoff_session)))' \
 	  REPORT_DATABASE=$(call handoff_level_results,$(word 1,$(handoff_session)))/6_final.odb \
 	  REPORT_SPEF=$(call handoff_level_spef,$(word 1,$(handoff_session))) \
-	  REPORT_SDC=constraints/$(word 1,$(handoff_session))_$(word 2,$(handoff_session)).sdc \
+	  REPORT_SDC=$(call handoff_sdc,$(word 1,$(handoff_session)),$(word 2,$(handoff_session))) \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_timing.tcl > $@.log 2>&1 || \
 	  { tail -20 $@.log; echo "handoff: timing of $* failed, see $@.log"; exit 1; }
 	@sed -n '/^timing: .* mode, /,$$p' $@.log > $@
@@ -205,8 +217,8 @@ handoff-flat:
 	@$(MAKE) --no-print-directory check-flat FLAT_WORK=$(HANDOFF_DIR)/timing/flat \
 	  > $(HANDOFF_DIR)/timing/flat.txt 2>&1; \
 	cat $(HANDOFF_DIR)/timing/flat.txt; \
-	case "$$(tail -1 $(HANDOFF_DIR)/timing/flat.txt)" in \
-	  *'check-flat: PASS'|*'check-flat: FAIL') ;; \
+	case "$$(grep '^check-flat: ' $(HANDOFF_DIR)/timing/flat.txt | tail -1)" in \
+	  'check-flat: PASS'|'check-flat: FAIL') ;; \
 	  *) grep -E '^make|check-flat: (NOT RUN|.*left no result)' $(HANDOFF_DIR)/timing/flat.txt; \
 	     echo "handoff: flat timing needs a routed top and lane, and did not run"; exit 1 ;; \
 	esac
@@ -228,7 +240,7 @@ handoff-ir-lane:
 	@mkdir -p $(HANDOFF_DIR)/ir
 	IR_LEVEL=rast_lane IR_DIR=$(HANDOFF_DIR)/ir IR_LIBERTY='$(call handoff_lane_liberty,TT)' \
 	  IR_DATABASE=$(HANDOFF_LANE_RESULTS)/6_final.odb IR_SPEF=$(HANDOFF_LANE_SPEF) \
-	  IR_SDC=constraints/rast_lane_func.sdc IR_LANE_POWER= IR_SOURCES= IR_SOURCE_SIZE= IR_PREPARE= \
+	  IR_SDC=$(call handoff_sdc,rast_lane,func) IR_LANE_POWER= IR_SOURCES= IR_SOURCE_SIZE= IR_PREPARE= \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_ir.tcl > $(HANDOFF_DIR)/ir/rast_lane_ir.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/ir/rast_lane_ir.log; echo "handoff: IR of rast_lane failed"; exit 1; }
 	$(call handoff_ir_report,rast_lane)
@@ -238,7 +250,7 @@ handoff-ir-top: handoff-ir-lane
 	  $(HANDOFF_LANE)/views/rast_lane_TT.lib signoff/rast_top_power_$(REVISION).toml)
 	IR_LEVEL=rast_top IR_DIR=$(HANDOFF_DIR)/ir IR_LIBERTY='$(call handoff_top_liberty,TT)' \
 	  IR_DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb IR_SPEF=$(HANDOFF_TOP_SPEF) \
-	  IR_SDC=constraints/rast_top_func.sdc IR_LANE_POWER=$(HANDOFF_DIR)/ir/rast_lane_power.txt \
+	  IR_SDC=$(call handoff_sdc,rast_top,func) IR_LANE_POWER=$(HANDOFF_DIR)/ir/rast_lane_power.txt \
 	  IR_SOURCES=signoff/rast_top_power_$(REVISION).toml IR_SOURCE_SIZE=4 \
 	  IR_PREPARE=flow/rast_top/final_prepare.tcl \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_ir.tcl > $(HANDOFF_DIR)/ir/rast_top_ir.log 2>&1 || \
