@@ -905,8 +905,8 @@ clip array some 250 ps short by that estimate it built the blend, the
 accumulator and the configuration from cheap, slow adders. With those two
 fixed, release 2.0's blend, accumulator and configuration come out at +5 to
 +26 ps after the tree without any change (run R25). The lane's clock tree
-adds two physical fixes. The changes are the patches of ``eco/3.0``, one
-module a file, on release 2.0's RTL.
+adds one physical fix, for the accumulate loop. The changes are the patches
+of ``eco/3.0``, one module a file, on release 2.0's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -956,11 +956,6 @@ module a file, on release 2.0's RTL.
        pay from 78 ps or more.
      - the lane's tree
      - 0
-   * - all groups
-     - The lane's tree may spend up to 60 ps of skew on purpose (section
-       Useful skew).
-     - the lane's tree
-     - 0
 
 Synthesis keeps hand-written adders roughly as written, and the clip array's
 carry-save words, prefix nodes and flags carry a ``keep`` attribute, because
@@ -973,16 +968,18 @@ so they are not used.
 Useful skew
 ~~~~~~~~~~~
 
-The lane's tree may spend up to 60 ps of skew on purpose, where a register's
-paths in and out have time to trade. The clip array's coverage registers
-have 250 ps on their paths out, the edge evaluator's subrow edges 249 ps and
-the blend's sums 105 ps, so a later clock there pays for much of each group.
-Release 2.0's RTL laid out so closed every group at the tree, routed with
-setup +5.0 ps and hold -9.6 ps at FF, and passed every other check of the
-grade's sign-off, the registers on port paths within the 5% of the period
-included (run R25). That is a physical fix with too thin a margin alone, so
-the grade has both: the RTL changes below give each group its margin, and
-the skew keeps what routing takes.
+A tree may spend skew on purpose where a register's paths in and out have
+time to trade. The clip array's coverage registers have 250 ps on their
+paths out, the edge evaluator's subrow edges 249 ps and the blend's sums
+105 ps, so a later clock there pays for much of each group. Release 2.0's
+RTL laid out with up to 60 ps of it closed every group at the tree, routed
+with setup +5.0 ps and hold -9.6 ps at FF, and passed every other check of
+the grade's sign-off, the registers on port paths within the 5% of the
+period included (run R25). That margin is too thin for a fix alone. With
+the 3.0 RTL the tree builder, given the same 60 ps, found that skew did not
+pay and built a balanced tree (run R26). The grade's lanes therefore have a
+balanced tree and no skew on purpose, and the RTL changes alone give the
+groups their margin.
 
 Room for added cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -1059,9 +1056,9 @@ side has time to give, and the flat timing of the top with its 3.0 lanes
 judges the sum.
 
 The port registers of each level stay within 5% of the period of their mean
-clock arrival, 33.3 ps. The lane's tree gives about 156 ps of insertion at SS
-and, with skew on purpose, up to 69 ps of skew between registers inside the
-lane. The repair may use SLVT cells up to the specification's 25% at each
+clock arrival, 33.3 ps. The lane's balanced tree gives about 165 ps of
+insertion at SS, as release 2.0's RTL did at 666.6 ps, and the top's tree
+is balanced against it through the lanes' timing views. The repair may use SLVT cells up to the specification's 25% at each
 level. The lanes recover them to 23% after the repair, as in release 1.0,
 and the tops used 12.8 to 13.4% in release 2.0. Hold is met at FF with a
 repair margin of 10 ps. The tile buffers' inputs need 50 ps of hold at every
