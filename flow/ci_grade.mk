@@ -57,8 +57,8 @@ ci-early-grade-top: ci-grade-top
 	  signoff run signoff/rast_top_1500.toml --early $(CI_GRADE_TOP_RESULTS)/3_place.def -j 1 \
 	  --out $(CI_DIR)/so_grade_top_early
 
-ci-grade-lane-check: ci-grade-lane
-	@$(CI_STEP) grade-lane-check --needs grade-lane=$(CI_GRADE_LANE_RESULTS)/3_place.def -- \
+ci-grade-lane-check: ci-grade-lane-route
+	@$(CI_STEP) grade-lane-check --needs grade-lane-route -- \
 	  $(CI_MAKE) grade-check-floorplan-lane
 
 ci-grade-top-check: ci-grade-top-route

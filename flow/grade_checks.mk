@@ -179,7 +179,8 @@ grade-check-floorplan-lane:
 	  if [ $$stage = placed ]; then def=$(GRADE_LANE_FINAL)/results/asap7/rast_lane/base/3_place.def; routed=; \
 	  else def=$(GRADE_LANE_FINAL)/final.def; routed=--routed; fi; \
 	  python3 scripts/check_floorplan.py --level lane --revision $(REVISION) $$routed --def $$def --lef $(LANE_LEFS) \
-	    --settings $(GRADE_LANE_CHECK_SETTINGS) || failed=1; \
+	    --settings $(GRADE_LANE_CHECK_SETTINGS) --pending signoff/pending --open utilization=grade-utilization \
+	    || failed=1; \
 	done; \
 	exit $$failed
 

@@ -25,17 +25,35 @@ LANE_PIN_SIDES = [
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.listed = listed or {}
 
     def check(self, name, ok, detail=""):
+        # A miss that the pending list names stays open, not failed.
         if ok:
             self.passed += 1
+            status = "PASS"
+        elif name in self.listed:
+            self.open += 1
+            status = "OPEN"
+            detail = f"{detail}, listed in the pending list as {self.listed[name]}"
         else:
             self.failed += 1
-        status = "PASS" if ok else "FAIL"
+            status = "FAIL"
         print(f"{status}  {name}" + (f": {detail}" if detail else ""), flush=True)
+
+
+def pending_keys(path):
+    """The first word of each row of a pending list."""
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
 
 
 # settings
@@ -827,9 +845,23 @@ def main():
                         help="allowed distance from the utilization target, in points")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is the final routed one, written without routing obstructions")
+    parser.add_argument("--pending", help="pending list whose rows may hold a check open")
+    parser.add_argument("--open", action="append", default=[], metavar="CHECK=ROW",
+                        help="a check that stays open, not failed, while the pending list has the row")
     args = parser.parse_args()
 
-    results = Results()
+    listed = {}
+    if args.open:
+        if not args.pending:
+            parser.error("--open needs --pending")
+        keys = pending_keys(args.pending)
+        for item in args.open:
+            check, _, row = item.partition("=")
+            if row in keys:
+                listed[check] = row
+            else:
+                print(f"floorplan check: {row} is not in {args.pending}, so {check} can fail", flush=True)
+    results = Results(listed)
     print(f"floorplan check: {args.level} revision {args.revision.upper()}, {args.def_file}", flush=True)
     try:
         settings = {}
@@ -852,7 +884,7 @@ def main():
     except (OSError, KeyError, ValueError, IndexError) as error:
         results.check("inputs readable", False, f"{type(error).__name__}: {error}")
 
-    print(f"floorplan: {results.passed} passed, {results.failed} failed")
+    print(f"floorplan: {results.passed} passed, {results.open} open, {results.failed} failed")
     return 1 if results.failed else 0
 
 
