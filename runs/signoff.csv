@@ -27,6 +27,34 @@ rast_lane-b,setup_slack_ns,0.014988
 rast_lane-b,synth_cells,49014
 rast_lane-b,timed_endpoints,41392
 rast_lane-b,wire_length_um,267054
+rast_lane_1500-a,bench_cycles,1805
+rast_lane_1500-a,bench_tile_period_pct,100
+rast_lane_1500-a,cell_area_um2,7820.01
+rast_lane_1500-a,core_area_um2,15202.9
+rast_lane_1500-a,die_area_um2,15749.2
+rast_lane_1500-a,excepted_endpoints,0
+rast_lane_1500-a,exceptions,1
+rast_lane_1500-a,hold_slack_ns,0.006692
+rast_lane_1500-a,period_ns,0.6666
+rast_lane_1500-a,power_mw,70.138
+rast_lane_1500-a,setup_slack_ns,0.015922
+rast_lane_1500-a,synth_cells,48951
+rast_lane_1500-a,timed_endpoints,39392
+rast_lane_1500-a,wire_length_um,261145
+rast_lane_1500-b,bench_cycles,1805
+rast_lane_1500-b,bench_tile_period_pct,100
+rast_lane_1500-b,cell_area_um2,7828.12
+rast_lane_1500-b,core_area_um2,14094.8
+rast_lane_1500-b,die_area_um2,14617.8
+rast_lane_1500-b,excepted_endpoints,0
+rast_lane_1500-b,exceptions,1
+rast_lane_1500-b,hold_slack_ns,0.008303
+rast_lane_1500-b,period_ns,0.6666
+rast_lane_1500-b,power_mw,69.375
+rast_lane_1500-b,setup_slack_ns,0.016761
+rast_lane_1500-b,synth_cells,48951
+rast_lane_1500-b,timed_endpoints,39392
+rast_lane_1500-b,wire_length_um,255689
 rast_lane_eco-a,bench_cycles,1805
 rast_lane_eco-a,bench_tile_period_pct,100
 rast_lane_eco-a,cell_area_um2,8186.04
