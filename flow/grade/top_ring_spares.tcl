@@ -6,6 +6,15 @@
 # keep the sites that cover the rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Revision B keeps A's chains and makes no first pass, so spread its cells
+# once by wire length alone to find the node.
+if {!$::env(SCAN_INSERT)} {
+  puts "spare: first pass to find the ring node"
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
 set node_x 0.0
 set node_y 0.0
 set node_cells 0
@@ -18,7 +27,7 @@ foreach inst [$block getInsts] {
   set node_y [expr {$node_y + $y}]
   incr node_cells
 }
-if {$node_cells == 0} {
+if {$node_cells == 0 || ($node_x == 0 && $node_y == 0)} {
   error "spare: no cell of u_ring_node is placed"
 }
 set node_x [expr {$node_x / $node_cells / double($dbu)}]
