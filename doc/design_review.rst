@@ -637,9 +637,9 @@ one that it is to have.
      - medium
      - The section gives where the tile buffers' hold comes from and the
        trial's figures, as estimates.
-     - hold at FF of both 3.0 lanes at sign-off, the tile buffers' pins
-       listed apart in the run record
-     - open until the 3.0 lanes
+     - hold at FF of both 3.0 lanes at sign-off: +6.7 ps (A) and +8.3 ps
+       (B), both SIGNOFF PASS (R26)
+     - fixed for the lanes
    * - SG-6
      - The groups' endpoints summed to 1,221 of 1,223, and the clip array's
        register count read as the lane's.
@@ -649,8 +649,10 @@ one that it is to have.
      - the plan's tables
      - fixed in the plan
    * - SG-7
-     - Lane A would have to lose 3.7 um (2.5%) of its width to reach 60%,
-       not 2.5 um, and lane B was not argued.
+     - Lane A would have to lose more of its width than the section said,
+       and lane B was not argued. Recounted on the layouts of R26, A would
+       lose 4.9 um (3.3%) a lane to reach 59% and B 4.0 um to reach 64%,
+       where B's channels and strips take 3.2 um a lane.
      - low
      - The section gives both lanes.
      - the floorplan check on the 3.0 lanes
@@ -667,18 +669,21 @@ one that it is to have.
 Status
 ------
 
-All findings above but R-13, SP-1 and MC-2 to MC-5 are fixed in the plan, the interface
-specification, the flow or the sign-off configuration. Release 2.0 fixes
-MC-2, MC-3, MC-5 and SP-1, and R-13 in the spine, while MC-4, R-13 at the
-north end of top B's east strip, RS-4's goal of no overflow, TL-1 and TL-5
-stay open, as their rows
-say. SR-6 is fixed in the floorplan by the notched lane outline, whose sizes are
-given in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2
-are fixed in the flow, and both revisions passed the whole sign-off with
-them (R14). R-11 is fixed in the lane's sign-off configuration. R-13 stays
-open until the top is laid out again. EC-1 keeps within the lane's budgets.
-R-15 is fixed for release 1.2, R-16 is explained with no change, and SP-1
-stays open until the top is laid out again with room for spares beside the
-spine. R-17 is fixed for release 1.3, MC-1 is documented in the interface,
-and MC-2 to MC-5 stay open, as their rows say.
-The results of the covering runs are kept with the runs.
+All findings above but those listed here are fixed in the plan, the
+interface specification, the flow or the sign-off configuration. SR-6 is
+fixed in the floorplan by the notched lane outline, whose sizes are given
+in the section Floorplan of *Chagres-RAST design plan*. IF-1 and IF-2 are
+fixed in the flow, and both revisions passed the whole sign-off with them
+(R14). R-11 is fixed in the lane's sign-off configuration. EC-1 keeps
+within the lane's budgets. R-15 is fixed for release 1.2, R-16 is explained
+with no change, and R-17 is fixed for release 1.3. MC-1 is documented in
+the interface. Release 2.0 laid the top out again and fixed MC-2, MC-3,
+MC-5, SP-1 and R-13 in the spine (R23, R24). MC-4 stays open, and so do
+R-13 at the north end of top B's east strip, RS-4's goal of no overflow,
+TL-1 and TL-5, as their rows say.
+
+For release 3.0, RV-1 to RV-3, SG-4 to SG-6 and SG-8 are fixed in the plan
+or the flow, and the lanes of both revisions signed off (R26). RV-4, RV-5,
+SG-1 and SG-3 stay open until the 3.0 tops and the release run of 3.0, SG-2 stays open as a limit of the spare bounds, and SG-7's recount
+leaves the lanes' utilization open in ``signoff/pending``. The results of
+the covering runs are kept with the runs.

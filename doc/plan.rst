@@ -965,6 +965,24 @@ in the accumulator and the configuration, and a blend of four rows a layer,
 were tried and gave nothing beyond the spread between trials (5 to 10 ps),
 so they are not used.
 
+Top
+~~~
+
+The top's misses are fixed in its layout flow, with no RTL change. The
+flow estimated parasitics from the platform's layer values, which put the
+port registers' clock 20 ps later than extraction at the tree and 52 ps
+later on the global routes, so the hold repair saw misses on the pixel
+readies that routing did not have and filled the port paths with hold
+buffers. The grade's top estimates every wire from the extraction rules
+that sign-off uses, picks the port budgets' reference register again on
+the global routes before the repair, asks 5 ps more hold of every port
+register and 10 ps more of the pixel readies and ring inputs, whose
+register trees come out of routing about 9 ps later at FF than estimated,
+and delays ``scan_en`` once at its root for 20 ps more hold (top A's hold
+on ``scan_en`` in the shift mode was +2.8 ps in release 2.0). On stand-in
+lanes this took top A from -21.6 ps of setup to +11.8 ps and hold to
++10.1 ps at sign-off, with the hold cells from 4,994 to 3,104 (run R26).
+
 Useful skew
 ~~~~~~~~~~~
 
@@ -994,19 +1012,18 @@ places, strips and channels stay those of release 2.0.
 
 The other way, the lanes now fill less of their outlines than the
 specification's 60% (A) and 65% (B): the netlist with its spares fills
-58.4% of lane A and 63.4% of lane B in the routed trials of run R25, with
-repair buffers 62.8% and 68.0%. Lane A's outline cannot follow it down. At
-the same height and notch it would have to lose 3.7 um of its width (2.5%)
-to reach 60%, and every um of it must go to a channel or strip of at most
-12 um, while the keep-out must keep 4 um inside the notch of ``u_lane4``:
-the west strip and channel 1 may take only 2.9 um between them before
-``u_lane4`` moves off the keep-out, and channel 2 and the east strip, at
-11.664 um, have 0.336 um each, against the 11.1 um that three lanes give
-up. Lane B could reach 64% by losing 1.2 um of its width (65% by 3.2 um),
-since its channels are 9.5 to 9.9 um wide and its keep-out margins allow it,
-but that moves every lane and channel of top B and lane B's pins, which the
-grade keeps as a drop-in of release 2.0. The utilization of both lanes is
-therefore reported as it is and listed as open.
+56.9% of lane A and 62.0% of lane B in the routed layouts of run R26, with
+repair buffers 62.8% and 67.8%. Lane A's outline cannot follow it down. At
+the same height and notch it would have to lose 4.9 um of its width (3.3%)
+to reach the band's 59%, and every um of it must go to a channel or strip
+of at most 12 um, while the keep-out must keep 4 um inside the notch of
+``u_lane4``: the west strip and channel 1 may take only 5.4 um between them
+before ``u_lane4`` moves off the keep-out, and channel 2 and the east
+strip, at 11.664 um, have 0.336 um each, against the 14.8 um that three
+lanes give up. Lane B would have to lose 4.0 um to reach 64%, 11.9 um for
+its three lanes, where its channels and strips can take 9.6 um before they
+reach 12 um. The utilization of both lanes is therefore reported as it is
+and listed as open.
 
 Spares
 ~~~~~~
@@ -1056,9 +1073,11 @@ side has time to give, and the flat timing of the top with its 3.0 lanes
 judges the sum.
 
 The port registers of each level stay within 5% of the period of their mean
-clock arrival, 33.3 ps. The lane's balanced tree gives about 165 ps of
-insertion at SS, as release 2.0's RTL did at 666.6 ps, and the top's tree
-is balanced against it through the lanes' timing views. The repair may use SLVT cells up to the specification's 25% at each
+clock arrival, 33.3 ps. The lane's balanced tree is built of SLVT buffers,
+as release 2.0's lanes had, and gives about 154 ps of insertion at SS. Left
+to pick, the tree builder took RVT buffers for the 3.0 netlist and gave
+245 ps, which the top's tree, balanced against the lanes' timing views,
+then had to match (run R26). The repair may use SLVT cells up to the specification's 25% at each
 level. The lanes recover them to 23% after the repair, as in release 1.0,
 and the tops used 12.8 to 13.4% in release 2.0. Hold is met at FF with a
 repair margin of 10 ps. The tile buffers' inputs need 50 ps of hold at every

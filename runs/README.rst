@@ -74,6 +74,14 @@ R23    top B, release 2.0 (new layout)     signed off    +14.0      0.0         
 R24    all sixteen runs, five releases     signed off    as R17,    as R17,     as R17,   as R17, R19, R21,   0      as R17, R19,
                                                          R19, R21,  R19, R21,   R19,      R23                        R21, R23
                                                          R23        R23         R21, R23
+R25    lane A, 2.0's RTL at 666.6 ps       clock tree    -50.5      -23.88      +8.5      not run             n/a    see record
+R25    lane A, 2.0's RTL, 60 ps of skew,   signed off    +5.0       0.0         -9.6      not kept            0      8,258.8
+       at 666.6 ps
+R25    top A, 2.0's RTL at 666.6 ps        routed        -21.6      -0.561      +10.5     11                  0      see record
+R26    lane A of 3.0 at 666.6 ps           signed off    +15.9      0.0         +6.7      89                  0      7,820.0
+R26    lane B of 3.0 at 666.6 ps           signed off    +16.8      0.0         +8.3      119                 0      7,828.1
+R26    top A of 3.0, flow's report         routed        -10.0      -0.021      +11.0     12                  0      see record
+R26    top B of 3.0, first layout          routed        -1.1       -0.001      +7.3      1,794               0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -84,4 +92,6 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r16_eco_round_even.rst``, ``r17_release_1_1_signoff.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
 ``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``,
-``r24_release_2_0_signoff.rst``.
+``r24_release_2_0_signoff.rst``, ``r25_speed_grade_measurements.rst``,
+``r26_grade_layouts.rst``. Runs R25 and R26 are timed at the 1.5 GHz
+grade's 666.6 ps.
