@@ -71,7 +71,7 @@ ci-gate-grade-lane: ci-grade-lane-route
 	  --database $(CI_GRADE_LANE_RESULTS)/6_final.odb
 
 ci-gate-grade-top: ci-grade-top-route
-	@$(CI_STEP) gate-grade-top --needs grade-top-route -- python3 scripts/ci_layout_gate.py --level rast_top_1500 \
+	@$(CI_STEP) gate-grade-top --needs grade-top-route -- python3 scripts/ci_layout_gate.py --level rast_top_1500_flow \
 	  --revision a --report $(CI_GRADE_TOP_LOGS)/6_report_top.log --logs $(CI_GRADE_TOP_LOGS) \
 	  --database $(CI_GRADE_TOP_RESULTS)/6_final.odb
 
