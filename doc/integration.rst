@@ -436,6 +436,37 @@ base layers of release 1.2. For integration:
   ``build/handoff-1.3-a`` and ``-b`` (*Chagres-RAST hand-off views*,
   section Release 1.3).
 
+Release 3.0, in progress
+------------------------
+
+Release 3.0 is the 1.5 GHz speed grade of the block, in both revisions.
+It is not released, and the figures below are of the layouts of run R26,
+which is no release run. For integration:
+
+* Pins, pin order, outline and keep-out are those of release 2.0 in each
+  revision. The layouts' pins are compared with release 2.0's pin files
+  (``tests/cases/pins_2_0``), and B's top with A's.
+* Function and latencies do not change: no stage is added, buffer read to
+  registered lane output stays 5 cycles, and the register map, resets and
+  transmission sets are as *Chagres-RAST interface* gives them.
+* Clock: ``clk`` runs at 1.5 GHz (666.6 ps). The lanes' clock trees give
+  about 154 ps of insertion at SS (149 ps in lane B), and the tops' trees
+  are balanced against it.
+* Timing views: every view of lane and top is new, written from the 3.0
+  layouts and the grade's constraints (``constraints/rast_*_1500_*.sdc``).
+  Lane A meets setup at SS by +15.9 ps and hold at FF by +6.7 ps, lane B by
+  +16.8 ps and +8.3 ps.
+* Scan: each lane holds 7,696 scan flops where release 2.0's held 8,096, in
+  eight chains of 962 (1,012 before). Top chains 0 to 7 hold 874 top flops
+  each and 6,646 flops in all (6,946 before), and chain 8 holds 240. Every
+  pattern must be generated again from the 3.0 netlists. The spares are on
+  no chain.
+* Power and IR: a lane draws 70.1 mW (A) and 69.4 mW (B) in the workload at
+  666.6 ps, against 64.9 mW at 740.7 ps, and drops 0.32% and 0.30% against
+  the grade's share of 0.5%. The tops' figures come with their sign-off.
+* The views of release 3.0 are built by ``make handoff-grade`` into
+  ``build/handoff-3.0-a`` and ``-b``.
+
 Release 2.0
 -----------
 
