@@ -145,6 +145,40 @@ rast_top-b,setup_slack_ns,0.040839
 rast_top-b,synth_cells,21680
 rast_top-b,timed_endpoints,41878
 rast_top-b,wire_length_um,556342
+rast_top_1500-a,bench_cycles,14829
+rast_top_1500-a,bench_steady_end_ns,2710.6
+rast_top_1500-a,bench_steady_start_ns,1346.7
+rast_top_1500-a,bench_tile_period_pct,100
+rast_top_1500-a,cell_area_um2,5506.65
+rast_top_1500-a,core_area_um2,120525
+rast_top_1500-a,die_area_um2,120525
+rast_top_1500-a,excepted_endpoints,890
+rast_top_1500-a,exceptions,21
+rast_top_1500-a,hold_slack_ns,0.010076
+rast_top_1500-a,max_delays_ns,10.6666
+rast_top_1500-a,period_ns,0.6666
+rast_top_1500-a,power_mw,452.715
+rast_top_1500-a,setup_slack_ns,0.002074
+rast_top_1500-a,synth_cells,21736
+rast_top_1500-a,timed_endpoints,41892
+rast_top_1500-a,wire_length_um,591058
+rast_top_1500-b,bench_cycles,14829
+rast_top_1500-b,bench_steady_end_ns,2710.6
+rast_top_1500-b,bench_steady_start_ns,1346.7
+rast_top_1500-b,bench_tile_period_pct,100
+rast_top_1500-b,cell_area_um2,5504.26
+rast_top_1500-b,core_area_um2,112052
+rast_top_1500-b,die_area_um2,112052
+rast_top_1500-b,excepted_endpoints,890
+rast_top_1500-b,exceptions,21
+rast_top_1500-b,hold_slack_ns,0.007548
+rast_top_1500-b,max_delays_ns,10.6666
+rast_top_1500-b,period_ns,0.6666
+rast_top_1500-b,power_mw,447.525
+rast_top_1500-b,setup_slack_ns,0.005821
+rast_top_1500-b,synth_cells,21736
+rast_top_1500-b,timed_endpoints,41892
+rast_top_1500-b,wire_length_um,557348
 rast_top_eco-a,bench_cycles,14294
 rast_top_eco-a,bench_steady_end_ns,2921.5
 rast_top_eco-a,bench_steady_start_ns,1406
