@@ -176,9 +176,10 @@ Input contract
 
 The two trapezoid streams must keep three rules.
 
-1. Each stream presents, for every lane, the tile columns in order from 0 on.
-   Every tile is closed on every layer by an end-of-tile record, even when
-   the layer has no trapezoid in it.
+1. Each stream presents the tile columns in order from 0 on, with every
+   record of column *n*, for all six lanes, ahead of any record of column
+   *n* + 1. Every tile is closed on every layer by an end-of-tile record,
+   even when the layer has no trapezoid in it.
 2. Within a tile column the records of the six lanes are interleaved, so that
    no lane receives a run of more consecutive records than its input FIFO
    holds beyond the credit round trip (eight records in all). A stream that
@@ -202,7 +203,8 @@ a bad record that waits behind a held record is found when it reaches the
 head. The stream that carries the bad record stops there: that record and
 every later one on the stream are discarded, including the up to two records
 that the pins can still take in the cycle after the error. The other stream
-still dispatches the records that it had already accepted.
+dispatches every record that it accepted, including those taken in the cycle
+after the error.
 
 Dispatch, credits and release
 -----------------------------
@@ -378,7 +380,9 @@ outputs are low, and ring bytes are ignored until the third ``ring_clk`` edge
 after ``ring_rst_n`` rises. The ready and valid outputs are cleared at the
 first ``clk`` edge after ``rst_n`` falls, and a transfer that completes at
 that edge is discarded. In the render lane ``pix_valid`` falls one cycle
-later, because the lane registers its reset once more.
+later, because the lane registers its reset once more, so a word taken at the
+first or second edge that samples ``rst_n`` low is a correct word of the tile
+that the reset ends.
 
 Render lane ports
 -----------------
@@ -415,12 +419,14 @@ each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
 record sent to a full FIFO is lost (a sender error, not a lane state).
 
 A lane switches to a delivered set when its drain starts a tile whose column
-is the tag or later (modulo 2\ :sup:`16`, within half the range), and the
-tile's first drained word is the first to use it. Until then ``cfg_busy`` is
+minus the tag, modulo 2\ :sup:`16`, is below 2\ :sup:`15`, and the tile's
+first drained word is the first to use it. Until then ``cfg_busy`` is
 high, from the cycle after ``cfg_valid``. A set sent with ``cfg_now`` applies
-one cycle after delivery. A second ``cfg_valid`` while ``cfg_busy`` is high
-replaces the waiting set, and a waiting set that falls due in the same cycle
-as a newer delivery takes that tile, the newer one then waiting.
+one cycle after delivery. It replaces a waiting set, and ``cfg_busy`` is low
+from the cycle after its ``cfg_valid``. A second ``cfg_valid`` while
+``cfg_busy`` is high replaces the waiting set, and a waiting set that falls
+due in the same cycle as a newer delivery takes that tile, the newer one then
+waiting.
 
 The lane registers ``rst_n`` once more, so its ports take their first
 record and set at the second rising edge of ``clk`` that samples ``rst_n``
@@ -428,8 +434,9 @@ high. A core reset discards a waiting set. A replacing set brings its own tag.
 The lane takes its tile row from the port that a record arrives on and
 ignores the record's ``lane`` field. Both layers must close each tile with
 the same column, as the top's release rule ensures, because the drain takes
-the column of the layer that closes last. Send ``cfg_now`` only while the lane has
-no closed tile left to drain.
+the column of the layer that closes last. One layer may run any number of
+tiles ahead of the other, and its records then wait in its input FIFO. Send
+``cfg_now`` only while the lane has no closed tile left to drain.
 
 The lane's data ports are timed with 300 ps outside the lane on each side,
 which covers the register in the top's slice and the channel wire.
@@ -472,9 +479,10 @@ word reaches the lane's output at most 6 cycles after it is read.
 Merge
 -----
 
-Each pixel port has its own two-entry output buffer, emptied by its own
-ready. The merge moves one word from every lane into the six buffers together,
-when every lane has a word and every buffer has space. The six streams stay
+Each pixel port has a two-entry output buffer, whose head is the port's
+output register, and the buffer is emptied by that port's ready. The merge
+moves one word from every lane into the six buffers together, when every
+lane has a word and every buffer has space. The six streams stay
 aligned by word count, and move in the same cycle while all six readies are
 high. A port whose ready is low holds its word and never repeats or drops
 one.
