@@ -148,6 +148,7 @@ include flow/metal.mk
 include flow/respin.mk
 include flow/respin_checks.mk
 include flow/ci_respin.mk
+include flow/repair.mk
 include flow/grade.mk
 include flow/grade_checks.mk
 include flow/ci_grade.mk
