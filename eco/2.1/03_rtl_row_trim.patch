@@ -1,11 +1,11 @@
-Row trimmer: each trapezoid starts and ends at its run of subrows that can cover the tile
+Row trimmer: each trapezoid starts and ends at its run of subrows that can cover the tile, with its first row's edges prepared
 
 diff --git a/rtl/rast_row_trim.sv b/rtl/rast_row_trim.sv
 new file mode 100644
-index 0000000..2856e18
+index 0000000..593a43b
 --- /dev/null
 +++ b/rtl/rast_row_trim.sv
-@@ -0,0 +1,225 @@
+@@ -0,0 +1,315 @@
 +// Record row trimmer
 +
 +module rast_row_trim
@@ -22,9 +22,11 @@ index 0000000..2856e18
 +  output logic                  credit
 +);
 +
-+  // Each stage takes one step of two binary searches over the tile's 512
-+  // subrows, from 2^9 subrows down to one.
++  // Ten stages take one step each of two binary searches over the tile's
++  // 512 subrows, from 2^9 subrows down to one, and the last prepares the
++  // edges of the first row.
 +  localparam int STAGES = TRIM_STAGES;
++  localparam int SEARCH_STAGES = STAGES - 1;
 +
 +  // A left edge at the tile's right side covers nothing, and neither does a
 +  // right edge short of the first 1/16 pixel, where the evaluator clamps.
@@ -40,6 +42,16 @@ index 0000000..2856e18
 +    logic signed [X_W-1:0]        right;
 +    logic signed [X_W-1:0]        right_slope;
 +  } record_t;
++
++  typedef struct packed {
++    logic                         tile_end;
++    logic [Y_W-1:0]               ybot;
++    logic [Y_W-1:0]               ytop;
++    logic signed [POSITION_W-1:0] left;
++    logic signed [X_W-1:0]        left_slope;
++    logic signed [POSITION_W-1:0] right;
++    logic signed [X_W-1:0]        right_slope;
++  } trimmed_t;
 +
 +  // Each search keeps the count of leading subrows that pass its test and
 +  // both edges at the last of them.
@@ -64,17 +76,34 @@ index 0000000..2856e18
 +  logic [Y_W-1:0]                 head_subrows;
 +  search_t                        head_start;
 +  stage_t                         first;
-+  stage_t                         stage [STAGES-1];
-+  stage_t                         step [STAGES];
++  stage_t                         stage [SEARCH_STAGES-1];
++  stage_t                         step [SEARCH_STAGES];
++  trimmed_t                       trimmed;
 +  logic [STAGES-1:0]              valid;
 +  logic [STAGES-1:0]              open;
 +  logic [STAGES-1:0]              bubble_from;
-+  search_t                        low_next;
-+  logic signed [POSITION_W-1:0]   low_left_next;
-+  logic signed [POSITION_W-1:0]   low_right_next;
-+  logic [Y_W-1:0]                 low_count_next;
-+  logic [Y_W-1:0]                 high_count_next;
-+  record_t                        last_record;
++  stage_t                         last_stage;
++  stage_t                         last_step;
++  logic                           low_counted;
++  logic                           high_counted;
++  logic signed [POSITION_W-1:0]   left_once;
++  logic signed [POSITION_W-1:0]   left_twice;
++  logic signed [POSITION_W-1:0]   right_once;
++  logic signed [POSITION_W-1:0]   right_twice;
++  logic [Y_W-1:0]                 low_start;
++  logic [Y_W-1:0]                 high_start;
++  logic [Y_W-1:0]                 first_top;
++  logic [8:0]                     first_last;
++  logic                           first_single;
++  logic signed [4:0]              first_low;
++  logic signed [4:0]              first_high;
++  logic signed [4:0]              first_end;
++  logic signed [POSITION_W-1:0]   left_far_row;
++  logic signed [POSITION_W-1:0]   right_far_row;
++  logic signed [POSITION_W-1:0]   left_far_last;
++  logic signed [POSITION_W-1:0]   right_far_last;
++  logic [9:0]                     first_least;
++  logic [9:0]                     first_greatest;
 +
 +  // Test one subrow. The low search counts subrows before the trapezoid
 +  // enters the tile, which fail a test that later subrows pass; the high
@@ -153,9 +182,9 @@ index 0000000..2856e18
 +  assign first.high = head_start;
 +
 +  // search steps
-+  assign step[0] = search_step(first, STAGES - 1);
-+  for (genvar s = 1; s < STAGES; s++) begin : g_step
-+    assign step[s] = search_step(stage[s-1], STAGES - 1 - s);
++  assign step[0] = search_step(first, SEARCH_STAGES - 1);
++  for (genvar s = 1; s < SEARCH_STAGES; s++) begin : g_step
++    assign step[s] = search_step(stage[s-1], SEARCH_STAGES - 1 - s);
 +  end
 +
 +  // A stage moves on while any stage from it to the output is empty or the
@@ -190,7 +219,7 @@ index 0000000..2856e18
 +    if (open[0]) begin
 +      stage[0] <= step[0];
 +    end
-+    for (int s = 1; s < STAGES - 1; s++) begin
++    for (int s = 1; s < SEARCH_STAGES - 1; s++) begin
 +      if (open[s]) begin
 +        stage[s] <= step[s];
 +      end
@@ -198,24 +227,85 @@ index 0000000..2856e18
 +  end
 +
 +  // Start the trapezoid at its first subrow in the tile and end it after its
-+  // last. The last step is folded in, so its edges move to the first subrow
-+  // counted or past it.
-+  assign low_next = step[STAGES-1].low;
-+  assign low_left_next = low_next.left + POSITION_W'(stage[STAGES-2].record.left_slope);
-+  assign low_right_next = low_next.right + POSITION_W'(stage[STAGES-2].record.right_slope);
-+  assign low_count_next = low_next.count;
-+  assign high_count_next = step[STAGES-1].high.count;
-+  assign last_record = stage[STAGES-2].record;
++  // last. The last step is folded in: its edges move one subrow past the
++  // last subrow counted, or two when the step counts one more, and both sums
++  // are formed beside the step to keep them off its compare.
++  assign last_stage = stage[SEARCH_STAGES-2];
++  assign last_step = step[SEARCH_STAGES-1];
++  assign low_counted = last_step.low.count != last_stage.low.count;
++  assign left_once = last_stage.low.left + POSITION_W'(last_stage.record.left_slope);
++  assign left_twice = last_stage.low.left + (POSITION_W'(last_stage.record.left_slope) <<< 1);
++  assign right_once = last_stage.low.right + POSITION_W'(last_stage.record.right_slope);
++  assign right_twice = last_stage.low.right + (POSITION_W'(last_stage.record.right_slope) <<< 1);
++  assign low_start = last_stage.record.ybot + last_stage.low.count;
++  assign high_start = last_stage.record.ybot + last_stage.high.count;
++  assign high_counted = last_step.high.count != last_stage.high.count;
 +
 +  always_ff @(posedge clk) begin
++    if (open[SEARCH_STAGES-1]) begin
++      trimmed.tile_end <= last_stage.record.tile_end;
++      trimmed.ybot <= low_counted ? low_start + 1'b1 : low_start;
++      trimmed.ytop <= high_counted ? high_start + 1'b1 : high_start;
++      trimmed.left <= low_counted ? left_twice : left_once;
++      trimmed.left_slope <= last_stage.record.left_slope;
++      trimmed.right <= low_counted ? right_twice : right_once;
++      trimmed.right_slope <= last_stage.record.right_slope;
++    end
++  end
++
++  // subrow offsets in the first row
++  assign first_top = trimmed.ytop > Y_W'(TILE_PX * SUBROWS) ? Y_W'(TILE_PX * SUBROWS) : trimmed.ytop;
++  assign first_last = 9'(first_top - 1'b1);
++  assign first_single = first_last[8:4] == trimmed.ybot[8:4];
++  assign first_low = $signed({1'b0, trimmed.ybot[3:0]});
++  assign first_high = $signed({1'b0, 4'd15 - trimmed.ybot[3:0]});
++  assign first_end = $signed({1'b0, first_last[3:0]});
++
++  // The far subrow of the first row is subrow 15, or the subrow below ytop
++  // in a single row. Each is one sum of the record's fields rather than the
++  // row base plus an offset, which would put two carries in a row.
++  assign left_far_row = trimmed.left + trimmed.left_slope * first_high;
++  assign right_far_row = trimmed.right + trimmed.right_slope * first_high;
++  assign left_far_last = trimmed.left + trimmed.left_slope * first_end - trimmed.left_slope * first_low;
++  assign right_far_last = trimmed.right + trimmed.right_slope * first_end - trimmed.right_slope * first_low;
++
++  // An edge is monotonic in y, so its least and greatest positions in a row
++  // lie at the near or far covered subrow, and the near one of the first
++  // row is ybot itself.
++  always_comb begin
++    if (trimmed.left_slope >= 0) begin
++      first_least = tile_edge(trimmed.left);
++    end else if (first_single) begin
++      first_least = tile_edge(left_far_last);
++    end else begin
++      first_least = tile_edge(left_far_row);
++    end
++  end
++
++  always_comb begin
++    if (trimmed.right_slope < 0) begin
++      first_greatest = tile_edge(trimmed.right);
++    end else if (first_single) begin
++      first_greatest = tile_edge(right_far_last);
++    end else begin
++      first_greatest = tile_edge(right_far_row);
++    end
++  end
++
++  // prepare the first row
++  always_ff @(posedge clk) begin
 +    if (open[STAGES-1]) begin
-+      out_data.tile_end <= last_record.tile_end;
-+      out_data.ybot <= last_record.ybot + low_count_next;
-+      out_data.ytop <= last_record.ybot + high_count_next;
-+      out_data.left <= low_left_next;
-+      out_data.left_slope <= last_record.left_slope;
-+      out_data.right <= low_right_next;
-+      out_data.right_slope <= last_record.right_slope;
++      out_data.tile_end <= trimmed.tile_end;
++      out_data.ybot <= trimmed.ybot;
++      out_data.ytop <= trimmed.ytop;
++      out_data.left_slope <= trimmed.left_slope;
++      out_data.right_slope <= trimmed.right_slope;
++      out_data.left_base <= trimmed.left - trimmed.left_slope * first_low;
++      out_data.right_base <= trimmed.right - trimmed.right_slope * first_low;
++      out_data.left_last_offset <= trimmed.left_slope * first_end;
++      out_data.right_last_offset <= trimmed.right_slope * first_end;
++      out_data.least_left <= first_least;
++      out_data.greatest_right <= first_greatest;
 +    end
 +  end
 +

@@ -1,7 +1,7 @@
 Span generator: the row trimmer between the record FIFO and the walker
 
 diff --git a/rtl/rast_span_gen.sv b/rtl/rast_span_gen.sv
-index bf433f0..b4d340f 100644
+index bf433f0..4f103a4 100644
 --- a/rtl/rast_span_gen.sv
 +++ b/rtl/rast_span_gen.sv
 @@ -23,7 +23,7 @@ module rast_span_gen
@@ -13,7 +13,7 @@ index bf433f0..b4d340f 100644
    localparam int ENTRY_END = ENTRY_W - 1;
    localparam int CLIP_LATENCY = 2;
  
-@@ -34,8 +34,11 @@ module rast_span_gen
+@@ -34,12 +34,13 @@ module rast_span_gen
    } edges_t;
  
    logic [ENTRY_W-1:0]          entry;
@@ -25,8 +25,12 @@ index bf433f0..b4d340f 100644
 +  trim_t                       head;
    logic                        head_pop;
    logic                        edge_load;
-   logic [3:0]                  load_last_subrow;
-@@ -64,14 +67,26 @@ module rast_span_gen
+-  logic [3:0]                  load_last_subrow;
+-  logic                        load_single;
+   logic                        edge_step;
+   logic                        step_last;
+   logic                        edge_capture;
+@@ -64,14 +65,26 @@ module rast_span_gen
    assign entry[REC_YBOT_HI:COL_W] = rec_data[REC_YBOT_HI:COL_W];
    assign entry[COL_W-1:0] = rec_data[REC_EOT] ? rec_data[REC_COL_HI:REC_COL_LO] : rec_data[COL_W-1:0];
  
@@ -54,7 +58,7 @@ index bf433f0..b4d340f 100644
      .out_valid (head_valid),
      .out_data  (head),
      .out_pop   (head_pop),
-@@ -85,10 +100,10 @@ module rast_span_gen
+@@ -85,14 +98,12 @@ module rast_span_gen
      .clk             (clk),
      .rst_n           (rst_n),
      .head_valid      (head_valid),
@@ -68,23 +72,34 @@ index bf433f0..b4d340f 100644
 +    .head_ytop       (head.ytop),
      .head_pop        (head_pop),
      .edge_load       (edge_load),
-     .load_last_subrow (load_last_subrow),
-@@ -117,13 +132,13 @@ module rast_span_gen
+-    .load_last_subrow (load_last_subrow),
+-    .load_single     (load_single),
+     .edge_step       (edge_step),
+     .step_last       (step_last),
+     .edge_capture    (edge_capture),
+@@ -115,15 +126,16 @@ module rast_span_gen
+   );
+ 
    rast_edge_eval u_edges (
-     .clk              (clk),
-     .load             (edge_load),
+-    .clk              (clk),
+-    .load             (edge_load),
 -    .load_subrow      (head[REC_YBOT_LO +: 4]),
-+    .load_subrow      (head.ybot[3:0]),
-     .load_last_subrow (load_last_subrow),
-     .load_single      (load_single),
+-    .load_last_subrow (load_last_subrow),
+-    .load_single      (load_single),
 -    .load_left        (head[REC_XL_HI:REC_XL_LO]),
 -    .load_left_slope  (head[REC_SL_HI:REC_SL_LO]),
 -    .load_right       (head[REC_XR_HI:REC_XR_LO]),
 -    .load_right_slope (head[REC_SR_HI:REC_SR_LO]),
-+    .load_left        (head.left),
-+    .load_left_slope  (head.left_slope),
-+    .load_right       (head.right),
-+    .load_right_slope (head.right_slope),
++    .clk                    (clk),
++    .load                   (edge_load),
++    .load_left_base         (head.left_base),
++    .load_left_slope        (head.left_slope),
++    .load_left_last_offset  (head.left_last_offset),
++    .load_least_left        (head.least_left),
++    .load_right_base        (head.right_base),
++    .load_right_slope       (head.right_slope),
++    .load_right_last_offset (head.right_last_offset),
++    .load_greatest_right    (head.greatest_right),
      .step             (edge_step),
      .step_last        (step_last),
      .capture          (edge_capture),
