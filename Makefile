@@ -149,6 +149,9 @@ include flow/respin.mk
 include flow/respin_checks.mk
 include flow/ci_respin.mk
 include flow/repair.mk
+include flow/repair_layout.mk
 include flow/grade.mk
 include flow/grade_checks.mk
 include flow/ci_grade.mk
+include flow/rate.mk
+include flow/reset_paths.mk
