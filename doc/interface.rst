@@ -182,7 +182,8 @@ The two trapezoid streams must keep three rules.
    even when the layer has no trapezoid in it.
 2. Within a tile column the records of the six lanes are interleaved, so that
    no lane receives a run of more consecutive records than its input FIFO
-   holds beyond the credit round trip (eight records in all). A stream that
+   holds (42 records from release 2.1, eight in earlier releases and in
+   release 3.0). A stream that
    sends whole tiles one after the other still renders correctly, at a lower
    rate, because the lanes then take turns.
 3. A record whose ``lane`` is 6 or 7, or whose ``column`` is not the next
@@ -211,7 +212,8 @@ Dispatch, credits and release
 
 The top passes each accepted record to the lane that it names. It holds a
 credit counter for each lane and layer, equal to the depth of the lane's
-input FIFO (8 records). A record is held with ready low while:
+input FIFO (42 records from release 2.1, 8 in earlier releases and in
+release 3.0). A record is held with ready low while:
 
 * the core has no transmission set (after a core reset, until the set has
   arrived);
@@ -375,14 +377,29 @@ Event                Effect
                      third ``ring_clk`` rising edge on.
 ===================  ========================================================
 
-No port accepts a transfer while the logic behind it is in reset: ready
-outputs are low, and ring bytes are ignored until the third ``ring_clk`` edge
-after ``ring_rst_n`` rises. The ready and valid outputs are cleared at the
-first ``clk`` edge after ``rst_n`` falls, and a transfer that completes at
-that edge is discarded. In the render lane ``pix_valid`` falls one cycle
-later, because the lane registers its reset once more, so a word taken at the
-first or second edge that samples ``rst_n`` low is a correct word of the tile
-that the reset ends.
+Each reset pin is sampled by two synchronizer stages, for its fall as for
+its rise, and the rest of its domain takes the second stage as a synchronous
+reset. The logic of a domain therefore enters reset at the third rising edge
+of its clock that follows the pin's fall, or the fourth when the fall comes
+within the first stage's setup and hold window. No port accepts a transfer
+while the logic behind it is in reset: the ready and valid outputs and
+``ring_out_valid`` are cleared at that edge and stay low, and ring bytes are
+ignored from that edge until the third ``ring_clk`` edge after
+``ring_rst_n`` rises. A record taken at one of the two ``clk`` edges
+before is discarded with the rest of the core's state, and a pixel word
+taken then is a correct word of its tile. A ring byte taken at one of the
+two ``ring_clk`` edges before is forwarded as usual, but the reset then ends
+its packet. Both clocks must run while a reset pin is low.
+
+The render lane's ``rst_n`` is synchronous. In the render lane ``pix_valid``
+falls one cycle later, because the lane registers its reset once more, so a
+word taken at the first or second edge that samples ``rst_n`` low is a
+correct word of the tile that the reset ends.
+
+In releases 1.0 to 2.0 and 3.0 each synchronizer clears at once when its pin
+falls, and the rest of the domain takes that untimed fall as a synchronous
+reset, so its registers can enter reset one edge apart, from the first edge
+after the fall.
 
 Render lane ports
 -----------------
@@ -413,8 +430,8 @@ Port                 Dir  Function
 ``scan_out[7:0]``    out  scan chain outputs
 ===================  ===  ==========================================================
 
-The input FIFO of each layer holds 8 records. The sender starts with 8
-credits on each layer, spends one for each record sent and gets one back for
+The input FIFO of each layer holds 42 records (8 in releases 1.0 to 2.0
+and 3.0). The sender starts with that many credits on each layer, spends one for each record sent and gets one back for
 each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
 record sent to a full FIFO is lost (a sender error, not a lane state).
 
@@ -453,23 +470,32 @@ so no clearing writes are made.
 ``COLUMNS`` is 4 or 2. Groups of ``COLUMNS`` pixels never straddle an
 8-pixel word, so with 3 a tile would take 128 x 3 cycles and miss the rate.
 
-The span walker emits one span a cycle. For each pixel row with at least one
-covered subrow (``ybot <= y < min(ytop, 512)``), let L be the least ``EL(y)``
-and H the greatest ``ER(y)`` over those subrows, each clamped to 0 to 512.
-If H <= L the row has no span. Otherwise the row has a span for every group
-from the one that holds column ``L / 16`` to the one that holds column
-``(H - 1) / 16``. The walker examines one pixel row a cycle. Rows without spans cost no
-issue cycle while the spans already waiting, in up to three rows (the row
-held for the clip array, one queued row and the row being examined), last
-until the next row with spans is found. Trapezoids that cover nothing cost
-no walker cycle. An end-of-tile record joins the tile's last span and costs
-a cycle of its own only for a tile without spans, or when it reaches the
-lane after that span.
+The lane first trims each trapezoid to its run, the subrows
+``ybot <= y < min(ytop, 512)`` in which ``EL(y) < 512``, ``ER(y) > 0`` and
+``xl + sl * (y - ybot) < xr + sr * (y - ybot)``. Each of the three
+conditions holds over one unbroken range of *y*, so the run is one range
+too, and no subrow outside it covers any pixel. The span walker then emits one span a cycle. For each pixel row
+that holds a subrow of the run, let L be the least ``EL(y)`` and H the
+greatest ``ER(y)`` over the row's subrows of the run, each clamped to 0 to
+512. The row has a span for every group from the one that holds column
+``L / 16`` to the one that holds column ``(H - 1) / 16``. If H <= L, which
+happens only where both edges of all those subrows lie in one and the same
+1/16 pixel, the row has no span but still takes one cycle. The walker examines
+these rows one a cycle and no other row. A trapezoid with an empty run
+is dropped as it reaches the walker, which costs no cycle while the walker
+is busy with an earlier trapezoid and one cycle when it waits. An end-of-tile record joins the tile's last span and costs a
+cycle of its own only for a tile without spans, or when it reaches the lane
+after that span. In releases 1.0 to 2.0 and 3.0 the lane does not trim, and
+the walker examines every pixel row from ``ybot`` to ``min(ytop, 512)``, one a
+cycle, so rows without spans cost cycles where fewer than three rows of
+spans wait ahead of them.
 
 A lane finishes a tile every 1,024 / ``COLUMNS`` cycles while each layer has
-at most that many spans in the tile. The stream carries at most one record a
-cycle, so the block keeps that rate while 6(T + 1) <= 1,024 / ``COLUMNS``
-for T trapezoids a tile and layer.
+at most that many spans in the tile, where a row of a run without spans and
+a trapezoid with an empty run count as one span each. The stream carries at most one record a cycle, so the block keeps that
+rate while 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids a tile and
+layer. Releases 1.0 to 2.0 and 3.0 can miss both rates, because their input
+FIFOs hold 8 records and their walkers do not trim.
 
 Two spans of one layer that touch the same word in consecutive cycles are
 accumulated in order through the bypass, with the same result as any other

@@ -1116,6 +1116,127 @@ sign-off configurations are ``signoff/rast_lane_1500.toml`` and
 clock at 666.6 ps, the IR shares above and a tile-rate goal) and release
 1.0's outline goals, and the top's ``levels`` check reads the 3.0 lane runs.
 
+Release 2.1: tile rate and reset assertion
+------------------------------------------
+
+Release 2.1 repairs three faults of release 2.0 in both revisions, at
+1.35 GHz. Its RTL is release 2.0's with the patches of ``eco/2.1``
+(``make repair-sources``), and lanes and tops are laid out again in
+``build/repair``, in an outline derived again below. The 1.5 GHz grade
+(release 3.0) is built on release 2.0's RTL and keeps all three faults.
+
+=======================================  =====================================
+Fault of release 2.0                     Repair in release 2.1
+=======================================  =====================================
+a tile column takes up to 401 cycles     input FIFOs and credits of 42 records
+at the top when a tile starts with a     a lane and layer, so that a lane that
+large trapezoid                          walks a large trapezoid never stops
+                                         its stream
+rows without spans cost walker cycles    a row trimmer before the walker, so
+when fewer than three rows of spans      that the walker examines only rows
+wait                                     that can hold spans
+a ring reset that meets the start of     reset synchronizers that assert at a
+a transfer can send half of one set      clock edge, so that every register of
+and half of another                      a domain sees one timed reset
+=======================================  =====================================
+
+Input FIFO and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stream carries one record a cycle for all six lanes, and the dispatcher
+serves only the record at the head of each stream. While a walker spends its
+cycles on one large trapezoid, its stream still brings it a record every six
+cycles, and those records must wait in the lane, because a head record that
+finds no credit stops the stream for every lane. A trapezoid of 208 spans
+brings 35 records in that time. The rate of *Chagres-RAST interface* holds
+while 6(T + 1) <= 1,024 / ``COLUMNS``, that is for up to 42 records a tile
+and layer at ``COLUMNS`` = 4, so each lane holds 42 records a layer: a whole
+tile's records, whatever their order.
+
+The 42 records are held in the FIFO (31, its head register included) and in
+the row trimmer's 11 stages. The credit goes back when the walker takes a
+record from the trimmer, and the dispatcher's counters start at 42. The
+credit round trip to the far lane column is about 10 cycles, and a record
+then passes the FIFO's input register and the trimmer before the walker
+can take it, about 23 cycles from a credit to the walker in all. In steady
+interleaved traffic a lane takes a record every six cycles, so four credits
+cover that loop and 38 hold the records of a tile behind a large trapezoid.
+
+Row trimmer
+~~~~~~~~~~~
+
+The trimmer (``rast_row_trim``) finds, for each trapezoid, its run: the
+subrows in the tile where the left edge is short of the tile's east side, the
+right edge reaches past the first 1/16 pixel, and the left edge lies left of
+the right one. Each condition is linear in the subrow, so it holds on a
+prefix or a suffix of the trapezoid's subrows, and the run is one range. Two
+binary searches over the 512 subrows, one for the first and one for the last
+subrow of the run, take one step each in each of ten stages. Each step adds
+the slope shifted by the step's size to both edges and tests the three
+conditions, so no stage multiplies. An eleventh stage prepares the first
+row's edge state (row base, the last-row offset, the least left and greatest
+right edge) that the edge evaluator computed at load in release 2.0, because
+the trimmed record's edges are 32-bit positions rather than 22-bit fields,
+which put about 110 ps more on the evaluator's load path in the synthesis
+estimate (run R27). The stages move as one elastic pipeline: a stage
+advances while any stage after it is empty or the walker takes the output,
+so every stage holds a record that the credits count. A trapezoid with an
+empty run reaches the walker with ``ybot`` at or above ``ytop`` and is
+dropped there.
+
+The trimmed trapezoid keeps its slopes and starts with the edge positions of
+its first subrow in the run, so every subrow that it covers has exactly the
+edge positions of the record, and no subrow outside the run covers a pixel.
+The pixels are therefore those of release 2.0 for every input.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+Release 2.0's ``rast_reset_sync`` cleared both stages at once when its pin
+fell, and every other register of the domain took the synchronizer's output
+as a synchronous reset. That output falls at a point of the cycle that
+nothing times, so the registers of one domain can enter reset one edge
+apart. In the ring domain the hold register (``hold_set``) loads on the
+reset term and ``start`` at the same edge at which the request rises, so a
+fall that reaches some of their enables before that edge and others after it
+can send a mixed set to the core. Release 2.1's synchronizer has no
+asynchronous clear: only its first stage samples the pin, and the domain's
+reset is the second stage's output, an ordinary timed net. A domain then
+enters reset at the third clock edge after its pin falls, which
+*Chagres-RAST interface*, section Resets, states. Both clocks must run while
+a reset pin is low. The reset-path check (``make reset-paths``) shows on the
+synthesized top that each reset pin reaches only the data pin of its
+synchronizer's first stage.
+
+Cells and outline
+~~~~~~~~~~~~~~~~~
+
+=============================  ==================  ==================
+Lane synthesis (run R27)       release 2.0 RTL     release 2.1 RTL
+=============================  ==================  ==================
+cells                          49,326              100,512
+registers                      8,096               17,692
+standard cell area             8,067.5 um2         14,778.6 um2
+=============================  ==================  ==================
+
+The 9,596 added registers are the FIFO's 23 more entries and the trimmer's
+stages, on both layers. They do not fit the outline of release 1.0, which
+leaves 1 point of utilization, so the lanes and the top are sized again by
+the sizes script from the lane's cell area, at the specification's
+utilization, with release 2.0's keep-out, pin sides, strips and lane
+arrangement (``make repair-sizes``). The lane's synthesized area is release
+1.0's figure plus what the 2.1 RTL adds in one synthesis of both with the
+same script. A notch of 48 um leaves no lane height near 2:1 at which the
+keep-out stays inside the notch with 4 um margins in both revisions, so the
+notch widens to 52.272 um.
+
+.. include:: floorplan_sizes_2_1.rst
+
+Release 2.1's sign-off configurations carry these outlines as goals on
+``die_area_um2`` in place of release 1.0's outline goals. Revision B's pins
+keep revision A's coordinates off the east edge, and its east pins keep
+their order and offsets along the edge.
+
 Clocks, resets and scan
 -----------------------
 
