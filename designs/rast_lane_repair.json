@@ -2,6 +2,7 @@
   "top": "rast_lane",
   "files": [
     "build/repair/src/rtl/rast_pkg.sv",
+    "build/repair/src/rtl/rast_rec_ram.sv",
     "build/repair/src/rtl/rast_rec_fifo.sv",
     "build/repair/src/rtl/rast_row_trim.sv",
     "build/repair/src/rtl/rast_span_walker.sv",

@@ -17,16 +17,14 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 4 * ROW_HEIGHT
 
-# Lane standard cells and flops from its synthesis, for each release that
-# derives its own outline. Release 1.0's come from run R08 (49,018 cells).
-# Release 2.1 adds to them what its RTL adds in one synthesis of both lanes
-# with the same script (run R27: 14,778.6 against 8,067.5 um2), and its notch
-# is wider, because the keep-out must stay inside it in both revisions of
-# the larger die.
+# Lane standard cells, flops and macros from its synthesis, for each release
+# that derives its own outline. Release 1.0's come from run R08 (49,018
+# cells), release 2.1's from run R27 (76,371 cells, the record FIFOs in four
+# more macros).
 RELEASES = {
-    "1.0": {"cell_area": 6954.9, "flops": 8096, "run": "R08", "notch": 48.0,
+    "1.0": {"cell_area": 6954.9, "flops": 8096, "macros": 4, "run": "R08", "notch": 48.0,
             "sizes": REPO / "flow" / "floorplan_sizes.mk", "table": REPO / "doc" / "floorplan_sizes.rst"},
-    "2.1": {"cell_area": 6954.9 + 14778.6 - 8067.5, "flops": 17692, "run": "R27", "notch": 52.0,
+    "2.1": {"cell_area": 10234.5, "flops": 10948, "macros": 8, "run": "R27", "notch": 48.0,
             "sizes": REPO / "flow" / "repair" / "floorplan_sizes.mk",
             "table": REPO / "doc" / "floorplan_sizes_2_1.rst"},
 }
@@ -41,8 +39,8 @@ LANE_TAP_AREA = 70.6
 # (SDFHx1 against DFFHQNx1), so the outline is sized for the swapped netlist.
 SCAN_FLOP_GROWTH = 0.27 * 0.27
 
-# tile buffer macro
-MACRO_COUNT = 4
+# tile buffer and record FIFO macro
+MACRO_COUNT = RELEASES["1.0"]["macros"]
 MACRO_WIDTH = 8.36
 MACRO_HEIGHT = 33.6
 
@@ -78,6 +76,7 @@ KEEPOUT_MARGIN = 4.0
 
 
 WRITE_OPTIONS = "--write"
+MACRO_NAME = "tile buffers"
 SIZES_TARGET = "sizes"
 
 
@@ -100,7 +99,7 @@ def grid_values(low, high, grid):
 
 def lane_cell_area(args):
     cells = args.lane_cell_area + args.lane_flops * SCAN_FLOP_GROWTH + LANE_TAP_AREA
-    return cells, cells + MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
+    return cells, cells + args.macros * MACRO_WIDTH * MACRO_HEIGHT
 
 
 def revision_a_channels(lane_width, channel_cap, notch_width):
@@ -226,7 +225,7 @@ def report(sizes, args):
     out = []
     line = out.append
     std = sizes["std_area"]
-    macros = MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
+    macros = args.macros * MACRO_WIDTH * MACRO_HEIGHT
     notch_area = sizes["notch_width"] * sizes["notch_height"]
     height = sizes["lane_height"]
 
@@ -236,7 +235,7 @@ def report(sizes, args):
          f" = {args.lane_flops * SCAN_FLOP_GROWTH:,.1f} um2")
     line(f"  taps, end caps   {LANE_TAP_AREA:,.1f} um2")
     line(f"  standard cells   {std:,.1f} um2")
-    line(f"  tile buffers     {MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
+    line(f"  {MACRO_NAME:<16} {args.macros} x {MACRO_WIDTH} x {MACRO_HEIGHT} um = {macros:,.1f} um2")
     line(f"  L                {sizes['cell_area']:,.1f} um2")
     line("")
 
@@ -409,7 +408,7 @@ def rst_table(title, header, rows):
 def table_text(sizes, args):
     height = sizes["lane_height"]
     notch_area = sizes["notch_width"] * sizes["notch_height"]
-    macros = MACRO_COUNT * MACRO_WIDTH * MACRO_HEIGHT
+    macros = args.macros * MACRO_WIDTH * MACRO_HEIGHT
     die_a = sizes["die_width"]["a"]
     keepout = sizes["keepout"]
     notch_top = sizes["south"] + sizes["notch_height"]
@@ -456,7 +455,7 @@ def table_text(sizes, args):
          f"{args.lane_flops * SCAN_FLOP_GROWTH:,.1f}"],
         ["taps and end caps", f"{LANE_TAP_AREA:,.1f}"],
         ["standard cells", f"{sizes['std_area']:,.1f}"],
-        [f"tile buffers ({MACRO_COUNT} x {MACRO_WIDTH} x {MACRO_HEIGHT} um)", f"{macros:,.1f}"],
+        [f"{MACRO_NAME} ({args.macros} x {MACRO_WIDTH} x {MACRO_HEIGHT} um)", f"{macros:,.1f}"],
         ["lane cell area L", f"{sizes['cell_area']:,.1f}"],
         [f"notch ({sizes['notch_width']:.3f} x {sizes['notch_height']:.2f} um)", f"{notch_area:,.1f}"],
     ]
@@ -527,16 +526,18 @@ def main():
                         help="write the release's make settings and document table")
     args = parser.parse_args()
 
-    global WRITE_OPTIONS, SIZES_TARGET
+    global WRITE_OPTIONS, SIZES_TARGET, MACRO_NAME
     release = RELEASES[args.release]
     if args.lane_cell_area is None:
         args.lane_cell_area = release["cell_area"]
     if args.lane_flops is None:
         args.lane_flops = release["flops"]
     args.notch_width = release["notch"]
+    args.macros = release["macros"]
     args.synthesis_run = release["run"]
     if args.release != "1.0":
         WRITE_OPTIONS = f"--release {args.release} --write"
+        MACRO_NAME = "macros"
         SIZES_TARGET = "repair-sizes"
 
     sizes = derive(args)

@@ -1,7 +1,7 @@
-Input FIFO depth of 42 records, the row trimmer's stages, its record type and the shared edge clamp
+Input FIFO depth of 84 records, two tiles' records, the row trimmer's stages, its record type and the shared edge clamp
 
 diff --git a/rtl/rast_pkg.sv b/rtl/rast_pkg.sv
-index fe017fb..feb7dab 100644
+index fe017fb..92e4086 100644
 --- a/rtl/rast_pkg.sv
 +++ b/rtl/rast_pkg.sv
 @@ -28,6 +28,8 @@ package rast_pkg;
@@ -19,10 +19,10 @@ index fe017fb..feb7dab 100644
  
 -  // input FIFO depth, equal to the dispatcher's credits
 -  localparam int REC_FIFO_DEPTH = 8;
-+  // A lane's input holds a whole tile's records at 6(T + 1) <= 256, so a
-+  // lane that walks a large trapezoid never stops a stream. The row
-+  // trimmer's stages are part of that depth.
-+  localparam int REC_FIFO_DEPTH = 42;
++  // A lane's input holds two tiles' records at 6(T + 1) <= 256, so a lane
++  // whose walker spends two tiles' cycles on two large trapezoids never
++  // stops a stream.
++  localparam int REC_FIFO_DEPTH = 84;
 +  localparam int TRIM_STAGES = 11;
  
 -  // transmission 1.0

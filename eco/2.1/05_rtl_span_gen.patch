@@ -1,7 +1,7 @@
 Span generator: the row trimmer between the record FIFO and the walker
 
 diff --git a/rtl/rast_span_gen.sv b/rtl/rast_span_gen.sv
-index bf433f0..4f103a4 100644
+index bf433f0..9b96b70 100644
 --- a/rtl/rast_span_gen.sv
 +++ b/rtl/rast_span_gen.sv
 @@ -23,7 +23,7 @@ module rast_span_gen
@@ -30,15 +30,15 @@ index bf433f0..4f103a4 100644
    logic                        edge_step;
    logic                        step_last;
    logic                        edge_capture;
-@@ -64,14 +65,26 @@ module rast_span_gen
+@@ -64,14 +65,25 @@ module rast_span_gen
    assign entry[REC_YBOT_HI:COL_W] = rec_data[REC_YBOT_HI:COL_W];
    assign entry[COL_W-1:0] = rec_data[REC_EOT] ? rec_data[REC_COL_HI:REC_COL_LO] : rec_data[COL_W-1:0];
  
 +  // The trimmer returns the credits, because its stages hold records too.
    rast_rec_fifo #(
-     .WIDTH (ENTRY_W),
+-    .WIDTH (ENTRY_W),
 -    .DEPTH (REC_FIFO_DEPTH)
-+    .DEPTH (REC_FIFO_DEPTH - TRIM_STAGES)
++    .WIDTH (ENTRY_W)
    ) u_fifo (
      .clk       (clk),
      .rst_n     (rst_n),
@@ -58,7 +58,7 @@ index bf433f0..4f103a4 100644
      .out_valid (head_valid),
      .out_data  (head),
      .out_pop   (head_pop),
-@@ -85,14 +98,12 @@ module rast_span_gen
+@@ -85,14 +97,12 @@ module rast_span_gen
      .clk             (clk),
      .rst_n           (rst_n),
      .head_valid      (head_valid),
@@ -77,7 +77,7 @@ index bf433f0..4f103a4 100644
      .edge_step       (edge_step),
      .step_last       (step_last),
      .edge_capture    (edge_capture),
-@@ -115,15 +126,16 @@ module rast_span_gen
+@@ -115,15 +125,16 @@ module rast_span_gen
    );
  
    rast_edge_eval u_edges (

@@ -1,4 +1,4 @@
-Dispatcher: credit counters wide enough for 42 records
+Dispatcher: credit counters wide enough for 84 records
 
 diff --git a/rtl/rast_dispatch.sv b/rtl/rast_dispatch.sv
 index ba9c430..70685b8 100644
