@@ -21,7 +21,10 @@ and the plan alone, which gave TL-1 to TL-6. The work for release 3.0, the
 1.5 GHz speed grade, was reviewed before it began, which gave RV-1 to RV-5,
 and its section of *Chagres-RAST design plan* (Speed grade of 1.5 GHz) was
 reviewed against the specification and the plan alone, which gave SG-1 to
-SG-8.
+SG-8. Release 2.1 repairs three faults found in release 2.0 after its
+release, entered as RR-1 to RR-3, and its section of *Chagres-RAST design
+plan* (Release 2.1: tile rate and reset assertion) was reviewed against the
+specification and the plan alone, which gave R21-1 to R21-10.
 
 A run is named by its bench (lane or top) and its ``+test=NAME`` plusarg. A
 run that is *written* exists in its bench, and its result is kept with the
@@ -665,6 +668,127 @@ one that it is to have.
      - the proofs, pin comparisons and sign-off runs of the release line of
        3.0
      - fixed in the plan
+   * - RR-1
+     - ``COLUMNS`` = 4, every tile of every lane with one trapezoid of 208
+       spans and 40 of one span (T = 41), both streams valid every cycle and
+       sent one record a lane in turn. Release 2.0's 8-record FIFOs fill in
+       about 48 cycles and stop both streams, and a column takes 401 cycles
+       (395 with the large trapezoid last).
+     - high
+     - Input FIFOs and credits of 84 records, two tiles' records (see R21-1).
+     - rate bench ``top_t1``, ``top_t2``, ``top_t3_*``; ``make
+       rate-bench-release`` fails release 2.0 on ``top_t1`` and ``top_t2``
+     - fixed in the RTL, runs written
+   * - RR-2
+     - ``COLUMNS`` = 2 at the lane: rows 0 to 18 full, three one-span rows,
+       then a trapezoid whose edges cross at subrow 320 (rows 0 to 19 without
+       spans) and 13 one-span trapezoids. Release 2.0 examines the twenty
+       rows without spans one a cycle and takes 531 cycles a tile.
+     - high
+     - The row trimmer, which cuts each trapezoid to its run of subrows that
+       can cover the tile, so the walker examines only rows that can hold
+       spans.
+     - rate bench ``lane_l1``, ``lane_l2``, ``lane_after``, ``lane_leaving``,
+       ``lane_beside``, ``lane_small``, ``lane_random_*``, ``lane_over``;
+       ``make rate-bench-release`` fails release 2.0 on ``lane_l1`` and
+       ``lane_l2``
+     - fixed in the RTL, runs written
+   * - RR-3
+     - ``ring_rst_n`` falls just before the ``ring_clk`` edge at which a
+       transfer starts. The synchronizer clears at once, and its untimed fall
+       reaches some enables of ``hold_set`` before the edge and the request
+       flop after it, so the core takes a set that mixes two commits.
+     - high
+     - Reset synchronizers that assert at a clock edge, so that each domain
+       sees one timed reset net, at both clocks.
+     - ``make reset-paths`` on the synthesized top (each reset pin reaches
+       only its synchronizer's first stage), ``make reset-paths-bad`` (fails
+       on release 2.0's top); top ``ring_reset`` at the new edges. A
+       simulation without delays and a proof on the RTL cannot show the
+       fault, because there the fall reaches every register at one instant.
+     - fixed in the RTL, checks written
+   * - R21-1
+     - Lane 0's even tiles end with a trapezoid of 216 spans and its odd
+       tiles start with one, the other lanes full, 41 trapezoids a tile.
+       The walker takes two records in 432 cycles while 72 arrive, so 42
+       records run out and the stream stops for every lane (about 341
+       cycles a column in a cycle model).
+     - high
+     - Two tiles' records, 84 a lane and layer, in register-file macros.
+     - planned top rate run of that pattern
+     - fixed in the RTL, run planned
+   * - R21-2
+     - The 42-record lane in flops synthesized to 100,512 cells, above the
+       plan's 96,000 a lane and near the machine's 110,000 for one level.
+     - high
+     - The record FIFOs in macros: 76,371 cells (R27).
+     - the lane synthesis of R27
+     - fixed in the RTL
+   * - R21-3
+     - ybot 0, ytop 512, xl 28,672, sl 1,024, xr -25,344, sr 2,048: the
+       three trim conditions taken together are false, true and false across
+       the subrows, so a search that tests them together drops the
+       trapezoid, whose run is subrows 53 to 99.
+     - medium
+     - The plan states that each search tests only the conditions that
+       bound the run from its side, chosen by the slope signs, as the
+       trimmer does.
+     - planned rate case with that trapezoid
+     - fixed in the plan, run planned
+   * - R21-4
+     - The first outline took its cell area from R08's figure and the
+       difference of two syntheses, and a first placement of the 2.1 lane
+       filled 62.3% of lane A's outline against 60%.
+     - medium
+     - The outline is derived from the 2.1 lane's own synthesis, and a
+       first placement must confirm it before layout goes on.
+     - the floorplan check on the first placement of the 2.1 lane
+     - open until that placement
+   * - R21-5
+     - The section did not say what changes for chip integration: the die
+       grows, the keep-out moves, every pin and bump moves, and release 3.0
+       keeps the old outline.
+     - medium
+     - *Chagres-RAST integration notes*, section Release 2.1.
+     - the pin files and the floorplan check of the 2.1 layouts
+     - fixed in the documents
+   * - R21-6
+     - A reset pin low at one clock edge only resets the top at one edge and
+       the lanes at another, so credits and lane words can be left out of
+       step.
+     - medium
+     - *Chagres-RAST interface* asks for each reset pin to stay low for at
+       least four edges of its clock.
+     - the benches hold each reset low for more than four edges
+     - fixed in the interface
+   * - R21-7
+     - The ready outputs are still high in the cycle before the edge at
+       which the domain enters reset, so a record can be taken at that edge,
+       which the interface did not list.
+     - medium
+     - The interface lists that edge with the two before it: such a record
+       is discarded.
+     - top ``core_reset``
+     - fixed in the interface
+   * - R21-8
+     - The release edge omitted the fourth-edge case.
+     - low
+     - Section Resets gives both cases for the fall and the rise.
+     - none needed
+     - fixed in the interface
+   * - R21-9
+     - The plan's lane table and its dispatcher paragraph gave 8 entries
+       without naming the release.
+     - low
+     - Both name release 2.1's 84.
+     - none needed
+     - fixed in the plan
+   * - R21-10
+     - Section Fill rate gave 6.15 spans a trapezoid, which is 252 / 41.
+     - low
+     - 6.24 (256 / 41).
+     - none needed
+     - fixed in the plan
 
 Status
 ------
@@ -687,3 +811,9 @@ or the flow, and the lanes of both revisions signed off (R26). RV-4, RV-5,
 SG-1 and SG-3 stay open until the 3.0 tops and the release run of 3.0, SG-2 stays open as a limit of the spare bounds, and SG-7's recount
 leaves the lanes' utilization open in ``signoff/pending``. The results of
 the covering runs are kept with the runs.
+
+For release 2.1, RR-1 to RR-3 are fixed in the RTL and covered by runs that
+fail on release 2.0 and pass on release 2.1, and R21-2, R21-5 to R21-10 are
+fixed in the RTL or the documents. R21-1 and R21-3 wait for their planned
+runs, and R21-4 for the first placement of the lane with its record FIFOs in
+macros. None of release 2.1's layouts exists yet.

@@ -436,6 +436,35 @@ base layers of release 1.2. For integration:
   ``build/handoff-1.3-a`` and ``-b`` (*Chagres-RAST hand-off views*,
   section Release 1.3).
 
+Release 2.1, in progress
+------------------------
+
+Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. It is not
+released: its RTL and tests exist, and its layouts do not yet (run R27).
+What changes for integration:
+
+* Rate: the block keeps the tile rate of *Chagres-RAST interface* (section
+  Tile buffers and rates) for every tile within the stated limits, where
+  release 2.0 could take up to 401 cycles a column. The input contract's
+  rule 2 allows runs of up to 84 records to one lane.
+* Resets: each reset pin now asserts through its synchronizer, so a domain
+  enters reset at the third edge of its clock after the pin falls, where
+  release 2.0 cleared its outputs from the first edge. Both clocks must run
+  while a reset pin is low, and each pin must stay low for at least four
+  edges of its clock. A ring reset can no longer send a mixed transmission
+  set to the lanes.
+* Outline, pins and supply: the block grows, because each lane holds two
+  tiles' records and its record FIFOs are four more register files, 48 in
+  the block. The derived outline is 584.928 x 294.84 um in revision A and
+  543.888 x 294.84 um in revision B (92.98% of A), with the keep-out at
+  x = 204.714 to 234.714 um and y = 0 to 30 um. The pins keep their edges
+  and their order, and every pin moves with the edges. Revision B's pins
+  keep revision A's coordinates off the east edge. The bump array grows to
+  105 VDD and 98 VSS bumps in revision A (98 and 91 in B).
+* Timing views, scan chains, power and IR are new and are given when the
+  layouts exist. Latencies inside the lane do not change: buffer read to
+  registered lane output stays 5 cycles.
+
 Release 3.0, in progress
 ------------------------
 

@@ -182,7 +182,7 @@ The two trapezoid streams must keep three rules.
    even when the layer has no trapezoid in it.
 2. Within a tile column the records of the six lanes are interleaved, so that
    no lane receives a run of more consecutive records than its input FIFO
-   holds (42 records from release 2.1, eight in earlier releases and in
+   holds (84 records from release 2.1, eight in earlier releases and in
    release 3.0). A stream that
    sends whole tiles one after the other still renders correctly, at a lower
    rate, because the lanes then take turns.
@@ -212,7 +212,7 @@ Dispatch, credits and release
 
 The top passes each accepted record to the lane that it names. It holds a
 credit counter for each lane and layer, equal to the depth of the lane's
-input FIFO (42 records from release 2.1, 8 in earlier releases and in
+input FIFO (84 records from release 2.1, 8 in earlier releases and in
 release 3.0). A record is held with ready low while:
 
 * the core has no transmission set (after a core reset, until the set has
@@ -380,16 +380,19 @@ Event                Effect
 Each reset pin is sampled by two synchronizer stages, for its fall as for
 its rise, and the rest of its domain takes the second stage as a synchronous
 reset. The logic of a domain therefore enters reset at the third rising edge
-of its clock that follows the pin's fall, or the fourth when the fall comes
-within the first stage's setup and hold window. No port accepts a transfer
+of its clock that follows the pin's fall, and leaves it at the third rising
+edge that follows the pin's rise, or in either case at the fourth when the
+pin changes within the first stage's setup and hold window. Hold each reset
+pin low for at least four rising edges of its clock, so that every part of
+the domain, the render lanes included, sees the reset. No port accepts a transfer
 while the logic behind it is in reset: the ready and valid outputs and
 ``ring_out_valid`` are cleared at that edge and stay low, and ring bytes are
 ignored from that edge until the third ``ring_clk`` edge after
-``ring_rst_n`` rises. A record taken at one of the two ``clk`` edges
-before is discarded with the rest of the core's state, and a pixel word
-taken then is a correct word of its tile. A ring byte taken at one of the
-two ``ring_clk`` edges before is forwarded as usual, but the reset then ends
-its packet. Both clocks must run while a reset pin is low.
+``ring_rst_n`` rises. A record taken at that edge or at one of the two
+``clk`` edges before it is discarded with the rest of the core's state, and
+a pixel word taken then is a correct word of its tile. A ring byte taken at
+one of the two ``ring_clk`` edges before is forwarded as usual, but the
+reset then ends its packet. Both clocks must run while a reset pin is low.
 
 The render lane's ``rst_n`` is synchronous. In the render lane ``pix_valid``
 falls one cycle later, because the lane registers its reset once more, so a
@@ -430,7 +433,7 @@ Port                 Dir  Function
 ``scan_out[7:0]``    out  scan chain outputs
 ===================  ===  ==========================================================
 
-The input FIFO of each layer holds 42 records (8 in releases 1.0 to 2.0
+The input FIFO of each layer holds 84 records (8 in releases 1.0 to 2.0
 and 3.0). The sender starts with that many credits on each layer, spends one for each record sent and gets one back for
 each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
 record sent to a full FIFO is lost (a sender error, not a lane state).

@@ -67,7 +67,8 @@ pipeline at 740.7 ps with ``COLUMNS`` = 4.
 ==================  =====  ===================================================  ===========
 Unit                Count  Function                                             Stages
 ==================  =====  ===================================================  ===========
-input FIFO          2      records of one layer, 8 entries, credit pulses       in and out
+input FIFO          2      records of one layer, 8 entries (84 from release     in and out
+                           2.1), credit pulses
                                                                                 registered
 span walker         2      steps a trapezoid over its pixel rows in the tile,   3
                            then over the groups of ``COLUMNS`` columns that
@@ -104,7 +105,7 @@ the tile period is 256 cycles.
 The record stream is shared by six lanes and carries end-of-tile records too,
 so the rate also needs 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids per
 tile and layer. At ``COLUMNS`` = 4 that allows 41 trapezoids, or at least
-6.15 spans per trapezoid for a tile that is filled edge to edge.
+6.24 spans per trapezoid (256 / 41) for a tile that is filled edge to edge.
 
 Spans of the next tile follow the last spans of the previous one into the
 pipeline with a buffer tag, so the swap between tiles costs no cycle.
@@ -221,7 +222,7 @@ merge                             joins the six streams, output buffers
 ================================  =============================================
 
 The dispatcher holds a credit counter for each lane and layer, set to the
-input FIFO depth of 8. The credit round trip to the far lane column is about
+input FIFO depth of 8 (84 from release 2.1, whose section gives the count). The credit round trip to the far lane column is about
 10 cycles. In steady interleaved traffic a lane takes one record in six
 cycles, so two credits cover the round trip and the remaining six allow a
 short run of records to one lane.
@@ -1128,10 +1129,11 @@ Release 2.1 repairs three faults of release 2.0 in both revisions, at
 =======================================  =====================================
 Fault of release 2.0                     Repair in release 2.1
 =======================================  =====================================
-a tile column takes up to 401 cycles     input FIFOs and credits of 42 records
-at the top when a tile starts with a     a lane and layer, so that a lane that
-large trapezoid                          walks a large trapezoid never stops
-                                         its stream
+a tile column takes up to 401 cycles     input FIFOs and credits of 84 records
+at the top when a tile starts with a     a lane and layer, in register-file
+large trapezoid                          macros, so that a lane that walks
+                                         large trapezoids never stops its
+                                         stream
 rows without spans cost walker cycles    a row trimmer before the walker, so
 when fewer than three rows of spans      that the walker examines only rows
 wait                                     that can hold spans
@@ -1145,22 +1147,34 @@ Input FIFO and credits
 
 A stream carries one record a cycle for all six lanes, and the dispatcher
 serves only the record at the head of each stream. While a walker spends its
-cycles on one large trapezoid, its stream still brings it a record every six
+cycles on large trapezoids, its stream still brings it a record every six
 cycles, and those records must wait in the lane, because a head record that
-finds no credit stops the stream for every lane. A trapezoid of 208 spans
-brings 35 records in that time. The rate of *Chagres-RAST interface* holds
-while 6(T + 1) <= 1,024 / ``COLUMNS``, that is for up to 42 records a tile
-and layer at ``COLUMNS`` = 4, so each lane holds 42 records a layer: a whole
-tile's records, whatever their order.
+finds no credit stops the stream for every lane. The rate of *Chagres-RAST
+interface* holds while 6(T + 1) <= 1,024 / ``COLUMNS``, that is for up to 42
+records a tile and layer at ``COLUMNS`` = 4, and the largest trapezoid of a
+full tile then has 256 - 40 = 216 spans. A tile that ends with such a
+trapezoid, followed by one that starts with another, keeps the walker on two
+trapezoids for 432 cycles, in which the stream brings the lane 72 records.
+One tile's records (42) then run out after about 260 cycles, and the stream
+stops for every lane for about 170 (a tile period of about 341 cycles in a
+cycle model of one layer). Each lane therefore holds two tiles' records, 84
+a layer, which the same model ran at 256 cycles in every order tried.
 
-The 42 records are held in the FIFO (31, its head register included) and in
-the row trimmer's 11 stages. The credit goes back when the walker takes a
-record from the trimmer, and the dispatcher's counters start at 42. The
-credit round trip to the far lane column is about 10 cycles, and a record
-then passes the FIFO's input register and the trimmer before the walker
-can take it, about 23 cycles from a credit to the walker in all. In steady
-interleaved traffic a lane takes a record every six cycles, so four credits
-cover that loop and 38 hold the records of a tile behind a large trapezoid.
+84 records of 109 bits are 9,156 bits a layer, which would take about 9,200
+scan flops, so the FIFO's store is a pair of the 128 x 64 two-port register
+files that hold the tiles (``rast_rec_ram``), four more in each lane. The
+macros' output register is the FIFO's head: a read is made whenever the head
+is empty or taken, and a word stays in that register while no read is made.
+A record written at one edge can be read at the next, so a record reaches
+the head two cycles after the FIFO's input register. The credit goes back
+when the walker takes a record from the trimmer, and the dispatcher's
+counters start at 84, so the store (128 words) never fills. The credit round
+trip to the far lane column is about 10 cycles, and a record then passes the
+FIFO's input register, the store and the trimmer's 11 stages before the
+walker can take it, about 24 cycles from a credit to the walker in all. In
+steady interleaved traffic a lane takes a record every six cycles, so four
+credits cover that loop, and 80 hold the records of two tiles behind two
+large trapezoids.
 
 Row trimmer
 ~~~~~~~~~~~
@@ -1172,8 +1186,14 @@ the right one. Each condition is linear in the subrow, so it holds on a
 prefix or a suffix of the trapezoid's subrows, and the run is one range. Two
 binary searches over the 512 subrows, one for the first and one for the last
 subrow of the run, take one step each in each of ten stages. Each step adds
-the slope shifted by the step's size to both edges and tests the three
-conditions, so no stage multiplies. An eleventh stage prepares the first
+the slope shifted by the step's size to both edges. A condition that holds
+on a suffix (the left edge's test where ``sl`` < 0, the right edge's where
+``sr`` > 0, the width's where ``sr`` > ``sl``) bounds the run from below, so
+the first search counts the leading subrows where one of those fails. The
+other conditions hold on a prefix, and the last search counts the leading
+subrows where all of them hold. The three conditions taken together can be
+false, true and false again across the subrows, so neither search tests
+them together. No stage multiplies. An eleventh stage prepares the first
 row's edge state (row base, the last-row offset, the least left and greatest
 right edge) that the edge evaluator computed at load in release 2.0, because
 the trimmed record's edges are 32-bit positions rather than 22-bit fields,
@@ -1214,28 +1234,34 @@ Cells and outline
 =============================  ==================  ==================
 Lane synthesis (run R27)       release 2.0 RTL     release 2.1 RTL
 =============================  ==================  ==================
-cells                          49,326              100,512
-registers                      8,096               17,692
-standard cell area             8,067.5 um2         14,778.6 um2
+cells                          49,326              76,371
+registers                      8,096               10,948
+standard cell area             6,966.8 um2         10,234.5 um2
+macros                         4                   8
 =============================  ==================  ==================
 
-The 9,596 added registers are the FIFO's 23 more entries and the trimmer's
-stages, on both layers. They do not fit the outline of release 1.0, which
-leaves 1 point of utilization, so the lanes and the top are sized again by
-the sizes script from the lane's cell area, at the specification's
-utilization, with release 2.0's keep-out, pin sides, strips and lane
-arrangement (``make repair-sizes``). The lane's synthesized area is release
-1.0's figure plus what the 2.1 RTL adds in one synthesis of both with the
-same script. A notch of 48 um leaves no lane height near 2:1 at which the
-keep-out stays inside the notch with 4 um margins in both revisions, so the
-notch widens to 52.272 um.
+The 2,852 added registers are the trimmer's stages on both layers. The
+FIFOs' store is in the four added macros, each a 128 x 64 register file like
+the tile buffers, so the block holds 48 of them. A first version of release
+2.1 held 42 records a layer in flops and came to 100,512 cells and 17,692
+registers (run R27), which two tiles' records would have roughly doubled
+again. The lane no longer fits the outline of release 1.0, which leaves 1
+point of utilization, so the lanes and the top are sized again by the sizes
+script from this synthesis, at the specification's utilization, with release
+2.0's keep-out, notch, pin sides, strips and lane arrangement (``make
+repair-sizes``). The sizes are a derivation that a first placement of the
+2.1 lane must confirm before layout goes on.
 
 .. include:: floorplan_sizes_2_1.rst
 
 Release 2.1's sign-off configurations carry these outlines as goals on
 ``die_area_um2`` in place of release 1.0's outline goals. Revision B's pins
 keep revision A's coordinates off the east edge, and its east pins keep
-their order and offsets along the edge.
+their order and offsets along the edge. The die grows from 491.616 x 245.16
+um to 584.928 x 294.84 um in revision A (43% in area), so every pin, the
+keep-out (from x = 172.044 to 204.714 um) and the bumps move, as
+*Chagres-RAST integration notes* list. Release 3.0 keeps release 2.0's
+outline.
 
 Clocks, resets and scan
 -----------------------
