@@ -153,5 +153,6 @@ include flow/repair_layout.mk
 include flow/grade.mk
 include flow/grade_checks.mk
 include flow/ci_grade.mk
+include flow/ci_repair.mk
 include flow/rate.mk
 include flow/reset_paths.mk

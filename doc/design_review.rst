@@ -740,10 +740,11 @@ one that it is to have.
        difference of two syntheses, and a first placement of the 2.1 lane
        filled 62.3% of lane A's outline against 60%.
      - medium
-     - The outline is derived from the 2.1 lane's own synthesis, and a
-       first placement must confirm it before layout goes on.
-     - the floorplan check on the first placement of the 2.1 lane
-     - open until that placement
+     - The outline is derived from the 2.1 lane's own synthesis and sized to
+       the area that its first placement held. Lane A then placed at 59.9%
+       (R27).
+     - the floorplan check on the placed 2.1 lanes
+     - fixed in the sizes, lane B not yet placed
    * - R21-5
      - The section did not say what changes for chip integration: the die
        grows, the keep-out moves, every pin and bump moves, and release 3.0
@@ -815,5 +816,5 @@ the covering runs are kept with the runs.
 For release 2.1, RR-1 to RR-3 are fixed in the RTL and covered by runs that
 fail on release 2.0 and pass on release 2.1, and R21-2, R21-5 to R21-10 are
 fixed in the RTL or the documents. R21-1 and R21-3 wait for their planned
-runs, and R21-4 for the first placement of the lane with its record FIFOs in
-macros. None of release 2.1's layouts exists yet.
+runs, and R21-4 for the placement of lane B. Lane A of release 2.1 is
+placed (R27), and no other layout of release 2.1 exists yet.

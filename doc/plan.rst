@@ -1249,8 +1249,10 @@ again. The lane no longer fits the outline of release 1.0, which leaves 1
 point of utilization, so the lanes and the top are sized again by the sizes
 script from this synthesis, at the specification's utilization, with release
 2.0's keep-out, notch, pin sides, strips and lane arrangement (``make
-repair-sizes``). The sizes are a derivation that a first placement of the
-2.1 lane must confirm before layout goes on.
+repair-sizes``). The lane's first placement in the outline sized from its
+synthesis alone filled 62.2% of lane A, with its spares and the placer's
+buffers (run R27), so the sizes take the area that it held, 4% above the
+synthesis figure.
 
 .. include:: floorplan_sizes_2_1.rst
 
@@ -1258,8 +1260,8 @@ Release 2.1's sign-off configurations carry these outlines as goals on
 ``die_area_um2`` in place of release 1.0's outline goals. Revision B's pins
 keep revision A's coordinates off the east edge, and its east pins keep
 their order and offsets along the edge. The die grows from 491.616 x 245.16
-um to 584.928 x 294.84 um in revision A (43% in area), so every pin, the
-keep-out (from x = 172.044 to 204.714 um) and the bumps move, as
+um to 595.296 x 299.16 um in revision A (48% in area), so every pin, the
+keep-out (from x = 172.044 to 208.332 um) and the bumps move, as
 *Chagres-RAST integration notes* list. Release 3.0 keeps release 2.0's
 outline.
 

@@ -16,3 +16,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/grade/lane_cts_repair.tcl
 # Build the tree of SLVT buffers, as release 2.0's lanes had.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# macros: the tile buffers and the record FIFOs in one cluster
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/repair/lane_macros.tcl
