@@ -715,8 +715,9 @@ one that it is to have.
        cycles a column in a cycle model).
      - high
      - Two tiles' records, 84 a lane and layer, in register-file macros.
-     - planned top rate run of that pattern
-     - fixed in the RTL, run planned
+     - rate bench ``top_t4``: 256.0 cycles a column on release 2.1, 334.0 on
+       the 42-record RTL and 505.0 on release 2.0 (R27)
+     - fixed in the RTL, run written
    * - R21-2
      - The 42-record lane in flops synthesized to 100,512 cells, above the
        plan's 96,000 a lane and near the machine's 110,000 for one level.
@@ -733,8 +734,9 @@ one that it is to have.
      - The plan states that each search tests only the conditions that
        bound the run from its side, chosen by the slope signs, as the
        trimmer does.
-     - planned rate case with that trapezoid
-     - fixed in the plan, run planned
+     - rate bench ``lane_slopes``, with that trapezoid in a tile filled to
+       the limit (512.0 cycles a tile, every word right)
+     - fixed in the plan, run written
    * - R21-4
      - The first outline took its cell area from R08's figure and the
        difference of two syntheses, and a first placement of the 2.1 lane
@@ -815,6 +817,6 @@ the covering runs are kept with the runs.
 
 For release 2.1, RR-1 to RR-3 are fixed in the RTL and covered by runs that
 fail on release 2.0 and pass on release 2.1, and R21-2, R21-5 to R21-10 are
-fixed in the RTL or the documents. R21-1 and R21-3 wait for their planned
-runs, and R21-4 for the placement of lane B. Lane A of release 2.1 is
+fixed in the RTL or the documents. R21-1 and R21-3 are covered by written
+runs, and R21-4 waits for the placement of lane B. Lane A of release 2.1 is
 placed (R27), and no other layout of release 2.1 exists yet.

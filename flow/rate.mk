@@ -14,8 +14,8 @@ RATE_RUN = python3 tb/run_rate_bench.py --simulator '$(RATE_SIM)'
 RATE_GENERATE = PYTHONDONTWRITEBYTECODE=1 python3 tb/gen_rate_case.py
 
 RATE_LANE_RUNS := lane_l1 lane_l2 lane_after lane_leaving lane_beside lane_small \
-	lane_random_1 lane_random_2 lane_random_3 lane_over
-RATE_TOP_RUNS := top_t1 top_t2 top_t3_1 top_t3_2 top_t3_3
+	lane_random_1 lane_random_2 lane_random_3 lane_slopes lane_over
+RATE_TOP_RUNS := top_t1 top_t2 top_t3_1 top_t3_2 top_t3_3 top_t4
 RATE_RELEASE_RUNS := lane_l1 lane_l2 top_t1 top_t2
 
 # lane_over has 513 spans in every tile and layer, and the walker emits one span a cycle,
@@ -23,8 +23,8 @@ RATE_RELEASE_RUNS := lane_l1 lane_l2 top_t1 top_t2
 RATE_SLOW_RUNS := lane_over
 
 # The lane bench starts with as many credits as the lane's input FIFO holds:
-# 42 records from release 2.1, 8 in releases 1.0 to 2.0 and 3.0.
-RATE_LANE_CREDITS ?= 42
+# 84 records from release 2.1, 8 in releases 1.0 to 2.0 and 3.0.
+RATE_LANE_CREDITS ?= 84
 
 # the tree's own fingerprint where make builds it, its model otherwise
 RATE_BUILT_TREES := $(RESPIN_SRC) $(REPAIR_SRC)

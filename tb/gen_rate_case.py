@@ -19,6 +19,9 @@ RUN_LIMIT = 8
 LANE_COLUMNS = 2
 TOP_COLUMNS = 4
 LANE_QUEUE = 5
+T4_COLUMNS = 10
+T4_SHORT_QUEUE = 42
+T4_QUEUE = 82
 
 # Transmission sets as (Tsr, Tsi, Tar, Tai)
 LANE_SET = (-4014, 350, 120, -60)
@@ -46,16 +49,24 @@ def trapezoid(ybot, ytop, xl, sl, xr, sr):
     return model.trapezoid(0, 0, ybot, ytop, xl, sl, xr, sr)
 
 
-# Collect the edges of each pixel row of a trapezoid's run, the subrows that can cover the tile
-def run_rows(record):
-    rows = {}
+# List a trapezoid's run, the subrows that can cover the tile, with their edges
+def run_subrows(record):
+    subrows = []
     if record.eot:
-        return rows
+        return subrows
     for y in range(record.ybot, min(record.ytop, model.TILE_SUBROWS)):
         left = record.xl + record.sl * (y - record.ybot)
         right = record.xr + record.sr * (y - record.ybot)
         if left // 256 < model.TILE_WIDTH and right // 256 > 0 and left < right:
-            rows.setdefault(y // model.SUBROWS, []).append((left // 256, right // 256))
+            subrows.append((y, left // 256, right // 256))
+    return subrows
+
+
+# Collect the edges of each pixel row of a trapezoid's run
+def run_rows(record):
+    rows = {}
+    for y, left, right in run_subrows(record):
+        rows.setdefault(y // model.SUBROWS, []).append((left, right))
     return rows
 
 
@@ -176,6 +187,40 @@ def over_layer():
     return l1_layer() + [one_span(19, 31)]
 
 
+# The left edge starts east of the right one. The right edge enters the tile at subrow 13, the
+# edges cross at 53 and the left edge leaves at 100, so the three conditions taken together are
+# false, true and false across the subrows. Only a search that bounds each side of the run by
+# the conditions that the slope signs make monotonic finds subrows 53 to 99. The mirrored copy
+# has both slopes negative, and its edges swap roles.
+def crossing_run(mirrored=False):
+    if mirrored:
+        return trapezoid(0, 512, TILE_WIDTH + 25344, -2048, TILE_WIDTH - 28672, -1024)
+    return trapezoid(0, 512, 28672, 1024, -25344, 2048)
+
+
+def check_crossing_run(record):
+    subrows = [y for y, _, _ in run_subrows(record)]
+    pixels = sum(1 for term in model.trapezoid_coverage(record) if term)
+    if subrows != list(range(53, 100)) or pixels != 21:
+        raise RuntimeError("lane_slopes: the run holds %d subrows from %s and covers %d pixels"
+                           % (len(subrows), subrows[:1], pixels))
+
+
+# Fill the tile to the bound around the crossing trapezoids with full rows 10 to 31 and
+# one-group trapezoids in rows 0 to 2 and 7 to 9, so that nothing else covers rows 3 to 6.
+def slopes_layer(leading):
+    shapes = [crossing_run()] if leading else [crossing_run(), crossing_run(mirrored=True)]
+    for shape in shapes:
+        check_crossing_run(shape)
+    body = [full_rows(10, 22)]
+    rows = (0, 1, 2, 7, 8, 9)
+    count = 512 - spans(body + shapes, LANE_COLUMNS)
+    fillers = [lane_groups(rows[k % 6], (k // 6) % 16, 1) for k in range(count)]
+    if leading:
+        return shapes + body + fillers
+    return body + fillers[:count // 2] + shapes + fillers[count // 2:]
+
+
 def lane_groups(row, first, count):
     width = LANE_COLUMNS * PIXEL
     return trapezoid(16 * row + 3, 16 * row + 12, first * width + 200, 0, (first + count) * width - 200, 0)
@@ -210,6 +255,15 @@ def t1_layer(large_last):
         small.append(trapezoid(16 * row + 1, 16 * row + 15, 16384 * group + 50, 0,
                                16384 * (group + 1) - 50, 0))
     return small + [large] if large_last else [large] + small
+
+
+# Give lane 0 a trapezoid of 216 spans at the end of each even tile and at the start of each
+# odd one, with 40 one-span trapezoids in rows 27 to 31 around them
+def large_pair_layer(large_first):
+    large = full_rows(0, 27)
+    small = [trapezoid(16 * row + 1, 16 * row + 15, 16384 * group + 50, 0, 16384 * (group + 1) - 50, 0)
+             for row in range(27, 32) for group in range(8)]
+    return [large] + small if large_first else small + [large]
 
 
 # Random shapes
@@ -598,6 +652,8 @@ def lane_cases(output, source, seeds):
     write_lane_case(output, source, "beside", beside, beside[1:] + beside[:1], LANE_SET)
     write_lane_case(output, source, "small", [small_layer()] * 5, [small_layer()] * 5, LANE_SET)
     write_lane_case(output, source, "over", [over_layer()] * 5, [over_layer()] * 5, LANE_SET, over=True)
+    write_lane_case(output, source, "slopes", [slopes_layer(False)] * 5, [slopes_layer(True)] * 5,
+                    LANE_SET)
 
     # Draw again any case that the ideal lane, fed one record a cycle, cannot render at the bound
     limit = (1024 // LANE_COLUMNS) // LANES - 1
@@ -620,6 +676,19 @@ def top_cases(output, source, seeds):
         layers = [[t1_layer(large_last)] * columns for _ in range(LANES)]
         queue = max(queue, top_reachable(top_streams(layers, layers), 1 << 30)[1])
         write_top_case(output, source, name, layers, layers, TOP_SET, queue)
+
+    # Lane 0's walker holds two records for 432 cycles across each pair of tiles while 72 more
+    # arrive. Refuse the case unless queues of one tile's records miss the rate on it, and
+    # check it against the 84 records of release 2.1 less about two for the credit round trip.
+    layers = [[large_pair_layer(column % 2 == 1) for column in range(T4_COLUMNS)]]
+    layers += [[t1_layer(False)] * T4_COLUMNS for _ in range(LANES - 1)]
+    times, longest, reachable = top_reachable(top_streams(layers, layers), T4_SHORT_QUEUE)
+    if reachable:
+        raise RuntimeError("top_t4: queues of %d records keep the rate" % T4_SHORT_QUEUE)
+    print("top_t4: ideal renderer with queues of %d records takes %.1f cycles a column, at most %d"
+          % (T4_SHORT_QUEUE, (times[-1] - times[1]) / (T4_COLUMNS - 2), max(ideal_intervals(times))),
+          flush=True)
+    write_top_case(output, source, "t4", layers, layers, TOP_SET, T4_QUEUE)
 
     # Keep the random mixes within the queue that T1 and T2 need, so that a renderer that
     # meets those meets these too. Their tiles hold at most 41 trapezoids, 6(T + 1) <= 256.

@@ -245,10 +245,10 @@ module rast_top_rate_tb;
       if (pix_valid & pix_ready)
         idle_cycles = 0;
       if (sending && idle_cycles > IDLE_LIMIT)
-        give_up($sformatf({"no pixel word for %0d cycles: words %0d %0d %0d %0d %0d %0d, ",
-                           "records %0d + %0d of %0d + %0d"}, IDLE_LIMIT, lane_words[0], lane_words[1],
-                          lane_words[2], lane_words[3], lane_words[4], lane_words[5], next_record[0],
-                          next_record[1], record_count[0], record_count[1]));
+        give_up($sformatf("no pixel word for %0d cycles: words %0d %0d %0d %0d %0d %0d, records %0d + %0d of %0d + %0d",
+                          IDLE_LIMIT, lane_words[0], lane_words[1], lane_words[2], lane_words[3],
+                          lane_words[4], lane_words[5], next_record[0], next_record[1],
+                          record_count[0], record_count[1]));
     end
   end
 
@@ -339,9 +339,9 @@ module rast_top_rate_tb;
     period = real'(column_done[tile_columns - 1] - column_done[1]) / real'(tile_columns - 2);
     if (period > real'(COLUMN_CYCLES) && rate_misses == 0)
       rate_misses++;
-    $display({"tile column period from column 1 to %0d: %0.1f cycles against a bound of %0d ",
-              "(%0.1f%%), longest column %0d, longest lane tile %0d cycles"}, tile_columns - 1, period,
-             COLUMN_CYCLES, 100.0 * period / real'(COLUMN_CYCLES), longest, lane_longest);
+    $display("tile column period from column 1 to %0d: %0.1f cycles against a bound of %0d (%0.1f%%)",
+             tile_columns - 1, period, COLUMN_CYCLES, 100.0 * period / real'(COLUMN_CYCLES));
+    $display("longest column %0d cycles, longest lane tile %0d cycles", longest, lane_longest);
     $display("cycles with a record waiting for ready: shifter %0d, absorber %0d", stream_waits[0],
              stream_waits[1]);
     $display("FIGURE cycles %0d", column_done[tile_columns - 1] - first_accept);

@@ -1,4 +1,4 @@
-Top bench: release 2.1's input FIFOs of 42 records in +test=empty_stall (88 empty tile columns, 72 of them made by the bench), the ring node's reset at the third ring_clk edge after the fall, and +test=stress sending tile column 8 before it waits for STATUS bit 1
+Top bench: release 2.1's input FIFOs of 84 records in +test=empty_stall (172 empty tile columns, 156 of them made by the bench), the ring node's reset at the third ring_clk edge after the fall, and +test=stress sending tile column 8 before it waits for STATUS bit 1
 
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
@@ -7,9 +7,9 @@ Top bench: release 2.1's input FIFOs of 42 records in +test=empty_stall (88 empt
    localparam int MAX_TILES = 64;
    localparam int MAX_RECORDS = 4096;
 -  localparam int MAX_ENTRIES = 64;
-+  localparam int MAX_ENTRIES = 96;
++  localparam int MAX_ENTRIES = 192;
    localparam int FULL_RATE_CYCLES = 256;
-+  localparam int FIFO_RECORDS = 42;
++  localparam int FIFO_RECORDS = 84;
 +  localparam logic [127:0] UNCOVERED_WORD = {4{16'h0000, 16'h4000}};
    localparam real RING_PERIOD_NS = 10.0;
  
