@@ -122,3 +122,44 @@ The reference model computes pixels only and does not model the crossing, so
 it does not change. ``make respin-sources`` writes ``build/respin/src``, with
 every case generated again from the patched tree, and ``make respin-synth``
 synthesizes the patched top with the frozen script.
+
+Release 2.1
+-----------
+
+Release 2.1 repairs the tile rate and the reset assertion of release 2.0
+(*Chagres-RAST interface*, sections Input contract, Tile buffers and rates
+and Resets; *Chagres-RAST design plan*, section Release 2.1). Its patches
+stand in ``eco/2.1`` and apply in name order on release 2.0's patched
+sources, so that releases 1.1 to 2.0 and the 1.5 GHz grade keep their own
+copies unchanged.
+
+==================================  ================================================
+Patch                               Change
+==================================  ================================================
+``01_rtl_pkg.patch``                input FIFO depth of 84 records, the trimmer's
+                                    stages and record type, the shared edge clamp
+``02_rtl_rec_ram.patch``            ``rast_rec_ram``: two 128 x 64 register files
+                                    hold one layer's records
+``03_rtl_rec_fifo.patch``           the record FIFO in that macro pair, whose output
+                                    register is the head
+``04_rtl_row_trim.patch``           ``rast_row_trim``: each trapezoid cut to its run
+                                    of subrows that can cover the tile, and its
+                                    first row's edges prepared
+``05_rtl_span_gen.patch``           the trimmer between the FIFO and the walker
+``06_rtl_span_walker.patch``        no first-row subrow range to the evaluator
+``07_rtl_edge_eval.patch``          the first row's edges loaded as prepared
+``08_rtl_dispatch.patch``           credit counters for 84 records
+``09_rtl_reset_sync.patch``         synchronous assertion of both reset synchronizers
+``10_tb_top_depth_reset.patch``     the top bench's ``empty_stall``, ``ring_reset``
+                                    and ``stress`` at the new depth and reset edges
+==================================  ================================================
+
+The reference model computes pixels only, and the trimming leaves every
+pixel unchanged, so it does not change. ``make repair-sources`` writes
+``build/repair/src``, ``make repair-bench`` runs every run of
+``designs/rast_lane_repair.json`` and ``design_repair.json`` on it, and
+``make repair-synth`` synthesizes both levels with the frozen scripts. The
+tile-rate benches (``make rate-bench RATE_SRC=build/repair/src`` and ``make
+rate-bench-release``) and the reset-path check (``make reset-paths`` and
+``make reset-paths-bad``) show each fault on release 2.0 and its repair on
+release 2.1.
