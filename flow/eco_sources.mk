@@ -17,13 +17,14 @@ ECO_SOURCES_STAMP := $(ECO_SRC)/inputs.sha256
 
 # Fingerprint the patches and the frozen sources. The file is rewritten only
 # when one of them changes, is added or is removed, and the copy is then made
-# again.
+# again. Each make writes a file of its own first, because CI runs several
+# makes that fingerprint the same sources at once.
 eco-fingerprint: ;
 $(ECO_DIR)/inputs.sha256: eco-fingerprint
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; \
-	else mv $@.new $@; echo "eco-sources: the patches or the frozen sources changed"; fi
+	@new=$@.new.$$$$; sha256sum $(ECO_INPUTS) > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; \
+	else mv -f $$new $@; echo "eco-sources: the patches or the frozen sources changed"; fi
 
 # Copy the frozen sources, apply every patch in name order and generate the
 # benches' cases from the patched model. The copy is built beside the old
