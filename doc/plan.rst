@@ -1249,9 +1249,10 @@ again. The lane no longer fits the outline of release 1.0, which leaves 1
 point of utilization, so the lanes and the top are sized again by the sizes
 script from this synthesis, at the specification's utilization, with release
 2.0's keep-out, notch, pin sides, strips and lane arrangement (``make
-repair-sizes``). The lane's first placement in the outline sized from its
-synthesis alone filled 62.2% of lane A, with its spares and the placer's
-buffers (run R27), so the sizes take the area that it held, 4% above the
+repair-sizes``). A trial lane A, placed and routed in the outline sized
+from its synthesis and then from its first placement, held 14,225.0 um2 of
+cells, taps and macros with its spares, clock tree and repairs, 61.6% of its
+outline (run R27), so the sizes take the area that it held, 7% above the
 synthesis figure.
 
 .. include:: floorplan_sizes_2_1.rst
@@ -1260,8 +1261,8 @@ Release 2.1's sign-off configurations carry these outlines as goals on
 ``die_area_um2`` in place of release 1.0's outline goals. Revision B's pins
 keep revision A's coordinates off the east edge, and its east pins keep
 their order and offsets along the edge. The die grows from 491.616 x 245.16
-um to 595.296 x 299.16 um in revision A (48% in area), so every pin, the
-keep-out (from x = 172.044 to 208.332 um) and the bumps move, as
+um to 591.408 x 307.8 um in revision A (51% in area), so every pin, the
+keep-out (from x = 172.044 to 206.982 um) and the bumps move, as
 *Chagres-RAST integration notes* list. Release 3.0 keeps release 2.0's
 outline.
 

@@ -82,6 +82,11 @@ R26    lane A of 3.0 at 666.6 ps           signed off    +15.9      0.0         
 R26    lane B of 3.0 at 666.6 ps           signed off    +16.8      0.0         +8.3      119                 0      7,828.1
 R26    top A of 3.0, flow's report         routed        -10.0      -0.021      +11.0     12                  0      see record
 R26    top B of 3.0, first layout          routed        -1.1       -0.001      +7.3      1,794               0      see record
+R27    lane A of 2.1, 42 records in flops  clock tree    -44.3      -35.49      +0.8      not run             n/a    see record
+R27    lane A of 2.1, outline from         placed        -37.5      -8.47       n/a       not run             n/a    13,841.4
+       synthesis
+R27    lane A of 2.1, trial outline        routed        +12.4      0.0         +2.7      10                  0      14,225.0
+R27    lane A of 2.1, derived outline      routed        +5.7       0.0         +7.2      12                  0      14,212.8
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -93,5 +98,5 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
 ``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``,
 ``r24_release_2_0_signoff.rst``, ``r25_speed_grade_measurements.rst``,
-``r26_grade_layouts.rst``. Runs R25 and R26 are timed at the 1.5 GHz
-grade's 666.6 ps.
+``r26_grade_layouts.rst``, ``r27_release_2_1.rst``. Runs R25 and R26 are
+timed at the 1.5 GHz grade's 666.6 ps.
