@@ -744,9 +744,10 @@ one that it is to have.
      - medium
      - The outline is derived from the 2.1 lane's own synthesis and sized to
        the area that a routed trial lane held (14,225.0 um2, 61.6% of the
-       trial outline). Lane A then routed at 59.9% (R27).
-     - the floorplan check on the routed 2.1 lanes
-     - fixed in the sizes, lane B not yet checked
+       trial outline). Lane A then routed at 59.9% and lane B at 64.7% (R27).
+     - the flow's report of each routed 2.1 lane; the floorplan check has
+       not yet run on them
+     - fixed in the sizes
    * - R21-5
      - The section did not say what changes for chip integration: the die
        grows, the keep-out moves, every pin and bump moves, and release 3.0
@@ -818,5 +819,5 @@ the covering runs are kept with the runs.
 For release 2.1, RR-1 to RR-3 are fixed in the RTL and covered by runs that
 fail on release 2.0 and pass on release 2.1, and R21-2, R21-5 to R21-10 are
 fixed in the RTL or the documents. R21-1 and R21-3 are covered by written
-runs, and R21-4 waits for lane B. Lane A of release 2.1 is routed (R27),
-and no other layout of release 2.1 exists yet.
+runs, and R21-4 is fixed in the sizes. Both lanes of release 2.1 are
+routed (R27), and neither top exists yet.

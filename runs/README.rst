@@ -87,6 +87,7 @@ R27    lane A of 2.1, outline from         placed        -37.5      -8.47       
        synthesis
 R27    lane A of 2.1, trial outline        routed        +12.4      0.0         +2.7      10                  0      14,225.0
 R27    lane A of 2.1, derived outline      routed        +5.7       0.0         +7.2      12                  0      14,212.8
+R27    lane B of 2.1, derived outline      routed        +5.2       0.0         +10.0     20                  0      14,163.6
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,

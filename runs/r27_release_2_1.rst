@@ -4,8 +4,9 @@ R27 Release 2.1: tile rate and reset assertion, RTL, tests and lane A
 Release 2.1 repairs three faults of release 2.0 (*Chagres-RAST design
 review*, RR-1 to RR-3). This run made its RTL (``eco/2.1``), the benches and
 checks that show each fault, the outline derived again, and lane A laid out
-in it on the development build. Lane B, both tops, the sign-off runs and the
-project's checks on layouts were not run.
+in it on the development build, and lane B from lane A's scan-inserted
+netlist. Both tops, most sign-off runs and the project's checks on layouts
+were not run.
 
 The faults on release 2.0
 -------------------------
@@ -94,7 +95,11 @@ Outline of lane A                            Stage         Setup       Hold     
 182.736 x 136.08 um, from the routed lane    routed        +5.7 ps     +7.2 ps    59.9%        0
 ===========================================  ============  ==========  =========  ===========  ====
 
-The figures are the flow's own reports. In the last layout the clock tree
+Lane B, laid out from lane A's scan-inserted netlist in the 169.344 x
+136.08 um outline, routed with no violation at +5.2 ps and +10.0 ps, at
+64.7% of 21,894.7 um2, its first global route 20 tracks over.
+
+The figures are the flow's own reports. In lane A's last layout the clock tree
 has 172.8 to 184.9 ps of insertion and 12.1 ps of skew, and the first
 global route ends 12 tracks over. The outline of ``doc/floorplan_sizes_2_1.rst``
 is that last one.
@@ -106,7 +111,6 @@ is that last one.
 Not run
 -------
 
-Lane B's layout, both tops of release 2.1, every sign-off run of release
-2.1 but its source sign-off (lock, design and bench) and the lanes' slack,
-the mutants and coverage of its sources, the proofs of its netlists and the
-project's checks on its layouts.
+Both tops of release 2.1, the sign-off of lane B, the proofs of the lanes'
+netlists against the RTL and of B against A, and the project's checks on
+the layouts.
