@@ -742,11 +742,11 @@ one that it is to have.
        difference of two syntheses, and a first placement of the 2.1 lane
        filled 62.3% of lane A's outline against 60%.
      - medium
-     - The outline is derived from the 2.1 lane's own synthesis and sized to
-       the area that a routed trial lane held (14,225.0 um2, 61.6% of the
-       trial outline). Lane A then routed at 59.9% and lane B at 64.7% (R27).
-     - the flow's report of each routed 2.1 lane; the floorplan check has
-       not yet run on them
+     - The outline is derived from the 2.1 lane's own synthesis, as the
+       floorplan check counts utilization (without repair buffers). Trial
+       outlines sized from placed and routed area failed that check.
+     - ``make repair-check-floorplan-lane``: lane A 59.69% and lane B 64.55%
+       routed (R27)
      - fixed in the sizes
    * - R21-5
      - The section did not say what changes for chip integration: the die

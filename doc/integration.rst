@@ -455,12 +455,12 @@ What changes for integration:
   set to the lanes.
 * Outline, pins and supply: the block grows, because each lane holds two
   tiles' records and its record FIFOs are four more register files, 48 in
-  the block. The derived outline is 591.408 x 307.8 um in revision A and
-  549.936 x 307.8 um in revision B (92.99% of A), with the keep-out at
-  x = 206.982 to 236.982 um and y = 0 to 30 um. The pins keep their edges
+  the block. The derived outline is 584.928 x 294.84 um in revision A and
+  543.888 x 294.84 um in revision B (92.98% of A), with the keep-out at
+  x = 204.714 to 234.714 um and y = 0 to 30 um. The pins keep their edges
   and their order, and every pin moves with the edges. Revision B's pins
   keep revision A's coordinates off the east edge. The bump array grows to
-  120 VDD and 98 VSS bumps in revision A (112 and 91 in B).
+  105 VDD and 98 VSS bumps in revision A (98 and 91 in B).
 * Timing views, scan chains, power and IR are new and are given when the
   layouts exist. Latencies inside the lane do not change: buffer read to
   registered lane output stays 5 cycles.

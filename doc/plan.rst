@@ -1249,11 +1249,9 @@ again. The lane no longer fits the outline of release 1.0, which leaves 1
 point of utilization, so the lanes and the top are sized again by the sizes
 script from this synthesis, at the specification's utilization, with release
 2.0's keep-out, notch, pin sides, strips and lane arrangement (``make
-repair-sizes``). A trial lane A, placed and routed in the outline sized
-from its synthesis and then from its first placement, held 14,225.0 um2 of
-cells, taps and macros with its spares, clock tree and repairs, 61.6% of its
-outline (run R27), so the sizes take the area that it held, 7% above the
-synthesis figure.
+repair-sizes``). As for release 1.0, the area is the synthesized one,
+without the buffers that placement and repair add, which is how the
+floorplan check counts utilization.
 
 .. include:: floorplan_sizes_2_1.rst
 
@@ -1261,8 +1259,8 @@ Release 2.1's sign-off configurations carry these outlines as goals on
 ``die_area_um2`` in place of release 1.0's outline goals. Revision B's pins
 keep revision A's coordinates off the east edge, and its east pins keep
 their order and offsets along the edge. The die grows from 491.616 x 245.16
-um to 591.408 x 307.8 um in revision A (51% in area), so every pin, the
-keep-out (from x = 172.044 to 206.982 um) and the bumps move, as
+um to 584.928 x 294.84 um in revision A (43% in area), so every pin, the
+keep-out (from x = 172.044 to 204.714 um) and the bumps move, as
 *Chagres-RAST integration notes* list. Release 3.0 keeps release 2.0's
 outline.
 

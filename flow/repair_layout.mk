@@ -123,3 +123,20 @@ $(REPAIR_LANE_WORK)/final.def: $(REPAIR_LANE_RESULTS)/views/rast_lane_SS.lib
 	cp $(REPAIR_LANE_RESULTS)/6_final.def $@
 	@echo "repair-lane: routed lane of release 2.1, revision $(REVISION), in $(REPAIR_LANE_WORK)"
 
+
+# floorplan check of a laid-out lane, placed and routed, against the derived
+# outline
+REPAIR_LANE_CHECK_SETTINGS = flow/floorplan_sizes.mk flow/rast_lane/config.mk flow/rast_lane/config_$(REVISION).mk \
+	flow/repair/lane_config.mk flow/repair/floorplan_sizes.mk
+
+.PHONY: repair-check-floorplan-lane
+repair-check-floorplan-lane:
+	@failed=0; \
+	for stage in placed routed; do \
+	  if [ $$stage = placed ]; then def=$(REPAIR_LANE_RESULTS)/3_place.def; routed=; \
+	  else def=$(REPAIR_LANE_WORK)/final.def; routed=--routed; fi; \
+	  test -f $$def || { echo "repair-check-floorplan-lane: $$def is missing"; failed=1; continue; }; \
+	  python3 scripts/check_floorplan.py --level lane --revision $(REVISION) $$routed --def $$def --lef $(LANE_LEFS) \
+	    --settings $(REPAIR_LANE_CHECK_SETTINGS) || failed=1; \
+	done; \
+	exit $$failed

@@ -86,8 +86,9 @@ R27    lane A of 2.1, 42 records in flops  clock tree    -44.3      -35.49      
 R27    lane A of 2.1, outline from         placed        -37.5      -8.47       n/a       not run             n/a    13,841.4
        synthesis
 R27    lane A of 2.1, trial outline        routed        +12.4      0.0         +2.7      10                  0      14,225.0
-R27    lane A of 2.1, derived outline      routed        +5.7       0.0         +7.2      12                  0      14,212.8
-R27    lane B of 2.1, derived outline      routed        +5.2       0.0         +10.0     20                  0      14,163.6
+R27    lane A of 2.1, third outline        routed        +5.7       0.0         +7.2      12                  0      14,212.8
+R27    lane A of 2.1, derived outline      routed        +9.2       0.0         +5.9      21                  0      14,108.1
+R27    lane B of 2.1, derived outline      routed        -10.5      -0.089      +5.1      46                  0      14,088.2
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,

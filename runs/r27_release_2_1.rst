@@ -5,8 +5,8 @@ Release 2.1 repairs three faults of release 2.0 (*Chagres-RAST design
 review*, RR-1 to RR-3). This run made its RTL (``eco/2.1``), the benches and
 checks that show each fault, the outline derived again, and lane A laid out
 in it on the development build, and lane B from lane A's scan-inserted
-netlist. Both tops, most sign-off runs and the project's checks on layouts
-were not run.
+netlist. Both tops, most sign-off runs and most of the project's checks on
+layouts were not run.
 
 The faults on release 2.0
 -------------------------
@@ -84,7 +84,7 @@ arrays, the edge evaluators and the blend. It was not routed.
 
 The lane with register files was laid out with ``make repair-lane``, release
 1.0's lane scripts with the 1.5 GHz grade's spares and SLVT tree and a macro
-cluster script of its own (``flow/repair/lane_macros.tcl``), at 8 to 10
+cluster script of its own (``flow/repair/lane_macros.tcl``), at 6 to 10
 threads:
 
 ===========================================  ============  ==========  =========  ===========  ====
@@ -93,16 +93,25 @@ Outline of lane A                            Stage         Setup       Hold     
 180.576 x 129.6 um, from synthesis           placed        -37.5 ps    n/a        62.2%        n/a
 184.032 x 131.76 um, from that placement     routed        +12.4 ps    +2.7 ps    61.6%        0
 182.736 x 136.08 um, from the routed lane    routed        +5.7 ps     +7.2 ps    59.9%        0
+180.576 x 129.6 um, from synthesis           routed        +9.2 ps     +5.9 ps    63.4%        0
 ===========================================  ============  ==========  =========  ===========  ====
 
-Lane B, laid out from lane A's scan-inserted netlist in the 169.344 x
-136.08 um outline, routed with no violation at +5.2 ps and +10.0 ps, at
-64.7% of 21,894.7 um2, its first global route 20 tracks over.
+The slack and the utilization in this table are the flow's own reports,
+which count the buffers that placement and repair add. The project's
+floorplan check leaves those out, as the sizes script does: on the second
+and third outlines it read 55.7% and 56.6% and failed, and on the last one,
+sized from synthesis alone, it passes lane A at 60.21% placed and 59.69%
+routed. The second and third outlines are therefore dropped. The check also
+failed the first cluster, whose record FIFO macros turned their pins away
+from the cluster's centre, so they now face it across a channel of their
+own. In the last layout the clock tree has 175.0 to 183.8 ps of insertion
+and 8.8 ps of skew, and the first global route ends 21 tracks over.
 
-The figures are the flow's own reports. In lane A's last layout the clock tree
-has 172.8 to 184.9 ps of insertion and 12.1 ps of skew, and the first
-global route ends 12 tracks over. The outline of ``doc/floorplan_sizes_2_1.rst``
-is that last one.
+Lane B, laid out from lane A's scan-inserted netlist in the 167.616 x
+129.6 um outline, routed with no violation and passes the floorplan check
+(65.09% placed, 64.55% routed), but misses setup by 10.5 ps (-88.8 ps in
+all) in the flow's report, at 68.5% with the repair buffers. Its first
+global route ends 46 tracks over.
 
 .. image:: ../doc/images/rast_lane_a_2_1_routed.png
    :width: 480
@@ -113,4 +122,4 @@ Not run
 
 Both tops of release 2.1, the sign-off of lane B, the proofs of the lanes'
 netlists against the RTL and of B against A, and the project's checks on
-the layouts.
+the lanes but the floorplan check.

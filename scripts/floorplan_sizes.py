@@ -19,15 +19,13 @@ Y_GRID = 4 * ROW_HEIGHT
 
 # Lane standard cells, flops and macros from its synthesis, for each release
 # that derives its own outline. Release 1.0's come from run R08 (49,018
-# cells). Release 2.1's lane (run R27: 76,371 cells and 10,948 flops, the
-# record FIFOs in four more macros) synthesized to 10,234.5 um2. Routed in a
-# trial outline, it held 14,225.0 um2 of cells, taps and macros, with its
-# spares, the clock tree and the repairs, so its figure is set 874.6 um2
-# higher, to make the lane cell area what that routed lane held.
+# cells), release 2.1's from run R27 (76,371 cells and 10,948 flops, the
+# record FIFOs in four more macros). Both figures leave out the buffers that
+# placement and repair add, as the floorplan check does.
 RELEASES = {
     "1.0": {"cell_area": 6954.9, "flops": 8096, "macros": 4, "run": "R08", "notch": 48.0,
             "sizes": REPO / "flow" / "floorplan_sizes.mk", "table": REPO / "doc" / "floorplan_sizes.rst"},
-    "2.1": {"cell_area": 11109.1, "flops": 10948, "macros": 8, "run": "R27", "notch": 48.0,
+    "2.1": {"cell_area": 10234.5, "flops": 10948, "macros": 8, "run": "R27", "notch": 48.0,
             "sizes": REPO / "flow" / "repair" / "floorplan_sizes.mk",
             "table": REPO / "doc" / "floorplan_sizes_2_1.rst"},
 }

@@ -34,12 +34,12 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 # because the pins lie on each macro's left edge. The channel leaves rows of
 # at least 14 um for taps inside the row halos, and buffer 1 sits over
 # buffer 0 with the row halos between them. Each layer's record FIFO pair
-# stands back to back with its tile buffers on the outer side, with its pins
-# facing the span generator outside the cluster.
+# stands west or east of its tile buffers, its pins also facing the
+# cluster's centre, across a channel of its own that leaves rows of 14 um.
 set channel_width 21.6
 set stack_gap 2.16
-set back_gap 4.32
-set cluster_width [expr {4 * $macro_width + $channel_width + 2 * $back_gap}]
+set fifo_channel_width 16.2
+set cluster_width [expr {4 * $macro_width + $channel_width + 2 * $fifo_channel_width}]
 set cluster_height [expr {2 * $macro_height + $stack_gap}]
 
 # Centre the cluster on the lane, on the site and row grid. Move it east
@@ -51,9 +51,9 @@ set halo $::env(MACRO_ROWS_HALO_X)
 set centred_x [expr {0.5 * $lane_width - 0.5 * $cluster_width}]
 set notch_clear_x [expr {$::env(LANE_NOTCH_WIDTH) + $halo}]
 set fifo_west_x [expr {ceil(max($centred_x, $notch_clear_x) / $site_width - 1e-6) * $site_width}]
-set west_x [expr {round(($fifo_west_x + $macro_width + $back_gap) / $site_width) * $site_width}]
+set west_x [expr {round(($fifo_west_x + $macro_width + $fifo_channel_width) / $site_width) * $site_width}]
 set east_x [expr {round(($west_x + $macro_width + $channel_width) / $site_width) * $site_width}]
-set fifo_east_x [expr {round(($east_x + $macro_width + $back_gap) / $site_width) * $site_width}]
+set fifo_east_x [expr {round(($east_x + $macro_width + $fifo_channel_width) / $site_width) * $site_width}]
 
 # Put the tile buffers on a common multiple of the row height and the M4
 # track pitch, because their pins are M4 shapes on the west edge and get no
@@ -67,10 +67,10 @@ foreach {name x y orientation} [list \
     shf1 $west_x $north_y MY \
     abs0 $east_x $south_y R0 \
     abs1 $east_x $north_y R0 \
-    fifo_shf0 $fifo_west_x $south_y R0 \
-    fifo_shf1 $fifo_west_x $north_y R0 \
-    fifo_abs0 $fifo_east_x $south_y MY \
-    fifo_abs1 $fifo_east_x $north_y MY] {
+    fifo_shf0 $fifo_west_x $south_y MY \
+    fifo_shf1 $fifo_west_x $north_y MY \
+    fifo_abs0 $fifo_east_x $south_y R0 \
+    fifo_abs1 $fifo_east_x $north_y R0] {
   set inst [dict get $tile_buffers $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
