@@ -30,7 +30,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # Lane port budgets. Each data port meets a register of the top's slice
 # beside the lane, and the top keeps 300 ps of the period for that register

@@ -2,10 +2,10 @@ Record FIFO macro wrapper: two 128 x 64 register files hold one layer's records
 
 diff --git a/rtl/rast_rec_ram.sv b/rtl/rast_rec_ram.sv
 new file mode 100644
-index 0000000..a968d47
+index 0000000..212468b
 --- /dev/null
 +++ b/rtl/rast_rec_ram.sv
-@@ -0,0 +1,39 @@
+@@ -0,0 +1,47 @@
 +// Record FIFO macro wrapper
 +
 +module rast_rec_ram #(
@@ -20,28 +20,36 @@ index 0000000..a968d47
 +  output logic [WIDTH-1:0] read_data
 +);
 +
-+  localparam int MACROS = (WIDTH + 63) / 64;
++  logic [127:0] write_word;
++  logic [127:0] read_word;
 +
-+  logic [MACROS*64-1:0] write_word;
-+  logic [MACROS*64-1:0] read_word;
-+
-+  // Pad the record to whole macro words, because the macros write whole
-+  // words under a mask tied high.
-+  assign write_word = (MACROS * 64)'(write_data);
++  // Pad the record to two macro words, because the macros write whole words
++  // under a mask tied high. A record holds at most 128 bits.
++  assign write_word = 128'(write_data);
 +  assign read_data = read_word[WIDTH-1:0];
 +
-+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
-+    fakeregfile_128x64 u_macro (
-+      .rdata_out (read_word[m*64 +: 64]),
-+      .wdata_in  (write_word[m*64 +: 64]),
-+      .wmask_in  ({64{1'b1}}),
-+      .raddr_in  (read_address),
-+      .waddr_in  (write_address),
-+      .wen_in    (write_enable),
-+      .ren_in    (read_enable),
-+      .wclk      (clk),
-+      .rclk      (clk)
-+    );
-+  end
++  fakeregfile_128x64 u_low (
++    .rdata_out (read_word[63:0]),
++    .wdata_in  (write_word[63:0]),
++    .wmask_in  ({64{1'b1}}),
++    .raddr_in  (read_address),
++    .waddr_in  (write_address),
++    .wen_in    (write_enable),
++    .ren_in    (read_enable),
++    .wclk      (clk),
++    .rclk      (clk)
++  );
++
++  fakeregfile_128x64 u_high (
++    .rdata_out (read_word[127:64]),
++    .wdata_in  (write_word[127:64]),
++    .wmask_in  ({64{1'b1}}),
++    .raddr_in  (read_address),
++    .waddr_in  (write_address),
++    .wen_in    (write_enable),
++    .ren_in    (read_enable),
++    .wclk      (clk),
++    .rclk      (clk)
++  );
 +
 +endmodule

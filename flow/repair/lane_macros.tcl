@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {ram_(shf|abs)([01])} [$inst getName] -> layer buffer]} {
     dict set tile_buffers $layer$buffer $inst
-  } elseif {[regexp {span_(shf|abs).*u_fifo.*g_macro\D*([01])} [$inst getName] -> layer half]} {
+  } elseif {[regexp {span_(shf|abs).*u_fifo.*u_(low|high)} [$inst getName] -> layer half]} {
     dict set tile_buffers fifo_$layer$half $inst
   } else {
     error "macros: macro [$inst getName] is neither a tile buffer nor a record FIFO"
@@ -67,10 +67,10 @@ foreach {name x y orientation} [list \
     shf1 $west_x $north_y MY \
     abs0 $east_x $south_y R0 \
     abs1 $east_x $north_y R0 \
-    fifo_shf0 $fifo_west_x $south_y MY \
-    fifo_shf1 $fifo_west_x $north_y MY \
-    fifo_abs0 $fifo_east_x $south_y R0 \
-    fifo_abs1 $fifo_east_x $north_y R0] {
+    fifo_shflow $fifo_west_x $south_y MY \
+    fifo_shfhigh $fifo_west_x $north_y MY \
+    fifo_abslow $fifo_east_x $south_y R0 \
+    fifo_abshigh $fifo_east_x $north_y R0] {
   set inst [dict get $tile_buffers $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
