@@ -88,6 +88,7 @@ R27    lane A of 2.1, outline from         placed        -37.5      -8.47       
 R27    lane A of 2.1, trial outline        routed        +12.4      0.0         +2.7      10                  0      14,225.0
 R27    lane A of 2.1, third outline        routed        +5.7       0.0         +7.2      12                  0      14,212.8
 R27    lane A of 2.1, derived outline      routed        +9.2       0.0         +5.9      21                  0      14,108.1
+R27    lane A of 2.1, macros renamed       routed        +0.6       0.0         +8.8      21                  0      14,152.9
 R27    lane B of 2.1, derived outline      routed        -10.5      -0.089      +5.1      46                  0      14,088.2
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 

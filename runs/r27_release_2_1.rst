@@ -94,6 +94,7 @@ Outline of lane A                            Stage         Setup       Hold     
 184.032 x 131.76 um, from that placement     routed        +12.4 ps    +2.7 ps    61.6%        0
 182.736 x 136.08 um, from the routed lane    routed        +5.7 ps     +7.2 ps    59.9%        0
 180.576 x 129.6 um, from synthesis           routed        +9.2 ps     +5.9 ps    63.4%        0
+the same, FIFO macros renamed                routed        +0.6 ps     +8.8 ps    63.6%        0
 ===========================================  ============  ==========  =========  ===========  ====
 
 The slack and the utilization in this table are the flow's own reports,
@@ -101,11 +102,15 @@ which count the buffers that placement and repair add. The project's
 floorplan check leaves those out, as the sizes script does: on the second
 and third outlines it read 55.7% and 56.6% and failed, and on the last one,
 sized from synthesis alone, it passes lane A at 60.21% placed and 59.69%
-routed. The second and third outlines are therefore dropped. The check also
+routed (59.42% in the last layout). The second and third outlines are therefore dropped. The check also
 failed the first cluster, whose record FIFO macros turned their pins away
 from the cluster's centre, so they now face it across a channel of their
-own. In the last layout the clock tree has 175.0 to 183.8 ps of insertion
-and 8.8 ps of skew, and the first global route ends 21 tracks over.
+own. The sign-off's parasitics file could not be read on that layout,
+because the clock repair names nets after the FIFO macros, whose names then
+held escaped brackets from a generate loop, so the macros are now
+instantiated as ``u_low`` and ``u_high`` and the lane was laid out once
+more. In that last layout the clock tree has 171.8 to 183.6 ps of insertion
+and 11.8 ps of skew, and the first global route ends 21 tracks over.
 
 Lane B, laid out from lane A's scan-inserted netlist in the 167.616 x
 129.6 um outline, routed with no violation and passes the floorplan check
