@@ -745,7 +745,7 @@ one that it is to have.
      - The outline is derived from the 2.1 lane's own synthesis, as the
        floorplan check counts utilization (without repair buffers). Trial
        outlines sized from placed and routed area failed that check.
-     - ``make repair-check-floorplan-lane``: lane A 59.42% and lane B 64.55%
+     - ``make repair-check-floorplan-lane``: lane A 59.42% and lane B 64.54%
        routed (R27)
      - fixed in the sizes
    * - R21-5

@@ -90,6 +90,7 @@ R27    lane A of 2.1, third outline        routed        +5.7       0.0         
 R27    lane A of 2.1, derived outline      routed        +9.2       0.0         +5.9      21                  0      14,108.1
 R27    lane A of 2.1, macros renamed       routed        +0.6       0.0         +8.8      21                  0      14,152.9
 R27    lane B of 2.1, derived outline      routed        -10.5      -0.089      +5.1      46                  0      14,088.2
+R27    lane B of 2.1, macros renamed       routed        -5.0       -0.057      +9.0      54                  0      14,076.7
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,

@@ -116,7 +116,9 @@ Lane B, laid out from lane A's scan-inserted netlist in the 167.616 x
 129.6 um outline, routed with no violation and passes the floorplan check
 (65.09% placed, 64.55% routed), but misses setup by 10.5 ps (-88.8 ps in
 all) in the flow's report, at 68.5% with the repair buffers. Its first
-global route ends 46 tracks over.
+global route ends 46 tracks over. Laid out again on the renamed macros, it
+misses by 5.0 ps (-57.3 ps in all), passes the floorplan check at 64.54%
+and its first global route ends 54 tracks over.
 
 .. image:: ../doc/images/rast_lane_a_2_1_routed.png
    :width: 480
