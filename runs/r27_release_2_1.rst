@@ -124,6 +124,23 @@ and its first global route ends 54 tracks over.
    :width: 480
    :alt: routed lane A of release 2.1, the record FIFO macros beside the tile buffers
 
+Sign-off of lane A
+------------------
+
+``signoff run signoff/rast_lane_repair.toml`` on the last layout of lane A
+(at 6 threads, beside CI, without ``--record``) passed lock, design, bench,
+coverage, placement, size, structure, grid, crossings, LVS, macros, equiv,
+electrical, parasitics, corners, routing, power and rtl, and failed two
+checks::
+
+    fail setup/func/SS: -0.000828 ns (at least 0), u_span_shf.u_fifo.u_ram.u_high/rdata_out[6] to u_span_shf.u_trim.stage[0][94]$_DFFE_PP_/D; 1 of 22494 endpoints miss
+    fail drop/VDD: 3.2764 % (at most 0.6), 22.9 mV at u_span_shf.u_trim.stage[3][149]$_DFFE_PP_ (5.103, 24.03)
+
+The setup miss is one path from the FIFO macro's read data into the
+trimmer's first stage, 0.8 ps short. The IR drop is five times the lane's
+share, at the west edge just above the notch, where the lane's grid was
+sized for release 1.0's lane. Neither was worked on in this run.
+
 Not run
 -------
 
