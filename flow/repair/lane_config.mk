@@ -19,3 +19,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # macros: the tile buffers and the record FIFOs in one cluster
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/repair/lane_macros.tcl
+
+# floorplan: release 1.0's, with the west ends of the rows over the notch
+# that the M5 straps do not reach cut as well
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/repair/lane_floorplan.tcl
+
+# final report: release 1.0's recovery of SLVT cells with 5 ps kept on every
+# path that it touches, then the paths still under 5 ps lifted to SL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/repair/lane_final_prepare.tcl
+export VT_RECOVER_ROUTE_MARGIN = 5
+# The lift keeps every path that a swap touches at 10 ps of hold, as the
+# repair after the tree does, or at the worst hold slack before it if lower.
+export VT_BOOST_HOLD_MARGIN = 10
