@@ -150,6 +150,8 @@ include flow/respin_checks.mk
 include flow/ci_respin.mk
 include flow/repair.mk
 include flow/repair_layout.mk
+include flow/repair_top.mk
+include flow/repair_checks.mk
 include flow/grade.mk
 include flow/grade_checks.mk
 include flow/ci_grade.mk
