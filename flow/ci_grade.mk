@@ -193,8 +193,8 @@ signoff:
 	    -D lanes=$(GRADE_DIR) --results $(GRADE_DIR)/rast_top-$$revision/results/asap7/rast_top/base; \
 	done; \
 	python3 scripts/ci_summary.py $(SIGNOFF_LOGS) $(GRADE_RELEASE_STEPS) --since $$started
-else ifneq ($(RELEASE),)
+else ifneq ($(filter-out 2.1,$(RELEASE)),)
 signoff:
-	@echo "signoff: RELEASE=$(RELEASE) has no release run of its own; RELEASE=3.0 has, and make signoff alone runs releases 1.0 to 2.0"
+	@echo "signoff: RELEASE=$(RELEASE) has no release run of its own; RELEASE=2.1 and RELEASE=3.0 have, and make signoff alone runs releases 1.0 to 2.0"
 	@exit 2
 endif

@@ -19,6 +19,8 @@ HANDOFF_TOP := $(BUILD)/rast_top-$(REVISION)
 HANDOFF_TOP_RESULTS := $(HANDOFF_TOP)/results/asap7/rast_top/base
 HANDOFF_TOP_LOGS := $(HANDOFF_TOP)/logs/asap7/rast_top/base
 HANDOFF_REFERENCE_DEF := $(BUILD)/rast_top-a/final.def
+# floorplan sizes of the release: keep-out and east edge
+HANDOFF_SIZES ?= flow/floorplan_sizes.mk
 
 # The extraction rules of ASAP7 are one set, so each level has one SPEF,
 # which serves every corner.
@@ -134,7 +136,7 @@ $(HANDOFF_DIR)/lef/rast_top.lef: $(HANDOFF_DIR)/liberty/rast_top_SS.lib flow/ras
 	$(call handoff_need,the top's abstract,$(HANDOFF_DIR)/work/rast_top_abstract.lef $(HANDOFF_TOP)/final.def)
 	@mkdir -p $(@D)
 	python3 flow/rast_top/handoff_abstract.py $(HANDOFF_DIR)/work/rast_top_abstract.lef $@ \
-	  --def $(HANDOFF_TOP)/final.def
+	  --def $(HANDOFF_TOP)/final.def --sizes $(HANDOFF_SIZES)
 
 handoff-netlists:
 	$(call handoff_need,netlists,$(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_LANE_RESULTS)/6_final.v)
@@ -163,7 +165,7 @@ handoff-pins:
 	python3 scripts/pin_file.py --def $(HANDOFF_TOP)/final.def --level rast_top \
 	  --output $(HANDOFF_DIR)/pins/rast_top.pins \
 	  $(if $(filter b,$(REVISION)),--against $(HANDOFF_REFERENCE_DEF) \
-	    --report $(HANDOFF_DIR)/pins/rast_top_against_a.txt --settings flow/floorplan_sizes.mk)
+	    --report $(HANDOFF_DIR)/pins/rast_top_against_a.txt --settings $(HANDOFF_SIZES))
 
 # The pin comparison must fail on a copy of A's routed top with one west
 # pin moved.

@@ -18,8 +18,9 @@ define repair_need
 	if [ -n "$$missing" ]; then echo "$(1): needs$$missing, not found"; exit 2; fi
 endef
 
-REPAIR_CHECKS := repair-check-floorplan-lane repair-check-floorplan-top repair-check-pins repair-equiv-ab \
-	repair-check-scan repair-check-vt
+# Revision B's run adds its proof against revision A.
+REPAIR_CHECKS := repair-check-floorplan-lane repair-check-floorplan-top repair-check-pins repair-check-scan \
+	repair-check-vt $(if $(filter b,$(REVISION)),repair-equiv-ab)
 .PHONY: repair-checks $(REPAIR_CHECKS) repair-equiv-ab-lane repair-equiv-ab-top
 
 # Run every check to its end, then list the verdicts and fail if any check
@@ -90,3 +91,12 @@ repair-check-vt:
 	$(call repair_need,repair-check-vt,$(REPAIR_TOP_FINAL)/results/asap7/rast_top/base/6_final.odb \
 	  $(REPAIR_DIR)/rast_lane-$(REVISION)/results/asap7/rast_lane/base/6_final.odb)
 	$(REPAIR_MAKE) check-vt
+
+# hand-off of release 2.1
+# The project's hand-off on release 2.1's folder, with its floorplan sizes
+# for the top's abstract and the pin comparison.
+REPAIR_HANDOFF_DIR = $(BUILD)/handoff-2.1-$(REVISION)
+.PHONY: handoff-repair
+handoff-repair:
+	$(REPAIR_MAKE) handoff HANDOFF_DIR=$(CURDIR)/$(REPAIR_HANDOFF_DIR) HANDOFF_RELEASE_1_1=0 \
+	  HANDOFF_SIZES=flow/repair/floorplan_sizes.mk

@@ -22,7 +22,7 @@ REPAIR_TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(REPAIR_TOP_CONFIG) WORK_HOME=$(RE
 	-o $(REPAIR_TOP_RESULTS)/1_2_yosys.v -o $(REPAIR_TOP_RESULTS)/1_2_yosys.sdc
 
 REPAIR_TOP_COMMON := $(RESPIN_TOP_COMMON) flow/repair/top_config.mk $(REPAIR_TOP_CONFIG) \
-	flow/repair/floorplan_sizes.mk
+	flow/repair/floorplan_sizes.mk flow/repair/top_pdn.tcl
 $(eval $(call stage_guard,$(REPAIR_TOP_RESULTS)/2_1_floorplan.odb,$(REPAIR_TOP_COMMON) \
 	$(filter-out $(RESPIN_LANE_LEF),$(RESPIN_FLOORPLAN_SCRIPTS)) $(REPAIR_TOP_LANE_LEF)))
 $(eval $(call stage_guard,$(REPAIR_TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(REPAIR_TOP_COMMON) \
@@ -87,6 +87,16 @@ repair-top-route: | $(REPAIR_TOP_RESULTS)/5_1_grt.odb
 	  exit 1; \
 	fi
 	$(REPAIR_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory repair-top-eco
+
+# the ECO on the routed top, from the router's filled database
+.PHONY: repair-top-eco
+repair-top-eco:
+	$(REPAIR_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/repair/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	@if grep -q "violation type" $(REPAIR_TOP_REPORTS)/5_route_drc.rpt 2>/dev/null; then \
+	  echo "repair-top: the router left $$(grep -c 'violation type' $(REPAIR_TOP_REPORTS)/5_route_drc.rpt) violations after the ECO"; \
+	  exit 1; \
+	fi
 
 repair-top-final: | $(REPAIR_TOP_RESULTS)/5_route.odb
 	$(REPAIR_TOP_FLOW) do-finish
@@ -104,7 +114,7 @@ $(REPAIR_TOP_RESULTS)/4_cts.odb: $(REPAIR_TOP_RESULTS)/3_place.odb $(RESPIN_CTS_
 	$(MAKE) --no-print-directory repair-top-cts
 $(REPAIR_TOP_RESULTS)/5_1_grt.odb: $(REPAIR_TOP_RESULTS)/4_cts.odb $(RESPIN_GRT_SCRIPTS) flow/repair/top_grt_prepare.tcl
 	$(MAKE) --no-print-directory repair-top-grt
-$(REPAIR_TOP_RESULTS)/5_route.odb: $(REPAIR_TOP_RESULTS)/5_1_grt.odb
+$(REPAIR_TOP_RESULTS)/5_route.odb: $(REPAIR_TOP_RESULTS)/5_1_grt.odb flow/repair/top_route_eco.tcl flow/eco/eco_common.tcl
 	$(MAKE) --no-print-directory repair-top-route
 $(REPAIR_TOP_RESULTS)/6_final.odb: $(REPAIR_TOP_RESULTS)/5_route.odb flow/repair/top_final_prepare.tcl \
 		flow/repair/vt_boost.tcl flow/common/vt_recover.tcl flow/rast_top/report_final.tcl

@@ -11,12 +11,12 @@ SUPPLY_LAYER = "M9"
 TOP_SIGNAL_LAYER = 7
 
 
-def read_keepout():
-    for line in SIZES_FILE.read_text().splitlines():
+def read_keepout(sizes_file):
+    for line in Path(sizes_file).read_text().splitlines():
         match = re.match(r"^export RAST_KEEPOUT = (.*)$", line)
         if match:
             return tuple(float(value) for value in match.group(1).split())
-    raise ValueError(f"{SIZES_FILE} gives no RAST_KEEPOUT")
+    raise ValueError(f"{sizes_file} gives no RAST_KEEPOUT")
 
 
 def supply_straps(def_path, die):
@@ -73,9 +73,11 @@ def main():
     parser.add_argument("source", help="abstract written by the router")
     parser.add_argument("target", help="abstract for the hand-off")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the supply straps")
+    parser.add_argument("--sizes", default=str(SIZES_FILE),
+                        help="floorplan sizes that give the keep-out (default: release 1.0's)")
     args = parser.parse_args()
 
-    keepout = read_keepout()
+    keepout = read_keepout(args.sizes)
     lines = Path(args.source).read_text().splitlines()
     size = next((line.split() for line in lines if line.split()[:1] == ["SIZE"]), None)
     if size is None:

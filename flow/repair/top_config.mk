@@ -16,3 +16,9 @@ export VT_BOOST_HOLD_MARGIN = 10
 # global route: release 1.0's set-up, with the vertical layers' adjustment
 # of revision B
 export PRE_GLOBAL_ROUTE_TCL = $(REPAIR_TOP_FLOW_DIR)/top_grt_prepare.tcl
+
+# power grid: release 1.0's, with M8 straps at half the pitch and M9 straps
+# twice as wide
+export PDN_TCL = $(REPAIR_TOP_FLOW_DIR)/top_pdn.tcl
+export REPAIR_TOP_M8_PITCH = 5.4
+export REPAIR_TOP_M9_WIDTH = 6.4

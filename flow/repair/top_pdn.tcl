@@ -1,0 +1,49 @@
+# Top-level power grid, release 2.1
+#
+# Release 1.0's grid with M8 straps at half the pitch and M9 straps twice as
+# wide. The lanes of release 2.1 draw about 114 mW each in the workload,
+# against 65 mW before, and on release 1.0's grid the first routed top of
+# revision A dropped 2.83% of VDD and 3.06% of VSS against the top's 2.4%;
+# with the wider M9 straps alone, VSS still dropped 2.64%. M8 and M9 carry
+# no signal, so they grow at no cost to routing (M8 no wider than its 2 um
+# limit); M7, which revision B's wires use over the lanes, keeps release
+# 1.0's straps.
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# channel cells: rails, M5 and M6 straps between the lanes
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+
+# M7 over everything, M8 across it, M9 under the bumps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$::env(REPAIR_TOP_M8_PITCH) / 2.0 - 1.6}] \
+  -pitch $::env(REPAIR_TOP_M8_PITCH) -offset 2.0
+
+# Run the M9 straps from die edge to die edge. Left to end at their last M8
+# crossing, the VDD straps stop 2 um short of the bottom row of VDD bumps.
+add_pdn_stripe -grid top -layer M9 -width $::env(REPAIR_TOP_M9_WIDTH) -starts_with POWER \
+  -spacing [expr {$::env(RAST_BUMP_PITCH) / 2.0 - $::env(REPAIR_TOP_M9_WIDTH)}] \
+  -pitch $::env(RAST_BUMP_PITCH) -offset $::env(RAST_BUMP_X0) -extend_to_boundary
+
+# Space the M6-M7 and M8-M9 cuts wider than the grid's default, which breaks
+# the via spacing rules of the kit.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: M7 drops onto their M6 supply pins
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rast_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+puts "power grid: M5/M6 in the channels, M7 over the lanes, M8 at $::env(REPAIR_TOP_M8_PITCH) um, M9 of $::env(REPAIR_TOP_M9_WIDTH) um at the bump pitch"
