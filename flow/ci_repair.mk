@@ -90,9 +90,13 @@ ifeq ($(SIGNOFF_RUN_TRACKS),1)
 $(eval $(call signoff_after,signoff-top-repair-b,signoff-top-repair-a))
 endif
 
-signoff-step-repair-sources signoff-step-repair-bench signoff-step-rate-bench-release \
-signoff-step-reset-paths-bad: signoff-step-%:
+signoff-step-repair-sources signoff-step-repair-bench signoff-step-rate-bench-release: signoff-step-%:
 	@$(SIGNOFF_STEP) $* -- $(SIGNOFF_MAKE) $*
+
+# The check must fail on release 2.0's synthesized top, which this run
+# makes first.
+signoff-step-reset-paths-bad:
+	@$(SIGNOFF_STEP) reset-paths-bad -- $(SIGNOFF_MAKE) respin-synth reset-paths-bad
 
 signoff-step-repair-synth:
 	@$(SIGNOFF_STEP) repair-synth --needs repair-sources -- $(SIGNOFF_MAKE) repair-synth
