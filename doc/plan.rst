@@ -1264,6 +1264,46 @@ keep-out (from x = 172.044 to 204.714 um) and the bumps move, as
 *Chagres-RAST integration notes* list. Release 3.0 keeps release 2.0's
 outline.
 
+Layout
+~~~~~~
+
+Lanes and tops of release 2.1 are laid out with release 1.0's lane scripts
+and release 2.0's top scripts in the outline above (``make repair-lane`` and
+``make repair-top``, ``REVISION=a|b``), with these changes, each made for a
+miss that the first layouts of run R28 showed:
+
+* Lane rows over the notch. Release 1.0 holds the lane's M5 straps 0.2 um
+  clear of the notch, so west of the notch they start above the lower rail
+  of the first row over it, which then had no via from M5 and was fed only
+  along itself: 3.28% of static drop at the trimmer's registers there. The
+  west end of that row is cut as well (``flow/repair/lane_floorplan.tcl``).
+* Last setup misses. After the routed lane's or top's threshold recovery,
+  which keeps 5 ps on every path it touches, each path still under 5 ps has
+  its L and R cells, its registers included, swapped in place to the SL twin
+  of the same outline, pins and metal, so no wire changes; a swap that takes
+  any path through the cell under the hold margin is taken back
+  (``flow/repair/vt_boost.tcl``). The lanes' last misses ran from a record
+  FIFO macro's read data into the trimmer's first stage.
+* Top grid. The lanes draw about 114 mW each in the workload, against 65 mW
+  before, and on release 1.0's top grid the first routed top A dropped
+  2.83% of VDD and 3.06% of VSS against 2.4%. The top's M9 straps are 14 um
+  wide instead of 3.2 um, on the same bump positions
+  (``flow/repair/top_pdn.tcl``). M9 carries no signal. Trials that also
+  changed M8's straps (half the pitch, or 2 um wide) placed the top
+  differently and missed setup by far, so M8 keeps release 1.0's straps.
+* Revision B's global route. Channel 2 and the east strip of revision B are
+  9.072 and 8.64 um wide, 17.7 um together against 23.3 um in revision A,
+  and at release 1.0's layer adjustments the first global route overflowed
+  by 1,111 tracks and stopped. Revision B gives the global router 0.1 of the
+  vertical layers' capacity as adjustment instead of 0.25, so that M7 over
+  the lanes takes wires out of the channel.
+* Slew on the routed wires. A net that the router took round a crowded
+  channel can come out several times longer than its global route. An ECO
+  on the routed top times it on its extracted wires and splits each net
+  that drives a pin over the slew limit with one buffer halfway along,
+  routes only the split nets again and places the fillers again
+  (``flow/repair/top_route_eco.tcl``).
+
 Clocks, resets and scan
 -----------------------
 

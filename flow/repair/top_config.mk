@@ -17,8 +17,8 @@ export VT_BOOST_HOLD_MARGIN = 10
 # of revision B
 export PRE_GLOBAL_ROUTE_TCL = $(REPAIR_TOP_FLOW_DIR)/top_grt_prepare.tcl
 
-# power grid: release 1.0's, with M8 straps at half the pitch and M9 straps
-# twice as wide
+# power grid: release 1.0's, with M9 straps 14 um wide under the bumps
 export PDN_TCL = $(REPAIR_TOP_FLOW_DIR)/top_pdn.tcl
-export REPAIR_TOP_M8_PITCH = 5.4
-export REPAIR_TOP_M9_WIDTH = 6.4
+export REPAIR_TOP_M8_WIDTH = 1.6
+export REPAIR_TOP_M8_PITCH = 10.8
+export REPAIR_TOP_M9_WIDTH = 14.0

@@ -1,13 +1,14 @@
 # Top-level power grid, release 2.1
 #
-# Release 1.0's grid with M8 straps at half the pitch and M9 straps twice as
-# wide. The lanes of release 2.1 draw about 114 mW each in the workload,
-# against 65 mW before, and on release 1.0's grid the first routed top of
-# revision A dropped 2.83% of VDD and 3.06% of VSS against the top's 2.4%;
-# with the wider M9 straps alone, VSS still dropped 2.64%. M8 and M9 carry
-# no signal, so they grow at no cost to routing (M8 no wider than its 2 um
-# limit); M7, which revision B's wires use over the lanes, keeps release
-# 1.0's straps.
+# Release 1.0's grid with wider M9 straps under the bumps. The lanes of
+# release 2.1 draw about 114 mW each in the workload, against 65 mW before,
+# and on release 1.0's grid the first routed top of revision A dropped 2.83%
+# of VDD and 3.06% of VSS against the top's 2.4%. M9 carries no signal, so
+# its straps widen at no cost to routing. M8's straps keep release 1.0's
+# width and pitch, which the configuration gives: every trial that changed
+# them (a pitch of 5.4 um, or a width of 2 um) placed the top differently and
+# missed setup by 32 to 117 ps before the flow's last repair, against about
+# 6 ps with M8 as it was.
 
 # supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -24,7 +25,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offse
 
 # M7 over everything, M8 across it, M9 under the bumps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$::env(REPAIR_TOP_M8_PITCH) / 2.0 - 1.6}] \
+add_pdn_stripe -grid top -layer M8 -width $::env(REPAIR_TOP_M8_WIDTH) \
+  -spacing [expr {$::env(REPAIR_TOP_M8_PITCH) / 2.0 - $::env(REPAIR_TOP_M8_WIDTH)}] \
   -pitch $::env(REPAIR_TOP_M8_PITCH) -offset 2.0
 
 # Run the M9 straps from die edge to die edge. Left to end at their last M8
@@ -46,4 +48,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rast_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-puts "power grid: M5/M6 in the channels, M7 over the lanes, M8 at $::env(REPAIR_TOP_M8_PITCH) um, M9 of $::env(REPAIR_TOP_M9_WIDTH) um at the bump pitch"
+puts "power grid: M5/M6 in the channels, M7 over the lanes, M8 of $::env(REPAIR_TOP_M8_WIDTH) um at $::env(REPAIR_TOP_M8_PITCH) um, M9 of $::env(REPAIR_TOP_M9_WIDTH) um at the bump pitch"
