@@ -21,6 +21,8 @@ HANDOFF_TOP_LOGS := $(HANDOFF_TOP)/logs/asap7/rast_top/base
 HANDOFF_REFERENCE_DEF := $(BUILD)/rast_top-a/final.def
 # floorplan sizes of the release: keep-out and east edge
 HANDOFF_SIZES ?= flow/floorplan_sizes.mk
+# bump feed points of the top's sign-off
+HANDOFF_POWER_SOURCES ?= signoff/rast_top_power_$(REVISION).toml
 
 # The extraction rules of ASAP7 are one set, so each level has one SPEF,
 # which serves every corner.
@@ -249,11 +251,11 @@ handoff-ir-lane:
 
 handoff-ir-top: handoff-ir-lane
 	$(call handoff_need,the top's IR report,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SPEF) \
-	  $(HANDOFF_LANE)/views/rast_lane_TT.lib signoff/rast_top_power_$(REVISION).toml)
+	  $(HANDOFF_LANE)/views/rast_lane_TT.lib $(HANDOFF_POWER_SOURCES))
 	IR_LEVEL=rast_top IR_DIR=$(HANDOFF_DIR)/ir IR_LIBERTY='$(call handoff_top_liberty,TT)' \
 	  IR_DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb IR_SPEF=$(HANDOFF_TOP_SPEF) \
 	  IR_SDC=$(call handoff_sdc,rast_top,func) IR_LANE_POWER=$(HANDOFF_DIR)/ir/rast_lane_power.txt \
-	  IR_SOURCES=signoff/rast_top_power_$(REVISION).toml IR_SOURCE_SIZE=4 \
+	  IR_SOURCES=$(HANDOFF_POWER_SOURCES) IR_SOURCE_SIZE=4 \
 	  IR_PREPARE=flow/rast_top/final_prepare.tcl \
 	  $(HANDOFF_PNR) flow/rast_top/handoff_ir.tcl > $(HANDOFF_DIR)/ir/rast_top_ir.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/ir/rast_top_ir.log; echo "handoff: IR of rast_top failed"; exit 1; }

@@ -94,9 +94,10 @@ repair-check-vt:
 
 # hand-off of release 2.1
 # The project's hand-off on release 2.1's folder, with its floorplan sizes
-# for the top's abstract and the pin comparison.
+# for the top's abstract and the pin comparison, and its bump feed points
+# for the top's IR report.
 REPAIR_HANDOFF_DIR = $(BUILD)/handoff-2.1-$(REVISION)
 .PHONY: handoff-repair
 handoff-repair:
 	$(REPAIR_MAKE) handoff HANDOFF_DIR=$(CURDIR)/$(REPAIR_HANDOFF_DIR) HANDOFF_RELEASE_1_1=0 \
-	  HANDOFF_SIZES=flow/repair/floorplan_sizes.mk
+	  HANDOFF_SIZES=flow/repair/floorplan_sizes.mk HANDOFF_POWER_SOURCES=signoff/rast_top_repair_power_$(REVISION).toml
