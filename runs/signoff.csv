@@ -83,6 +83,34 @@ rast_lane_eco-b,setup_slack_ns,0.015139
 rast_lane_eco-b,synth_cells,49150
 rast_lane_eco-b,timed_endpoints,41392
 rast_lane_eco-b,wire_length_um,270666
+rast_lane_repair-a,bench_cycles,1817
+rast_lane_repair-a,bench_tile_period_pct,100
+rast_lane_repair-a,cell_area_um2,11790.3
+rast_lane_repair-a,core_area_um2,22737.3
+rast_lane_repair-a,die_area_um2,23402.6
+rast_lane_repair-a,excepted_endpoints,0
+rast_lane_repair-a,exceptions,1
+rast_lane_repair-a,hold_slack_ns,0.004405
+rast_lane_repair-a,period_ns,0.7407
+rast_lane_repair-a,power_mw,114.456
+rast_lane_repair-a,setup_slack_ns,0.010414
+rast_lane_repair-a,synth_cells,76363
+rast_lane_repair-a,timed_endpoints,56216
+rast_lane_repair-a,wire_length_um,419645
+rast_lane_repair-b,bench_cycles,1817
+rast_lane_repair-b,bench_tile_period_pct,100
+rast_lane_repair-b,cell_area_um2,11770.1
+rast_lane_repair-b,core_area_um2,21085.7
+rast_lane_repair-b,die_area_um2,21723
+rast_lane_repair-b,excepted_endpoints,0
+rast_lane_repair-b,exceptions,1
+rast_lane_repair-b,hold_slack_ns,0.0066
+rast_lane_repair-b,period_ns,0.7407
+rast_lane_repair-b,power_mw,114.661
+rast_lane_repair-b,setup_slack_ns,0.007105
+rast_lane_repair-b,synth_cells,76363
+rast_lane_repair-b,timed_endpoints,56216
+rast_lane_repair-b,wire_length_um,414269
 rast_lane_spare-a,bench_cycles,1805
 rast_lane_spare-a,bench_tile_period_pct,100
 rast_lane_spare-a,cell_area_um2,8248.74
