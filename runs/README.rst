@@ -91,6 +91,12 @@ R27    lane A of 2.1, derived outline      routed        +9.2       0.0         
 R27    lane A of 2.1, macros renamed       routed        +0.6       0.0         +8.8      21                  0      14,152.9
 R27    lane B of 2.1, derived outline      routed        -10.5      -0.089      +5.1      46                  0      14,088.2
 R27    lane B of 2.1, macros renamed       routed        -5.0       -0.057      +9.0      54                  0      14,076.7
+R28    lane A of 2.1, rows cut, SL lift    signed off    +10.4      0.0         +4.4      36                  0      14,037.4
+R28    lane B of 2.1, rows cut, SL lift    signed off    +7.1       0.0         +6.6      34                  0      14,017.3
+R28    top A of 2.1, release 1.0's grid    routed        +5.1       0.0         +7.8      20                  0      see record
+R28    top B of 2.1, adjustment 0.1        routed        +6.6       0.0         +11.1     385                 0      see record
+R28    top A of 2.1, M9 straps 14 um       routed        +15.1      0.0         +8.7      20                  0      see record
+R28    top B of 2.1, M9 straps 14 um       routed        +6.5       0.0         +10.9     385                 0      see record
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -102,5 +108,5 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
 ``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``,
 ``r24_release_2_0_signoff.rst``, ``r25_speed_grade_measurements.rst``,
-``r26_grade_layouts.rst``, ``r27_release_2_1.rst``. Runs R25 and R26 are
+``r26_grade_layouts.rst``, ``r27_release_2_1.rst``, ``r28_release_2_1_layouts.rst``. Runs R25 and R26 are
 timed at the 1.5 GHz grade's 666.6 ps.
