@@ -436,12 +436,12 @@ base layers of release 1.2. For integration:
   ``build/handoff-1.3-a`` and ``-b`` (*Chagres-RAST hand-off views*,
   section Release 1.3).
 
-Release 2.1, in progress
-------------------------
+Release 2.1
+-----------
 
-Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. It is not
-released: its RTL and tests exist, and its layouts do not yet (run R27).
-What changes for integration:
+Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. Its lanes
+are signed off, and its tops pass every sign-off check but the deck's M9
+width rule (runs R27 and R28); it is not released. What changes for integration:
 
 * Rate: the block keeps the tile rate of *Chagres-RAST interface* (section
   Tile buffers and rates) for every tile within the stated limits, where
@@ -455,15 +455,35 @@ What changes for integration:
   set to the lanes.
 * Outline, pins and supply: the block grows, because each lane holds two
   tiles' records and its record FIFOs are four more register files, 48 in
-  the block. The derived outline is 584.928 x 294.84 um in revision A and
-  543.888 x 294.84 um in revision B (92.98% of A), with the keep-out at
-  x = 204.714 to 234.714 um and y = 0 to 30 um. The pins keep their edges
-  and their order, and every pin moves with the edges. Revision B's pins
-  keep revision A's coordinates off the east edge. The bump array grows to
-  105 VDD and 98 VSS bumps in revision A (98 and 91 in B).
-* Timing views, scan chains, power and IR are new and are given when the
-  layouts exist. Latencies inside the lane do not change: buffer read to
+  the block. The outline is 584.928 x 294.84 um in revision A and 543.888 x
+  294.84 um in revision B (92.98% of A), with the keep-out at x = 204.714 to
+  234.714 um and y = 0 to 30 um. The pins keep their edges and their order,
+  and every pin moves with the edges. Revision B's pins keep revision A's
+  coordinates off the east edge (``make repair-check-pins``). The bump
+  array grows to 105 VDD and 98 VSS bumps in revision A (98 and 91 in B) at
+  the same 40 um pitch; the top's M9 straps under the bumps are 14 um wide
+  (3.2 um before).
+* Timing views: every view of lane and top is new. The lanes' clock trees
+  give 172.5 ps (A) and 174.6 ps (B) of insertion at SS; lane A meets setup
+  at SS by +10.4 ps and hold at FF by +4.4 ps, lane B by +7.1 ps and
+  +6.6 ps. Latencies inside the lane do not change: buffer read to
   registered lane output stays 5 cycles.
+* Scan: each lane holds 10,948 scan flops in eight chains of 1,368 and
+  1,369. Top chains 0 to 7 hold 878 or 879 top flops each, 9,086 or 9,093
+  flops in all through the six lanes, and chain 8 holds 240. Every pattern
+  must be generated again from the 2.1 netlists. The spares are on no
+  chain.
+* Power and IR: a lane draws 114.5 mW (A) and 114.7 mW (B) in the
+  workload, against 64.9 mW in release 1.2, and drops 0.28% against its
+  share of 0.6%. The tops draw 718.1 mW (A) and 719.0 mW (B) and drop
+  2.02% and 2.15% against 2.4%, fed at the bumps. Top A meets setup at SS
+  by +15.1 ps and hold at FF by +8.7 ps, top B by +6.5 ps and +10.9 ps.
+* Open for integration: the tops' M9 straps, 14 um wide, break the deck's
+  M9 width rule (M9.W.5) and will be split into straps of at most 4 um, so
+  the top's M9 geometry under the bumps will change; top B's flat timing
+  misses setup by 1.5 ps inside ``u_lane5``.
+* The views of release 2.1 are built by ``make handoff-repair`` into
+  ``build/handoff-2.1-a`` and ``-b``.
 
 Release 3.0, in progress
 ------------------------
