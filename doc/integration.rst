@@ -479,7 +479,7 @@ width rule (runs R27 and R28); it is not released. What changes for integration:
   2.02% and 2.15% against 2.4%, fed at the bumps. Top A meets setup at SS
   by +15.1 ps and hold at FF by +8.7 ps, top B by +6.5 ps and +10.9 ps.
 * Open for integration: the tops' M9 straps, 14 um wide, break the deck's
-  M9 width rule (M9.W.5) and will be split into straps of at most 4 um, so
+  M9 width rule (M9.W.5) and will be split into straps of at most 2 um, so
   the top's M9 geometry under the bumps will change; top B's flat timing
   misses setup by 1.5 ps inside ``u_lane5``.
 * The views of release 2.1 are built by ``make handoff-repair`` into

@@ -163,10 +163,11 @@ Every other check passes on both tops: setup at SS +15.1 ps (A) and +6.5 ps
 2.4%, the ``levels`` check against the lanes' runs, lines 100% and branches
 99.4% of the RTL covered and 93.3% of the mutants killed; DRC took 3,408
 s and 3,230 s on 354 and 330 sampled windows. The deck's M9.W.5
-shrinks M9 by 1 um twice on every side, so it flags any M9 wider than 4 um:
-release 1.0's 3.2 um straps passed it, and the 14 um straps of this run
-break it wherever a window samples them. The fix, not made in this run, is
-several straps of at most 4 um under each bump, which needs both tops laid
+states a maximum width of 2 um but shrinks M9 by 1 um twice on every side,
+so as written it flags only M9 wider than 4 um: release 1.0's 3.2 um straps
+pass it, and the 14 um straps of this run break it wherever a window samples
+them. The fix, not made in this run, is several straps of at most 2 um, the
+width that the rule states, under each bump, which needs both tops laid
 out and signed off again.
 
 Mutant survivors that the runs name (each passes the mutant bar, and each
