@@ -194,14 +194,14 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, and both can be
 asserted and released asynchronously at the pins. Each passes its own
-two-stage reset synchronizer beside the north pins, which asserts at once and
-releases on the second edge of its clock. The core reset is then distributed
+two-stage reset synchronizer beside the north pins, which asserts and
+releases at the second edge of its clock after the pin changes (in releases
+1.0 to 2.0 and 3.0 it asserts at once). The core reset is then distributed
 synchronously and registered once more in each lane. Every other register
 that is reset has a synchronous reset, because the ASAP7 scan flops have no
 asynchronous one, so a register clears only on an edge of its clock. You must therefore keep
-both clocks running while a reset is low. The testbench holds ``rst_n`` low
-for at least four ``clk`` edges and ``ring_rst_n`` for at least two
-``ring_clk`` edges, and shorter pulses are not verified.
+both clocks running while a reset is low. Hold each reset pin low for at
+least four rising edges of its clock.
 
 Each reset acts alone. The full rules, with the cycles at which the ports
 take transfers again, are in the section Resets of *Chagres-RAST interface*.

@@ -435,8 +435,9 @@ Port                 Dir  Function
 
 The input FIFO of each layer holds 84 records (8 in releases 1.0 to 2.0
 and 3.0). The sender starts with that many credits on each layer, spends one for each record sent and gets one back for
-each ``*_credit`` pulse. A lane never pulses a credit while in reset, and a
-record sent to a full FIFO is lost (a sender error, not a lane state).
+each ``*_credit`` pulse. A lane never pulses a credit while in reset. A
+record sent without a credit is a sender error, and the lane's output is then
+undefined until its next reset.
 
 A lane switches to a delivered set when its drain starts a tile whose column
 minus the tag, modulo 2\ :sup:`16`, is below 2\ :sup:`15`, and the tile's
