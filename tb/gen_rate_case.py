@@ -22,6 +22,8 @@ LANE_QUEUE = 5
 T4_COLUMNS = 10
 T4_SHORT_QUEUE = 42
 T4_QUEUE = 82
+SPANS_ALONE_QUEUE = 82
+EMPTY_TILES = 8
 
 # Transmission sets as (Tsr, Tsi, Tar, Tai)
 LANE_SET = (-4014, 350, 120, -60)
@@ -93,8 +95,13 @@ def walker_cycles(record, columns):
     return sum(max(row_spans(edges, columns), 1) for edges in rows.values())
 
 
-def spans(records, columns):
-    return sum(walker_cycles(record, columns) for record in records)
+# Count the spans alone, as the specification's rate does
+def span_cycles(record, columns):
+    return sum(row_spans(edges, columns) for edges in run_rows(record).values())
+
+
+def spans(records, columns, counted=walker_cycles):
+    return sum(counted(record, columns) for record in records)
 
 
 # Split a tile's count into spans, rows without spans and empty runs
@@ -244,6 +251,21 @@ def small_layer():
     filler = 512 - spans(head + body + tail, LANE_COLUMNS)
     body += [lane_groups(28, k % 16, 1) for k in range(filler)]
     return head + body + tail
+
+
+# Fill rows 0 to 29 with one trapezoid and rows 30 and 31 with one-span trapezoids, each
+# followed by a trapezoid whose ybot lies above its ytop when with_empty is set
+def empty_layer(columns, with_empty):
+    groups = 32 // columns
+    width = columns * PIXEL
+    records = [full_rows(0, 30)]
+    for i in range(2 * groups):
+        row = 30 + i // groups
+        group = i % groups
+        records.append(trapezoid(16 * row, 16 * row + 16, group * width, 0, (group + 1) * width, 0))
+        if with_empty:
+            records.append(trapezoid(200 + i, 100, 3 * PIXEL, 0, 9 * PIXEL, 0))
+    return records
 
 
 def t1_layer(large_last):
@@ -407,12 +429,13 @@ def random_layer(rng, columns, target, limit, with_empty):
 # Time a case on a renderer that keeps the specified rates and no more: one record a cycle on
 # each stream into a queue of depth records for each lane and layer, one span a cycle in each
 # walker with a row without spans or an empty run taking one cycle, a column drained in 256
-# cycles once every lane has it, and a buffer filled again only after its drain. A case that
-# this renderer cannot render at full rate is refused. Returns the completion time of each tile
+# cycles once every lane has it, and a buffer filled again only after its drain. With
+# counted = span_cycles, rows without spans and empty runs take no cycle. A case that this
+# renderer cannot render at full rate is refused. Returns the completion time of each tile
 # column and the longest queue.
-def ideal_schedule(streams, columns, lanes, depth, release):
+def ideal_schedule(streams, columns, lanes, depth, release, counted=walker_cycles):
     layers = list(streams)
-    cost = {layer: [walker_cycles(r, columns) for r in streams[layer]]
+    cost = {layer: [counted(r, columns) for r in streams[layer]]
             for layer in layers}
     sent = {layer: 0 for layer in layers}
     closed = {(layer, lane): 0 for layer in layers for lane in range(lanes)}
@@ -452,6 +475,8 @@ def ideal_schedule(streams, columns, lanes, depth, release):
                     break
                 if record.eot:
                     raster_done[(key, record.column)] = cycle
+                    queue.pop(0)
+                elif queue[0][0] == 0:
                     queue.pop(0)
                 else:
                     queue[0][0] -= 1
@@ -509,9 +534,9 @@ def describe(tiles, columns):
         spread([counts[1] for counts in tallies]), spread([counts[2] for counts in tallies]))
 
 
-def write_count(directory, tiles, columns):
+def write_count(directory, tiles, columns, counted=walker_cycles):
     with open(os.path.join(directory, "span_count.txt"), "w") as handle:
-        handle.write("%d\n" % max(spans(records, columns) for records in tiles))
+        handle.write("%d\n" % max(spans(records, columns, counted) for records in tiles))
 
 
 def lane_streams(shifter_tiles, absorber_tiles):
@@ -520,22 +545,31 @@ def lane_streams(shifter_tiles, absorber_tiles):
 
 # The queue is taken as shorter than the 8 credits of the smallest input FIFO, because a
 # credit comes back some cycles after its record leaves.
-def lane_reachable(streams):
-    times, _ = ideal_schedule(streams, LANE_COLUMNS, 1, LANE_QUEUE, False)
+def lane_reachable(streams, depth=LANE_QUEUE, counted=walker_cycles):
+    times, _ = ideal_schedule(streams, LANE_COLUMNS, 1, depth, False, counted)
     return times, max(ideal_intervals(times)) <= 1024 // LANE_COLUMNS
 
 
 # A case that is over the bound must exceed it by exactly one span and miss the rate even on
 # the ideal lane, so that the bench can expect it to be slow.
-def write_lane_case(output, source, name, shifter_tiles, absorber_tiles, values, over=False):
+#
+# A case judged on spans alone must hold exactly the bound's spans in a tile, not counting
+# empty runs, and the ideal lane must keep the rate on it with release 2.1's 84-record FIFOs.
+def write_lane_case(output, source, name, shifter_tiles, absorber_tiles, values, over=False,
+                    spans_alone=False):
     directory = os.path.join(output, "lane_" + name)
     os.makedirs(directory, exist_ok=True)
     bound = 1024 // LANE_COLUMNS
-    largest = max(spans(records, LANE_COLUMNS) for records in shifter_tiles + absorber_tiles)
+    counted = span_cycles if spans_alone else walker_cycles
+    depth = SPANS_ALONE_QUEUE if spans_alone else LANE_QUEUE
+    largest = max(spans(records, LANE_COLUMNS, counted) for records in shifter_tiles + absorber_tiles)
     if largest > bound + over or (over and largest != bound + 1):
         raise RuntimeError("lane_%s: a tile counts %d spans against a bound of %d" % (name, largest, bound))
+    smallest = min(spans(records, LANE_COLUMNS, counted) for records in shifter_tiles + absorber_tiles)
+    if spans_alone and smallest != bound:
+        raise RuntimeError("lane_%s: a tile holds fewer spans than the bound of %d" % (name, bound))
     streams = lane_streams(shifter_tiles, absorber_tiles)
-    times, reachable = lane_reachable(streams)
+    times, reachable = lane_reachable(streams, depth, counted)
     if reachable == over:
         raise RuntimeError("lane_%s: an ideal lane takes %s cycles" % (name, ideal_intervals(times)))
     shifter = streams["shifter"]
@@ -548,11 +582,13 @@ def write_lane_case(output, source, name, shifter_tiles, absorber_tiles, values,
     write_hex(os.path.join(directory, "expected.hex"), words, 128, source)
     write_hex(os.path.join(directory, "size.hex"),
               [LANE_COLUMNS, len(shifter), len(absorber), len(words), len(shifter_tiles)], 32, source)
-    write_count(directory, shifter_tiles + absorber_tiles, LANE_COLUMNS)
-    print("lane_%s: %d tiles, %d + %d records, bound %d, shifter %s, absorber %s, ideal lane %d cycles "
-          "a tile" % (name, len(shifter_tiles), len(shifter), len(absorber), bound,
-                      describe(shifter_tiles, LANE_COLUMNS), describe(absorber_tiles, LANE_COLUMNS),
-                      max(ideal_intervals(times))), flush=True)
+    write_count(directory, shifter_tiles + absorber_tiles, LANE_COLUMNS, counted)
+    print("lane_%s: %d tiles, %d + %d records, bound %d%s, shifter %s, absorber %s, ideal lane %d cycles "
+          "a tile%s" % (name, len(shifter_tiles), len(shifter), len(absorber), bound,
+                        " on spans alone (%d a tile)" % largest if spans_alone else "",
+                        describe(shifter_tiles, LANE_COLUMNS), describe(absorber_tiles, LANE_COLUMNS),
+                        max(ideal_intervals(times)),
+                        " with queues of %d records" % depth if spans_alone else ""), flush=True)
 
 
 # Spread the six lanes' records evenly. With equal counts this is round robin: record k of
@@ -589,26 +625,30 @@ def top_streams(shifter_tiles, absorber_tiles):
     return streams
 
 
-def top_reachable(streams, depth):
-    times, longest = ideal_schedule(streams, TOP_COLUMNS, LANES, depth, True)
+def top_reachable(streams, depth, counted=walker_cycles):
+    times, longest = ideal_schedule(streams, TOP_COLUMNS, LANES, depth, True, counted)
     return times, longest, max(ideal_intervals(times)) <= 1024 // TOP_COLUMNS
 
 
-def write_top_case(output, source, name, shifter_tiles, absorber_tiles, values, depth):
+# A case judged on spans alone must hold exactly the bound's spans in every tile, not counting
+# empty runs.
+def write_top_case(output, source, name, shifter_tiles, absorber_tiles, values, depth, spans_alone=False):
     directory = os.path.join(output, "top_" + name)
     os.makedirs(directory, exist_ok=True)
     columns = len(shifter_tiles[0])
     bound = 1024 // TOP_COLUMNS
+    counted = span_cycles if spans_alone else walker_cycles
     for tiles in (shifter_tiles, absorber_tiles):
         for lane in range(LANES):
             for records in tiles[lane]:
-                if spans(records, TOP_COLUMNS) > bound or LANES * (len(records) + 1) > bound:
+                count = spans(records, TOP_COLUMNS, counted)
+                if count > bound or LANES * (len(records) + 1) > bound or (spans_alone and count != bound):
                     raise RuntimeError("top_%s: a tile is beyond the full-rate limits" % name)
     streams = top_streams(shifter_tiles, absorber_tiles)
     run = max(longest_run(stream) for stream in streams.values())
     if run > RUN_LIMIT:
         raise RuntimeError("top_%s: a run of %d records for one lane" % (name, run))
-    times, longest, reachable = top_reachable(streams, depth)
+    times, longest, reachable = top_reachable(streams, depth, counted)
     if not reachable:
         raise RuntimeError("top_%s: even an ideal renderer takes %s cycles" % (name, ideal_intervals(times)))
 
@@ -634,11 +674,12 @@ def write_top_case(output, source, name, shifter_tiles, absorber_tiles, values, 
               32, source)
     every = [tiles[lane][column] for tiles in (shifter_tiles, absorber_tiles)
              for lane in range(LANES) for column in range(columns)]
-    write_count(directory, every, TOP_COLUMNS)
-    print("top_%s: %d tile columns, %d + %d records, longest run of one lane %d, bound %d, %s, ideal "
+    write_count(directory, every, TOP_COLUMNS, counted)
+    print("top_%s: %d tile columns, %d + %d records, longest run of one lane %d, bound %d%s, %s, ideal "
           "renderer %d cycles a column with queues of %d records"
           % (name, columns, len(streams["shifter"]), len(streams["absorber"]), run, bound,
-             describe(every, TOP_COLUMNS), max(ideal_intervals(times)), longest), flush=True)
+             " on spans alone (%d a tile)" % bound if spans_alone else "", describe(every, TOP_COLUMNS),
+             max(ideal_intervals(times)), longest), flush=True)
 
 
 # Cases
@@ -667,6 +708,15 @@ def lane_cases(output, source, seeds):
             print("lane_random_%d: drawn again, one record a cycle cannot feed it" % seed, flush=True)
         write_lane_case(output, source, "random_%d" % seed, shifter, absorber,
                         RANDOM_SETS[seed % len(RANDOM_SETS)])
+
+    # Judge the empty trapezoids on spans alone, and render the same tiles without them. With
+    # queues of 5 records even the ideal lane takes 541 cycles a tile on the first case, because
+    # the 64 records of rows 30 and 31 then arrive one a cycle behind the 480-span trapezoid, so
+    # it needs the 84 credits of release 2.1.
+    write_lane_case(output, source, "empty", [empty_layer(LANE_COLUMNS, True)] * EMPTY_TILES,
+                    [empty_layer(LANE_COLUMNS, True)] * EMPTY_TILES, LANE_SET, spans_alone=True)
+    write_lane_case(output, source, "empty_control", [empty_layer(LANE_COLUMNS, False)] * EMPTY_TILES,
+                    [empty_layer(LANE_COLUMNS, False)] * EMPTY_TILES, LANE_SET)
 
 
 def top_cases(output, source, seeds):
@@ -704,6 +754,12 @@ def top_cases(output, source, seeds):
                   flush=True)
         write_top_case(output, source, "t3_%d" % seed, layers[0], layers[1],
                        RANDOM_SETS[seed % len(RANDOM_SETS)], queue)
+
+    # Judge the empty trapezoids on spans alone, and render the same tiles without them
+    layers = [[empty_layer(TOP_COLUMNS, True)] * EMPTY_TILES for _ in range(LANES)]
+    write_top_case(output, source, "empty", layers, layers, TOP_SET, SPANS_ALONE_QUEUE, spans_alone=True)
+    layers = [[empty_layer(TOP_COLUMNS, False)] * EMPTY_TILES for _ in range(LANES)]
+    write_top_case(output, source, "empty_control", layers, layers, TOP_SET, SPANS_ALONE_QUEUE)
 
 
 def main():

@@ -13,6 +13,7 @@ BENCHES = {
     "lane": ("rast_lane_rate_tb", "tb/rast_lane_rate_tb.sv"),
     "top": ("rast_top_rate_tb", "tb/rast_top_rate_tb.sv"),
 }
+PERIODS = {"lane": "tile", "top": "tile column"}
 FIGURE = re.compile(r"^FIGURE (\w+) (-?[\d.]+)\s*$")
 
 
@@ -29,7 +30,7 @@ def source_files(source, bench):
 
 
 # Give the verdict and whether it counts as a pass
-def judge(status, figures, lines, expect_slow):
+def judge(status, figures, lines, expect_slow, listed, unit):
     needed = ("tile_period_cycles", "tile_bound_cycles", "words_checked", "word_mismatches",
               "rate_misses", "other_failures")
     missing = [name for name in needed if name not in figures]
@@ -41,6 +42,19 @@ def judge(status, figures, lines, expect_slow):
     slow = above or figures["rate_misses"] > 0
     rendered = figures["word_mismatches"] == 0 and figures["other_failures"] == 0
     passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS"
+    period = "%.1f cycles a %s against a bound of %.0f (%.1f%%)" % (
+        figures["tile_period_cycles"], unit, figures["tile_bound_cycles"],
+        100.0 * figures["tile_period_cycles"] / max(figures["tile_bound_cycles"], 1.0))
+
+    # A listed miss that meets the rate is stale and must leave the list
+    if listed:
+        if slow and rendered and status != 0 and figures["words_checked"] > 0:
+            return f"LISTED MISS, {period}, every word right", True
+        if passed and not slow and rendered:
+            return f"meets the rate at {period}, so its listing as a miss is stale", False
+        counts = (figures["rate_misses"], figures["word_mismatches"], figures["other_failures"])
+        return "fails otherwise (status %s, %.0f rate misses, %.0f words differ, %.0f other)" % (
+            status, *counts), False
     if expect_slow:
         if above and rendered and status != 0:
             return "misses the rate with every word right, as it must", True
@@ -65,10 +79,22 @@ def main():
                         help="pass only if every run misses the rate while rendering every word right")
     parser.add_argument("--slow", action="append", default=[], metavar="RUN",
                         help="a run that must miss the rate while rendering every word right")
+    parser.add_argument("--miss", action="append", default=[], metavar="RUN",
+                        help="a listed miss: a run that should meet the rate but must still miss it "
+                             "while rendering every word right")
     parser.add_argument("--lane-plusargs", default="", help="plusargs of every lane run")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
     parser.add_argument("runs", nargs="+", help="cases by folder name, lane_* or top_*")
     args = parser.parse_args()
+
+    # A flag that names no run would check nothing
+    unknown = sorted(set(args.slow + args.miss) - set(args.runs))
+    both = sorted(set(args.miss) & (set(args.slow) | (set(args.runs) if args.expect_slow else set())))
+    if unknown or both:
+        print("rate: cannot run: " + "; ".join(
+            [f"{run} is flagged but not among the runs" for run in unknown]
+            + [f"{run} is both a listed miss and a slow run" for run in both]), flush=True)
+        return 2
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -85,6 +111,7 @@ def main():
     print(f"rate: {len(args.runs)} runs on {args.source}", flush=True)
     rows = []
     failed = 0
+    misses = []
     for run in args.runs:
         bench = run.split("_", 1)[0]
         case = Path(args.cases) / run
@@ -100,7 +127,9 @@ def main():
         if bench == "lane":
             command += args.lane_plusargs.split()
         slow = args.expect_slow or run in args.slow
-        print(f"rate {run}: running" + (", it must miss the rate" if slow else ""), flush=True)
+        listed = run in args.miss
+        note = ", it must miss the rate" if slow else ", a listed miss" if listed else ""
+        print(f"rate {run}: running{note}", flush=True)
         began = time.time()
         try:
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -116,8 +145,10 @@ def main():
             match = FIGURE.match(line)
             if match:
                 figures[match.group(1)] = float(match.group(2))
-        verdict, good = judge(status, figures, lines, slow)
+        verdict, good = judge(status, figures, lines, slow, listed, PERIODS[bench])
         failed += not good
+        if listed and good:
+            misses.append(run)
         print(f"rate {run}: {verdict}, {time.time() - began:.1f} s, log {log}", flush=True)
         if not good:
             shown = [line for line in lines if line.startswith(("BENCH FAIL", "MISMATCH", "RATE MISS"))]
@@ -128,14 +159,18 @@ def main():
 
     # Table of figures, with the largest span count of a tile and layer in each case
     heading = ("run", "spans", "period", "longest", "bound", "words", "differ")
-    print(f"{heading[0]:16} " + " ".join(f"{name:>8}" for name in heading[1:]) + "  verdict", flush=True)
+    width = max([16] + [len(run) for run in args.runs])
+    print(f"{heading[0]:{width}} " + " ".join(f"{name:>8}" for name in heading[1:]) + "  verdict", flush=True)
     for run, count, figures, verdict in rows:
         cells = [figures.get(name) for name in ("tile_period_cycles", "longest_tile_cycles",
                                                 "tile_bound_cycles", "words_checked", "word_mismatches")]
         text = [count] + ["-" if value is None else (f"{value:.1f}" if k == 0 else f"{value:.0f}")
                           for k, value in enumerate(cells)]
-        print(f"{run:16} " + " ".join(f"{cell:>8}" for cell in text) + f"  {verdict}", flush=True)
-    print(f"{len(args.runs) - failed} passed, {failed} failed", flush=True)
+        print(f"{run:{width}} " + " ".join(f"{cell:>8}" for cell in text) + f"  {verdict}", flush=True)
+    summary = f"{len(args.runs) - failed} passed, {failed} failed"
+    if misses:
+        summary += f", {len(misses)} of the passes listed misses ({', '.join(misses)})"
+    print(summary, flush=True)
     return 1 if failed else 0
 
 
