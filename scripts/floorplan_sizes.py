@@ -22,13 +22,20 @@ Y_GRID = 4 * ROW_HEIGHT
 # cells), release 2.1's from run R27 (76,371 cells and 10,948 flops, the
 # record FIFOs in four more macros). Both figures leave out the buffers that
 # placement and repair add, as the floorplan check does.
+# Release 2.1's M9 straps under each pad (m9_straps): six of 2 um, the largest
+# M9 width that the kit's rules state, 3.1 um apart between centres, so that
+# they span 17.5 um centred on the 16 um pad with each centre under it.
+# flow/repair/top_config.mk draws the same straps, and the sign-off power
+# table feeds each of them under each pad.
 RELEASES = {
     "1.0": {"cell_area": 6954.9, "flops": 8096, "macros": 4, "run": "R08", "notch": 48.0,
             "sizes": REPO / "flow" / "floorplan_sizes.mk", "table": REPO / "doc" / "floorplan_sizes.rst"},
     "2.1": {"cell_area": 10234.5, "flops": 10948, "macros": 8, "run": "R27", "notch": 48.0,
             "sizes": REPO / "flow" / "repair" / "floorplan_sizes.mk",
-            "table": REPO / "doc" / "floorplan_sizes_2_1.rst"},
+            "table": REPO / "doc" / "floorplan_sizes_2_1.rst",
+            "m9_straps": {"count": 6, "width": 2.0, "pitch": 3.1}},
 }
+
 LANE_STD_CELL_AREA = RELEASES["1.0"]["cell_area"]
 LANE_FLOPS = RELEASES["1.0"]["flops"]
 LANE_SYNTHESIS_RUN = RELEASES["1.0"]["run"]
@@ -306,11 +313,17 @@ def report(sizes, args):
     return "\n".join(out)
 
 
-def power_sources(sizes, rev):
-    """Feed points on the M9 strap under each pad, as the sign-off power table takes them."""
+def power_sources(sizes, rev, straps=None):
+    """Feed points on the M9 straps under each pad, as the sign-off power table takes them."""
     out = []
+    if straps is None:
+        shifts = [0.0]
+    else:
+        middle = (straps["count"] - 1) / 2
+        shifts = [(index - middle) * straps["pitch"] for index in range(straps["count"])]
     for net, centres in bumps(sizes, rev).items():
-        points = [f'["M9", {x:.3f}, {y + offset:.3f}]' for x, y in centres for offset in BUMP_SOURCE_OFFSETS]
+        points = [f'["M9", {x + shift:.3f}, {y + offset:.3f}]' for x, y in centres for shift in shifts
+                  for offset in BUMP_SOURCE_OFFSETS]
         out.append(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]")
     return "\n".join(out)
 
@@ -543,7 +556,7 @@ def main():
 
     sizes = derive(args)
     if args.sources:
-        print(power_sources(sizes, args.sources))
+        print(power_sources(sizes, args.sources, release.get("m9_straps")))
         return
     if args.emit == "sizes":
         sys.stdout.write(sizes_text(sizes))

@@ -17,8 +17,11 @@ export VT_BOOST_HOLD_MARGIN = 10
 # of revision B
 export PRE_GLOBAL_ROUTE_TCL = $(REPAIR_TOP_FLOW_DIR)/top_grt_prepare.tcl
 
-# power grid: release 1.0's, with M9 straps 14 um wide under the bumps
+# power grid: release 1.0's, with six M9 straps of 2 um under each bump,
+# as scripts/floorplan_sizes.py feeds them in the sign-off power table
 export PDN_TCL = $(REPAIR_TOP_FLOW_DIR)/top_pdn.tcl
 export REPAIR_TOP_M8_WIDTH = 1.6
 export REPAIR_TOP_M8_PITCH = 10.8
-export REPAIR_TOP_M9_WIDTH = 14.0
+export REPAIR_TOP_M9_WIDTH = 2.0
+export REPAIR_TOP_M9_STRAPS = 6
+export REPAIR_TOP_M9_STRAP_PITCH = 3.1
