@@ -152,6 +152,11 @@ Patch                               Change
 ``09_rtl_reset_sync.patch``         synchronous assertion of both reset synchronizers
 ``10_tb_top_depth_reset.patch``     the top bench's ``empty_stall``, ``ring_reset``
                                     and ``stress`` at the new depth and reset edges
+``11_tb_lane_bursts.patch``         the lane's ``steep_rate`` also holds tiles of
+                                    one-span trapezoids in bursts, each closed by a
+                                    single row, to the full tile rate
+``12_tb_top_edge_rows.patch``       the top's edge tiles gain rows without spans at
+                                    the start of a group and a closing single row
 ==================================  ================================================
 
 The reference model computes pixels only, and the trimming leaves every
