@@ -101,3 +101,9 @@ REPAIR_HANDOFF_DIR = $(BUILD)/handoff-2.1-$(REVISION)
 handoff-repair:
 	$(REPAIR_MAKE) handoff HANDOFF_DIR=$(CURDIR)/$(REPAIR_HANDOFF_DIR) HANDOFF_RELEASE_1_1=0 \
 	  HANDOFF_SIZES=flow/repair/floorplan_sizes.mk HANDOFF_POWER_SOURCES=signoff/rast_top_repair_power_$(REVISION).toml
+
+# Liberty against layout, for the top's views of the hand-off of release 2.1
+# and for the lane's own views. Run make handoff-repair first.
+.PHONY: repair-check-liberty
+repair-check-liberty:
+	$(REPAIR_MAKE) -k check-liberty check-liberty-lane HANDOFF_DIR=$(CURDIR)/$(REPAIR_HANDOFF_DIR)
