@@ -284,11 +284,11 @@ rast_top_repair-a,core_area_um2,172460
 rast_top_repair-a,die_area_um2,172460
 rast_top_repair-a,excepted_endpoints,882
 rast_top_repair-a,exceptions,21
-rast_top_repair-a,hold_slack_ns,0.008668
+rast_top_repair-a,hold_slack_ns,0.008666
 rast_top_repair-a,max_delays_ns,10.7407
 rast_top_repair-a,period_ns,0.7407
-rast_top_repair-a,power_mw,718.074
-rast_top_repair-a,setup_slack_ns,0.015052
+rast_top_repair-a,power_mw,718.078
+rast_top_repair-a,setup_slack_ns,0.01463
 rast_top_repair-a,synth_cells,21985
 rast_top_repair-a,timed_endpoints,42068
 rast_top_repair-a,wire_length_um,695196
@@ -301,11 +301,11 @@ rast_top_repair-b,core_area_um2,160360
 rast_top_repair-b,die_area_um2,160360
 rast_top_repair-b,excepted_endpoints,882
 rast_top_repair-b,exceptions,21
-rast_top_repair-b,hold_slack_ns,0.010851
+rast_top_repair-b,hold_slack_ns,0.01086
 rast_top_repair-b,max_delays_ns,10.7407
 rast_top_repair-b,period_ns,0.7407
-rast_top_repair-b,power_mw,719.006
-rast_top_repair-b,setup_slack_ns,0.006499
+rast_top_repair-b,power_mw,719.009
+rast_top_repair-b,setup_slack_ns,0.00575
 rast_top_repair-b,synth_cells,21985
 rast_top_repair-b,timed_endpoints,42068
 rast_top_repair-b,wire_length_um,661130
