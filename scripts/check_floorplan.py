@@ -745,7 +745,9 @@ def check_top(args, results, settings, design, macros, vias):
     print(f"top cells {total - lane_area:,.1f} um2 over {channel_area:,.1f} um2 of channels"
           f" ({100 * (total - lane_area) / channel_area:.1f}%)", flush=True)
 
-    # bumps over their own rail's M9 straps
+    # Each bump's pad must cover M9 of its own rail and none of the other's.
+    # A pad may span several straps of its rail, so its centre can lie
+    # between two of them.
     print("checking bumps", flush=True)
     straps = [(net, box) for net, layer, box in design["wires"] if layer == "M9"]
     x0, y0 = float(sizes["RAST_BUMP_X0"]), float(sizes["RAST_BUMP_Y0"])
@@ -760,13 +762,15 @@ def check_top(args, results, settings, design, macros, vias):
         y = y0 + (column % 2) * half
         while y <= die[3] - reach + 1e-6:
             bumps += 1
-            if not any(strap_net == net and box[0] <= x <= box[2] and box[1] <= y <= box[3]
-                       for strap_net, box in straps):
-                unfed.append(f"{net} ({x:.3f}, {y:.3f})")
+            under = {strap_net for strap_net, box in straps
+                     if box[0] < x + reach and box[2] > x - reach and box[1] < y + reach and box[3] > y - reach}
+            if under != {net}:
+                unfed.append(f"{net} ({x:.3f}, {y:.3f}) over {', '.join(sorted(under)) or 'no strap'}")
             y += 2 * half
         column += 1
     results.check("bumps over their rail's M9 straps", bumps > 0 and not unfed,
-                  f"{len(unfed)} of {bumps} without a strap, such as {unfed[0]}" if unfed else f"{bumps} bumps")
+                  f"{len(unfed)} of {bumps} not over their rail alone, such as {unfed[0]}" if unfed
+                  else f"{bumps} bumps")
 
     # Chains 0 to 7 run through the top's own flops and then every lane in
     # turn, and chain 8 holds the ring's flops alone.
