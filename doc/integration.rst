@@ -440,12 +440,14 @@ Release 2.1
 -----------
 
 Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. Its lanes
-are signed off, and its tops pass every sign-off check but the deck's M9
-width rule (runs R27 and R28); it is not released. What changes for integration:
+and tops are signed off (runs R27 to R29), and it is not released. What
+changes for integration:
 
 * Rate: the block keeps the tile rate of *Chagres-RAST interface* (section
   Tile buffers and rates) for every tile within the stated limits, where
-  release 2.0 could take up to 401 cycles a column. The input contract's
+  release 2.0 could take up to 401 cycles a column, except tiles that also
+  hold trapezoids that cover nothing. Those can miss it, by 13 cycles a
+  column in the rate bench's case (run R29), as that section states. The input contract's
   rule 2 allows runs of up to 84 records to one lane.
 * Resets: each reset pin now asserts through its synchronizer, so a domain
   enters reset at the third edge of its clock after the pin falls, where
@@ -461,8 +463,9 @@ width rule (runs R27 and R28); it is not released. What changes for integration:
   and every pin moves with the edges. Revision B's pins keep revision A's
   coordinates off the east edge (``make repair-check-pins``). The bump
   array grows to 105 VDD and 98 VSS bumps in revision A (98 and 91 in B) at
-  the same 40 um pitch; the top's M9 straps under the bumps are 14 um wide
-  (3.2 um before).
+  the same 40 um pitch. Under each bump the top's M9 is six straps of 2 um,
+  3.1 um apart between centres and 17.5 um across (one strap of 3.2 um
+  before), and these straps are the abstract's supply pins.
 * Timing views: every view of lane and top is new. The lanes' clock trees
   give 172.5 ps (A) and 174.6 ps (B) of insertion at SS; lane A meets setup
   at SS by +10.4 ps and hold at FF by +4.4 ps, lane B by +7.1 ps and
@@ -476,12 +479,13 @@ width rule (runs R27 and R28); it is not released. What changes for integration:
 * Power and IR: a lane draws 114.5 mW (A) and 114.7 mW (B) in the
   workload, against 64.9 mW in release 1.2, and drops 0.28% against its
   share of 0.6%. The tops draw 718.1 mW (A) and 719.0 mW (B) and drop
-  2.02% and 2.15% against 2.4%, fed at the bumps. Top A meets setup at SS
-  by +15.1 ps and hold at FF by +8.7 ps, top B by +6.5 ps and +10.9 ps.
-* Open for integration: the tops' M9 straps, 14 um wide, break the deck's
-  M9 width rule (M9.W.5) and will be split into straps of at most 2 um, so
-  the top's M9 geometry under the bumps will change; top B's flat timing
-  misses setup by 1.5 ps inside ``u_lane5``.
+  1.99% and 2.23% against 2.4%, fed at every strap under the bumps. Top A
+  meets setup at SS by +14.6 ps and hold at FF by +8.7 ps, top B by
+  +5.8 ps and +10.9 ps (run R29).
+* Open for integration: top B's flat timing misses setup by 1.5 ps inside
+  ``u_lane5`` (run R29), and release 2.1 has had no release run with
+  ``--release``. The top's timing views pass the project's Liberty check
+  against the routed tops in both revisions.
 * The views of release 2.1 are built by ``make handoff-repair`` into
   ``build/handoff-2.1-a`` and ``-b``.
 

@@ -485,9 +485,12 @@ greatest ``ER(y)`` over the row's subrows of the run, each clamped to 0 to
 ``L / 16`` to the one that holds column ``(H - 1) / 16``. If H <= L, which
 happens only where both edges of all those subrows lie in one and the same
 1/16 pixel, the row has no span but still takes one cycle. The walker examines
-these rows one a cycle and no other row. A trapezoid with an empty run
-is dropped as it reaches the walker, which costs no cycle while the walker
-is busy with an earlier trapezoid and one cycle when it waits. An end-of-tile record joins the tile's last span and costs a
+these rows one a cycle and no other row. A trapezoid with an empty run is
+dropped at the head of the walker's input, and the walker takes no
+trapezoid in that cycle. The drop is hidden while the walker is on the
+second or a later row of an earlier trapezoid. Otherwise the walker loses a
+cycle, which is hidden only while the rows that it holds ahead of its
+output, at most three, still have spans to issue. An end-of-tile record joins the tile's last span and costs a
 cycle of its own only for a tile without spans, or when it reaches the lane
 after that span. In releases 1.0 to 2.0 and 3.0 the lane does not trim, and
 the walker examines every pixel row from ``ybot`` to ``min(ytop, 512)``, one a
@@ -495,8 +498,13 @@ cycle, so rows without spans cost cycles where fewer than three rows of
 spans wait ahead of them.
 
 A lane finishes a tile every 1,024 / ``COLUMNS`` cycles while each layer has
-at most that many spans in the tile, where a row of a run without spans and
-a trapezoid with an empty run count as one span each. The stream carries at most one record a cycle, so the block keeps that
+at most that many spans in the tile, where a row of a run without spans
+counts as one span. Release 2.1 misses this rate on tiles that also hold
+trapezoids with an empty run after trapezoids of one row, because of the
+drops above. With 32 such trapezoids a layer, a lane took 541 cycles a tile
+at ``COLUMNS`` = 2 instead of 512, and with 16 the block took 269 cycles a
+tile column instead of 256 (the tile-rate bench's ``lane_empty`` and
+``top_empty``, run R29). The stream carries at most one record a cycle, so the block keeps that
 rate while 6(T + 1) <= 1,024 / ``COLUMNS`` for T trapezoids a tile and
 layer. Releases 1.0 to 2.0 and 3.0 can miss both rates, because their input
 FIFOs hold 8 records and their walkers do not trim.

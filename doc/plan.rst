@@ -1202,7 +1202,13 @@ estimate (run R27). The stages move as one elastic pipeline: a stage
 advances while any stage after it is empty or the walker takes the output,
 so every stage holds a record that the credits count. A trapezoid with an
 empty run reaches the walker with ``ybot`` at or above ``ytop`` and is
-dropped there.
+dropped there, at the head of the walker's input. The walker takes no
+trapezoid in the cycle of a drop, so a drop that follows a trapezoid of one
+row costs the walker a cycle, which reaches the output once the rows held
+ahead of it have no spans left to issue, and tiles with many of them miss
+the tile rate (541
+cycles a tile in the rate bench's ``lane_empty`` at ``COLUMNS`` = 2, 269 a
+column in ``top_empty``, run R29). Release 2.1 keeps this as a listed miss.
 
 The trimmed trapezoid keeps its slopes and starts with the edge positions of
 its first subrow in the run, so every subrow that it covers has exactly the
@@ -1286,9 +1292,12 @@ miss that the first layouts of run R28 showed:
   FIFO macro's read data into the trimmer's first stage.
 * Top grid. The lanes draw about 114 mW each in the workload, against 65 mW
   before, and on release 1.0's top grid the first routed top A dropped
-  2.83% of VDD and 3.06% of VSS against 2.4%. The top's M9 straps are 14 um
-  wide instead of 3.2 um, on the same bump positions
-  (``flow/repair/top_pdn.tcl``). M9 carries no signal. Trials that also
+  2.83% of VDD and 3.06% of VSS against 2.4%. Under each bump the top's M9
+  is six straps of 2 um, the kit's largest M9 width, 3.1 um apart between
+  centres, instead of one strap of 3.2 um, on the same bump positions
+  (``flow/repair/top_pdn.tcl``), and the sign-off power table feeds each
+  strap under its pad. Four straps of 2 um left top B at 2.44% of VDD, and
+  one strap of 14 um broke the width rule (run R29). M9 carries no signal. Trials that also
   changed M8's straps (half the pitch, or 2 um wide) placed the top
   differently and missed setup by far, so M8 keeps release 1.0's straps.
 * Revision B's global route. Channel 2 and the east strip of revision B are

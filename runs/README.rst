@@ -97,6 +97,10 @@ R28    top A of 2.1, release 1.0's grid    routed        +5.1       0.0         
 R28    top B of 2.1, adjustment 0.1        routed        +6.6       0.0         +11.1     385                 0      see record
 R28    top A of 2.1, M9 straps 14 um       routed        +15.1      0.0         +8.7      20                  0      see record
 R28    top B of 2.1, M9 straps 14 um       routed        +6.5       0.0         +10.9     385                 0      see record
+R29    top A of 2.1, six M9 straps 2 um    signed off    +14.6      0.0         +8.7      20                  0      see record
+R29    top B of 2.1, six M9 straps 2 um    signed off    +5.8       0.0         +10.9     385                 0      see record
+R29    lane A of 2.1, benches of R29       signed off    +10.4      0.0         +4.4      36                  0      14,037.4
+R29    lane B of 2.1, benches of R29       signed off    +7.1       0.0         +6.6      34                  0      14,017.3
 =====  ==================================  ============  =========  ==========  ========  ==================  =====  =============
 
 Records: ``r01_first_synthesis.rst``, ``r02_lane_placement.rst`` (R02, R03,
@@ -108,5 +112,6 @@ R04), ``r05_top_placement.rst``, ``r06_lane_throughput.rst``,
 ``r18_unbroken_signoff.rst``, ``r19_spare_cells.rst``, ``r20_release_1_2_signoff.rst``,
 ``r21_metal_change.rst``, ``r22_release_1_3_signoff.rst``, ``r23_release_2_0_top.rst``,
 ``r24_release_2_0_signoff.rst``, ``r25_speed_grade_measurements.rst``,
-``r26_grade_layouts.rst``, ``r27_release_2_1.rst``, ``r28_release_2_1_layouts.rst``. Runs R25 and R26 are
+``r26_grade_layouts.rst``, ``r27_release_2_1.rst``, ``r28_release_2_1_layouts.rst``,
+``r29_release_2_1_m9_straps.rst``. Runs R25 and R26 are
 timed at the 1.5 GHz grade's 666.6 ps.
