@@ -45,6 +45,7 @@ rm -f $$reports/figures.txt; \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_LIBERTY='$(call flat_liberty,$(2))' \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) FLAT_REPORTS=$$reports \
+  FLAT_LIFT_OUT='$(FLAT_LIFT_OUT)' FLAT_LIFT_KEEP='$(FLAT_LIFT_KEEP)' FLAT_LIFT_MARGIN='$(FLAT_LIFT_MARGIN)' \
   $(FLAT_TIMING) 2>&1 | tee $$reports/flat.log | grep --line-buffered '^flat:'; \
 session=$${PIPESTATUS[0]}; \
 result=$$(sed -n 's/^result //p' $$reports/figures.txt 2>/dev/null); \

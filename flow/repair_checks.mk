@@ -107,3 +107,22 @@ handoff-repair:
 .PHONY: repair-check-liberty
 repair-check-liberty:
 	$(REPAIR_MAKE) -k check-liberty check-liberty-lane HANDOFF_DIR=$(CURDIR)/$(REPAIR_HANDOFF_DIR)
+
+# The lane cells that the flat timing of this revision's routed lane and top
+# finds on setup paths under REPAIR_FLAT_LIFT_MARGIN ps, with those of the
+# list before, for the lane's flow to lift to SL. The list is committed,
+# since the lane's layout reads it and the flat timing needs the top that is
+# laid out on that lane.
+REPAIR_FLAT_LIFT_MARGIN ?= 0
+REPAIR_FLAT_LIFT_LIST := flow/repair/lane_flat_lift_$(REVISION).txt
+.PHONY: repair-flat-lift
+repair-flat-lift:
+	@rm -f $(REPAIR_FLAT_LIFT_LIST).new $(REPAIR_DIR)/flat_lift-$(REVISION)/func_SS/figures.txt
+	@$(REPAIR_MAKE) check-flat FLAT_SESSIONS=func-SS FLAT_WORK=$(CURDIR)/$(REPAIR_DIR)/flat_lift-$(REVISION) \
+	  FLAT_LIFT_OUT=$(CURDIR)/$(REPAIR_FLAT_LIFT_LIST).new FLAT_LIFT_KEEP=$(CURDIR)/$(REPAIR_FLAT_LIFT_LIST) \
+	  FLAT_LIFT_MARGIN=$(REPAIR_FLAT_LIFT_MARGIN); \
+	result=$$(sed -n 's/^result //p' $(REPAIR_DIR)/flat_lift-$(REVISION)/func_SS/figures.txt 2>/dev/null); \
+	if [ -z "$$result" ] || [ ! -s $(REPAIR_FLAT_LIFT_LIST).new ]; then \
+	  echo "repair-flat-lift: the flat timing left no result or no list"; exit 2; fi
+	@mv $(REPAIR_FLAT_LIFT_LIST).new $(REPAIR_FLAT_LIFT_LIST)
+	@echo "repair-flat-lift: $$(grep -vc '^#' $(REPAIR_FLAT_LIFT_LIST)) cells in $(REPAIR_FLAT_LIFT_LIST)"

@@ -24,7 +24,7 @@ REPAIR_LANE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(REPAIR_LANE_CONFIG) WORK_HOME=$(
 REPAIR_LANE_COMMON := $(LANE_COMMON) flow/repair/lane_config.mk $(REPAIR_LANE_CONFIG) constraints/rast_lane_flow.sdc \
 	flow/grade/lane_first_place.tcl flow/grade/lane_cts_repair.tcl flow/repair/floorplan_sizes.mk \
 	flow/repair/lane_macros.tcl flow/repair/lane_floorplan.tcl flow/repair/lane_final_prepare.tcl \
-	flow/repair/vt_boost.tcl
+	flow/repair/vt_boost.tcl $(if $(filter b,$(REVISION)),flow/repair/lane_flat_lift_b.txt)
 REPAIR_LANE_SCAN_NETLIST := $(CURDIR)/$(REPAIR_DIR)/rast_lane-a/results/asap7/rast_lane/base/rast_lane_scan.v
 REPAIR_LANE_SOURCE := $(if $(filter b,$(REVISION)),$(REPAIR_LANE_SCAN_NETLIST),$(REPAIR_DIR)/synth/rast_lane.v)
 

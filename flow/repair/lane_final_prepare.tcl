@@ -11,3 +11,10 @@ source $::env(PROJECT_ROOT)/flow/rast_lane/final_prepare.tcl
 # already taken to SL but whose registers were still R.
 source $::env(PROJECT_ROOT)/flow/repair/vt_boost.tcl
 vt_boost $::env(VT_RECOVER_ROUTE_MARGIN) $::env(VT_BOOST_HOLD_MARGIN)
+
+# Last, the cells that the flat timing of the block found on lane paths
+# under its margin, where the lane's own timing does not (LANE_FLAT_LIFT,
+# written by make repair-flat-lift).
+if {[info exists ::env(LANE_FLAT_LIFT)] && $::env(LANE_FLAT_LIFT) ne ""} {
+  vt_lift_listed $::env(LANE_FLAT_LIFT) $::env(VT_BOOST_HOLD_MARGIN)
+}

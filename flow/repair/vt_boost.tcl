@@ -101,3 +101,58 @@ proc vt_boost {setup_margin hold_margin} {
   }
   close $listing
 }
+
+# Swap the cells that a list names to their SL twins, with the hold guard of
+# vt_boost. Each line of the list holds one instance name of the lane; lines
+# that start with # are comments. A name that the lane does not hold, or a
+# cell without a twin of the same outline, pins and metal, stops the step,
+# since the list was written from another netlist.
+proc vt_lift_listed {list_file hold_margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set source [open $list_file]
+  set names {}
+  foreach line [split [read $source] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend names $line
+    }
+  }
+  close $source
+  set hold_floor [expr {min($hold_margin, [sta::worst_slack -min])}]
+  puts [format "vt lift: %d cells listed in %s, setup WNS %.1f, hold WNS %.1f, hold kept at %.1f" \
+    [llength $names] $list_file [sta::worst_slack -max] [sta::worst_slack -min] $hold_floor]
+  set swapped 0
+  set kept 0
+  set refused 0
+  set listing [open $::env(REPORTS_DIR)/vt_lift.txt w]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "vt lift: the lane holds no cell $name"
+      exit 1
+    }
+    set master [$inst getMaster]
+    if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+      incr kept
+      continue
+    }
+    set twin [vt_boost_twin $db $master]
+    if {$twin eq "NULL"} {
+      puts "vt lift: $name ([$master getName]) has no SL twin of the same outline"
+      exit 1
+    }
+    $inst swapMaster $twin
+    if {[vt_boost_hold_slack $inst] < $hold_floor || [sta::worst_slack -min] < $hold_floor} {
+      $inst swapMaster $master
+      incr refused
+      puts $listing "$name [$master getName] kept, for hold"
+    } else {
+      incr swapped
+      puts $listing "$name [$master getName]"
+    }
+  }
+  close $listing
+  puts [format "vt lift: %d cells to SL, %d already SL, %d kept for hold, setup WNS %.1f, hold WNS %.1f" \
+    $swapped $kept $refused [sta::worst_slack -max] [sta::worst_slack -min]]
+}
