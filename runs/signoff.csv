@@ -104,9 +104,9 @@ rast_lane_repair-b,core_area_um2,21085.7
 rast_lane_repair-b,die_area_um2,21723
 rast_lane_repair-b,excepted_endpoints,0
 rast_lane_repair-b,exceptions,1
-rast_lane_repair-b,hold_slack_ns,0.0066
+rast_lane_repair-b,hold_slack_ns,0.006613
 rast_lane_repair-b,period_ns,0.7407
-rast_lane_repair-b,power_mw,114.661
+rast_lane_repair-b,power_mw,114.662
 rast_lane_repair-b,setup_slack_ns,0.007105
 rast_lane_repair-b,synth_cells,76363
 rast_lane_repair-b,timed_endpoints,56216
