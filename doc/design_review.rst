@@ -820,5 +820,7 @@ For release 2.1, RR-1 to RR-3 are fixed in the RTL and covered by runs that
 fail on release 2.0 and pass on release 2.1, and R21-2, R21-5 to R21-10 are
 fixed in the RTL or the documents. R21-1 and R21-3 are covered by written
 runs, and R21-4 is fixed in the sizes. All four layouts of release 2.1 are
-signed off (R29), and the flat timing of top B misses by 1.5 ps inside a
-lane, as runs R28 and R29 record.
+signed off (R29, R30) and were signed off again with ``--release`` in the
+release run R31. Top B's flat timing, which missed by 1.5 ps inside a lane
+in runs R28 and R29, meets setup by +2.5 ps since seven cells of lane B
+were lifted to SL (R30).

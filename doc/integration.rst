@@ -439,9 +439,10 @@ base layers of release 1.2. For integration:
 Release 2.1
 -----------
 
-Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. Its lanes
-and tops are signed off (runs R27 to R29), and it is not released. What
-changes for integration:
+Release 2.1 repairs release 2.0 at 1.35 GHz in both revisions. It is
+commit ``e690454``, made by the release run R31, in which its lanes and
+tops are signed off with ``--release`` (runs R27 to R31). What changes for
+integration:
 
 * Rate: the block keeps the tile rate of *Chagres-RAST interface* (section
   Tile buffers and rates) for every tile within the stated limits, where
@@ -482,10 +483,16 @@ changes for integration:
   1.99% and 2.23% against 2.4%, fed at every strap under the bumps. Top A
   meets setup at SS by +14.6 ps and hold at FF by +8.7 ps, top B by
   +5.8 ps and +10.9 ps (run R29).
-* Open for integration: top B's flat timing misses setup by 1.5 ps inside
-  ``u_lane5`` (run R29), and release 2.1 has had no release run with
-  ``--release``. The top's timing views pass the project's Liberty check
-  against the routed tops in both revisions.
+* Flat timing: the tops meet setup at SS flat with their lanes by +1.5 ps
+  (A) and +2.5 ps (B), and hold at FF by +7.9 and +8.9 ps. Lane B lifts
+  seven cells of one trimmer path to SL, which top B's flat timing missed
+  by 1.5 ps at R29's layouts (run R30); its GDS differs from R29's in those
+  cells' threshold voltage alone, and its views and abstract do not
+  change. The top's timing views pass the project's Liberty check against
+  the routed tops in both revisions; the lanes' own views fail it at a
+  40 ps input slew by up to 3.96 ps (run R29), while the flat timing,
+  which reads the lanes' netlists, leaves 59 ps or more on every path into
+  a lane.
 * The views of release 2.1 are built by ``make handoff-repair`` into
   ``build/handoff-2.1-a`` and ``-b``.
 

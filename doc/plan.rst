@@ -1290,6 +1290,17 @@ miss that the first layouts of run R28 showed:
   any path through the cell under the hold margin is taken back
   (``flow/repair/vt_boost.tcl``). The lanes' last misses ran from a record
   FIFO macro's read data into the trimmer's first stage.
+* Lane paths that only the block's flat timing misses. Timed flat in top B,
+  a carry path of ``u_lane5``'s trimmer missed setup at SS by 1.5 ps where
+  the lane alone keeps 15 ps: there the router's delay calculator adds a
+  term for two inputs of a MAJx2 that switch together, because the arrival
+  windows at those inputs, which include the top's clock insertion derated
+  both ways, overlap. ``make repair-flat-lift REVISION=b`` lists the L and
+  R cells of the lane on every flat setup path under 0 ps
+  (``flow/repair/lane_flat_lift_b.txt``, seven cells from the layouts of
+  run R29), and lane B's final stage swaps them to their SL twins after its
+  own lift, with the same hold guard. The lane's timing views and abstract
+  do not change, so top B keeps its layout (run R30).
 * Top grid. The lanes draw about 114 mW each in the workload, against 65 mW
   before, and on release 1.0's top grid the first routed top A dropped
   2.83% of VDD and 3.06% of VSS against 2.4%. Under each bump the top's M9
