@@ -87,6 +87,10 @@ hold guard of the lift::
     vt lift: 7 cells listed in .../flow/repair/lane_flat_lift_b.txt, setup WNS 5.1, hold WNS 7.4, hold kept at 7.4
     vt lift: 7 cells to SL, 0 already SL, 0 kept for hold, setup WNS 5.1, hold WNS 7.4
 
+Given a list with one more name, of no cell of the lane, the final stage
+stopped (``vt lift: the lane holds no cell _no_such_cell_``, make ended
+with status 2), as it must for a list written from another netlist.
+
 The new ``final.def`` differs from R29's in the seven cells' masters
 alone, and the lane's timing views at SS, TT and FF and its abstract are
 byte for byte those of R29, so top B, which is placed on them, keeps its
